@@ -9,6 +9,22 @@ export PDK_ROOT     ?= /opt/pdk
 # Every result lands under BUILD, which is never committed.
 BUILD ?= build
 
+# -----------------------------------------------------------------------------
+# Content stamps
+# -----------------------------------------------------------------------------
+
+# A stage depends on the checksums of its sources, not on their dates, so a
+# fresh checkout or a touched file redoes nothing whose content is the same.
+STAMPS = $(BUILD)/stamps
+sums   = $(patsubst %,$(STAMPS)/%.sum,$(1))
+
+$(STAMPS)/%.sum: % FORCE
+	@mkdir -p $(@D)
+	@sha1sum $< | cmp -s - $@ || sha1sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: all synth floorplan place early ci-flow check-floorplan
 all: place
 
@@ -39,18 +55,17 @@ gp-tracker:        $(TRACKER_RUN)/3_3_place_gp.odb
 place-tracker:     $(TRACKER_RUN)/3_place.odb
 
 # Each stage reruns when its own scripts or the stage before it change.
-$(TRACKER_RUN)/1_synth.odb: $(TRACKER_RTL) $(TRACKER_SDC) $(TRACKER_CONF)
+$(TRACKER_RUN)/1_synth.odb: $(call sums,$(TRACKER_RTL) $(TRACKER_SDC) $(TRACKER_CONF))
 	$(TRACKER_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 $(TRACKER_RUN)/2_floorplan.odb: $(TRACKER_RUN)/1_synth.odb \
-    flow/mset_tracker/floorplan.tcl flow/mset_tracker/pdn.tcl \
-    flow/common/floorplan_util.tcl
+    $(call sums,flow/mset_tracker/floorplan.tcl flow/mset_tracker/pdn.tcl flow/common/floorplan_util.tcl)
 	$(TRACKER_ORFS) do-floorplan
 
-$(TRACKER_RUN)/3_3_place_gp.odb: $(TRACKER_RUN)/2_floorplan.odb flow/common/scan_stitch.tcl
+$(TRACKER_RUN)/3_3_place_gp.odb: $(TRACKER_RUN)/2_floorplan.odb $(call sums,flow/common/scan_stitch.tcl)
 	$(TRACKER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TRACKER_RUN)/3_place.odb: $(TRACKER_RUN)/3_3_place_gp.odb flow/common/connect_supplies.tcl
+$(TRACKER_RUN)/3_place.odb: $(TRACKER_RUN)/3_3_place_gp.odb $(call sums,flow/common/connect_supplies.tcl)
 	$(TRACKER_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Setup and hold repair on the placed partition at both corners, the database
@@ -61,12 +76,38 @@ repair-tracker: $(TRACKER_RUN)/3_6_place_repair_timing.odb
 $(TRACKER_RUN)/3_6_place_repair_timing.odb: $(TRACKER_RUN)/3_place.odb
 	$(TRACKER_ORFS) do-3_6_place_repair_timing
 
-# Abstract and timing views for the top, one corner a session, from global
-# placement until a later stage is named in TRACKER_VIEW_ODB.
-TRACKER_VIEW_ODB ?= $(TRACKER_RUN)/3_3_place_gp.odb
-# make views-tracker TRACKER_VIEW_ODB=$(TRACKER_RUN)/3_6_place_repair_timing.odb for the top's placement
+# -----------------------------------------------------------------------------
+# Tracker partition, clock tree to GDS
+# -----------------------------------------------------------------------------
 
-$(TRACKER_RUN)/mset_tracker_%.lib: $(TRACKER_VIEW_ODB) flow/common/views.tcl $(TRACKER_SDC)
+.PHONY: cts-tracker grt-tracker route-tracker final-tracker gds-tracker
+
+cts-tracker:   $(TRACKER_RUN)/4_cts.odb
+grt-tracker:   $(TRACKER_RUN)/5_1_grt.odb
+route-tracker: $(TRACKER_RUN)/5_route.odb
+final-tracker: $(TRACKER_RUN)/6_final.odb
+gds-tracker:   $(TRACKER_RUN)/6_final.gds
+
+$(TRACKER_RUN)/4_cts.odb: $(TRACKER_RUN)/3_place.odb $(call sums,flow/mset_tracker/clock.tcl flow/common/early_clock.tcl)
+	$(TRACKER_ORFS) do-4_1_cts do-4_cts
+
+$(TRACKER_RUN)/5_1_grt.odb: $(TRACKER_RUN)/4_cts.odb $(call sums,flow/mset_tracker/route.tcl)
+	$(TRACKER_ORFS) do-5_1_grt
+
+$(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_1_grt.odb
+	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TRACKER_RUN)/6_final.odb: $(TRACKER_RUN)/5_route.odb
+	$(TRACKER_ORFS) do-finish
+
+$(TRACKER_RUN)/6_final.gds: $(TRACKER_RUN)/6_final.odb
+	$(TRACKER_ORFS) do-gds
+
+# Abstract and timing views for the top, one corner a session, from the
+# routed partition. CI names the globally placed database instead.
+TRACKER_VIEW_ODB ?= $(TRACKER_RUN)/6_final.odb
+
+$(TRACKER_RUN)/mset_tracker_%.lib: $(TRACKER_VIEW_ODB) $(call sums,flow/common/views.tcl $(TRACKER_SDC))
 	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_CORNER=$* VIEW_ODB=$(abspath $(TRACKER_VIEW_ODB)) VIEW_DIR=$(abspath $(TRACKER_RUN))
 
@@ -83,7 +124,7 @@ KIT_LEF  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 .PHONY: image-tracker
 image-tracker: $(TRACKER)/mset_tracker_placed.png
 
-$(TRACKER)/mset_tracker_placed.png: $(TRACKER_RUN)/3_place.odb flow/common/layout_image.py
+$(TRACKER)/mset_tracker_placed.png: $(TRACKER_RUN)/3_place.odb $(call sums,flow/common/layout_image.py)
 	$(TRACKER_ORFS) 3_place.odb.def
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/common/layout_image.py \
 	  -rd defin=$(TRACKER_RUN)/3_place.odb.def -rd png=$@ -rd width=1500 -rd height=1010 \
@@ -114,6 +155,30 @@ floorplan: floorplan-top
 place:     place-top
 early:     early-top
 endif
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# Both levels from a clean checkout to GDS, then the sign-off command on each
+# level and the project's own checks. Every step runs even after a failure,
+# so that one run lists every miss, and the target fails if any step did.
+SIGNOFF_CORES ?= 8
+TRACKER_FINAL  = $(TRACKER_RUN)/6_final
+TOP_FINAL      = $(TOP_RUN)/6_final
+
+.PHONY: signoff
+signoff: $(TRACKER_FINAL).gds $(TOP_FINAL).gds
+	@failed=""; \
+	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run tracker      signoff run signoff/mset_tracker.toml -j $(SIGNOFF_CORES) --record; \
+	run top          signoff run signoff/mset_top.toml -j $(SIGNOFF_CORES) --record; \
+	run tm2-top      python3 flow/check/tm2_spacing.py $(TOP_FINAL).gds; \
+	run tm2-tracker  python3 flow/check/tm2_spacing.py --allow-empty $(TRACKER_FINAL).gds; \
+	run outline-top     flow/check/outline_check.sh $(TOP_FINAL).odb; \
+	run outline-tracker flow/check/outline_check.sh $(TRACKER_FINAL).odb; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 # -----------------------------------------------------------------------------
 # Continuous integration

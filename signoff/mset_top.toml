@@ -51,3 +51,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Supply enters only at the five taps that the chip floorplan fixes, the four
+# die corners and the middle of the south edge, each on its net's TopMetal2
+# ring. The grid script prints these points (FLW-0633).
+[power]
+sources.VDD = [["TopMetal2",    6.24,    6.24], ["TopMetal2", 1995.36,    6.24], ["TopMetal2", 3984.48,    6.24],
+               ["TopMetal2",    6.24, 2843.88], ["TopMetal2", 3984.48, 2843.88]]
+sources.VSS = [["TopMetal2",   22.24,   22.24], ["TopMetal2", 1995.36,   22.24], ["TopMetal2", 3968.48,   22.24],
+               ["TopMetal2",   22.24, 2827.88], ["TopMetal2", 3968.48, 2827.88]]

@@ -43,6 +43,50 @@ foreach flop $flops {
 }
 
 # -----------------------------------------------------------------------------
+# Clock domains
+# -----------------------------------------------------------------------------
+
+# A flop's domain is the clock port that its clock pin traces back to,
+# through buffers, inverters and clock gates. SCAN_DOMAINS lists each port
+# with its number of chains, in chain order from SCAN_FIRST_CHAIN. Without
+# it every flop shares the SCAN_CHAINS chains.
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  utl::error FLW 522 "clock of [$flop getName] traces to no clock port"
+}
+
+if {[info exists ::env(SCAN_DOMAINS)]} {
+  set domains $::env(SCAN_DOMAINS)
+} else {
+  set domains [list "" $chains]
+}
+set first_chain [expr {[info exists ::env(SCAN_FIRST_CHAIN)] ? $::env(SCAN_FIRST_CHAIN) : 0}]
+
+set grouped [dict create]
+foreach {port count} $domains { dict set grouped $port {} }
+foreach flop $flops {
+  set port [expr {[info exists ::env(SCAN_DOMAINS)] ? [clock_port $flop] : ""}]
+  if {![dict exists $grouped $port]} {
+    utl::error FLW 523 "[$flop getName] is clocked from $port, which has no scan chain"
+  }
+  dict lappend grouped $port $flop
+}
+
+# -----------------------------------------------------------------------------
 # Chain order
 # -----------------------------------------------------------------------------
 
@@ -51,14 +95,35 @@ foreach flop $flops {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_height [expr {10 * $row_height}]
 
-set keyed {}
-foreach flop $flops {
-  lassign [$flop getLocation] x y
-  set stripe [expr {$y / $band_height}]
-  set along  [expr {$stripe % 2 ? -$x : $x}]
-  lappend keyed [list $stripe $along $flop]
+proc serpentine {flops band_height} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set stripe [expr {$y / $band_height}]
+    set along  [expr {$stripe % 2 ? -$x : $x}]
+    lappend keyed [list $stripe $along $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
-set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+
+# A chain never ends on a synchronizer's first stage, whose input is
+# asynchronous in functional mode. Such a flop trades places with the
+# nearest flop before it in the chain.
+proc safe_end {members} {
+  set last [expr {[llength $members] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match *sync_stage1* [[lindex $members $index] getName]]} break
+  }
+  if {$index < 0} {
+    utl::error FLW 524 "a chain holds only synchronizer first stages"
+  }
+  if {$index != $last} {
+    set end [lindex $members $last]
+    lset members $last [lindex $members $index]
+    lset members $index $end
+  }
+  return $members
+}
 
 # -----------------------------------------------------------------------------
 # Chains
@@ -81,41 +146,50 @@ proc pin_location {bterm} {
   return [list [$box xMin] [$box yMin]]
 }
 
-set length [expr {int(ceil([llength $ordered] / double($chains)))}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+set chain $first_chain
+foreach {port count} $domains {
+  set ordered [serpentine [dict get $grouped $port] $band_height]
+  set length [expr {int(ceil([llength $ordered] / double($count)))}]
+  for {set run 0} {$run < $count} {incr run} {
+    set members [safe_end [lrange $ordered [expr {$run * $length}] [expr {($run + 1) * $length - 1}]]]
 
-  set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set in_net  [$scan_in getNet]
-  if {$in_net eq "NULL"} {
-    set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $scan_in connect $in_net
-  }
-  set previous [odb::dbNet_create $block "scan_chain${chain}_in"]
-  port_buffer $block $buffer "scan_in${chain}_buffer" [pin_location $scan_in] $in_net $previous
-
-  foreach flop $members {
-    [$flop findITerm SCD] connect $previous
-    set previous [[$flop findITerm Q] getNet]
-  }
-
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set out_net  [$scan_out getNet]
-  foreach iterm [$out_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set tie [$iterm getInst]
-    $iterm disconnect
-    set used 0
-    foreach other [$tie getITerms] {
-      if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} { set used 1 }
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set in_net  [$scan_in getNet]
+    if {$in_net eq "NULL"} {
+      set in_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+      $scan_in connect $in_net
     }
-    if {!$used} {
-      odb::dbInst_destroy $tie
-    }
-  }
-  port_buffer $block $buffer "scan_out${chain}_buffer" [pin_location $scan_out] $previous $out_net
+    set previous [odb::dbNet_create $block "scan_chain${chain}_in"]
+    port_buffer $block $buffer "scan_in${chain}_buffer" [pin_location $scan_in] $in_net $previous
 
-  utl::info FLW 521 "scan chain $chain: [llength $members] flops"
+    foreach flop $members {
+      [$flop findITerm SCD] connect $previous
+      set previous [[$flop findITerm Q] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$flop getName]_q"]
+        [$flop findITerm Q] connect $previous
+      }
+    }
+
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set out_net  [$scan_out getNet]
+    foreach iterm [$out_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set tie [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach other [$tie getITerms] {
+        if {[$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} { set used 1 }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    port_buffer $block $buffer "scan_out${chain}_buffer" [pin_location $scan_out] $previous $out_net
+
+    utl::info FLW 521 "scan chain $chain: [llength $members] flops[expr {$port ne "" ? " on $port" : ""}]"
+    incr chain
+  }
 }
 
 # -----------------------------------------------------------------------------

@@ -12,16 +12,26 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 
-# Views are timed in functional mode, with the scan controls held.
+# Views are timed in functional mode, with the scan controls held. Once the
+# tree is built the clocks are propagated, and a routed database is read
+# with its extracted parasitics.
+set routed [string match *6_final.odb $::env(VIEW_ODB)]
+set ::clock_tree_built [expr {$routed || [string match *4_cts.odb $::env(VIEW_ODB)]}]
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$routed} {
+  read_spef [file rootname $::env(VIEW_ODB)].spef
+} else {
+  estimate_parasitics -placement
+}
 read_sdc $::env(SDC_FILE)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # write_timing_model would count the port driver into every arc. The level
 # above times its own drivers, so the ports are driven ideally here.
 set_drive 0 [all_inputs]
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(VIEW_DIR)/${design}_$corner.lib

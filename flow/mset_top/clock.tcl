@@ -32,6 +32,8 @@
 
 # The flow sources this file before and after the tree, in one session.
 
+source $::env(FLOW_COMMON)/early_clock.tcl
+
 # -----------------------------------------------------------------------------
 # Before the tree
 # -----------------------------------------------------------------------------
@@ -51,17 +53,28 @@ if {![info exists ::fences_released]} {
     odb::dbRegion_destroy $region
   }
   set ::fences_released 1
+
+  park_sram_clocks clk {A_CLK A_BIST_CLK}
   return
 }
+
+# -----------------------------------------------------------------------------
+# Early SRAM clock
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+build_sram_clock_branch clk
 
 # -----------------------------------------------------------------------------
 # Repair after the tree
 # -----------------------------------------------------------------------------
 
-# The port budgets follow the tree, so the stock repair in the tree step is
-# skipped and repair runs here, on propagated clocks with the SDC read again
-# as sign-off reads it.
-set ::clock_tree_built 1
+# The port budgets follow the tree and the SRAM branch, so the stock repair
+# in the tree step is skipped and repair runs here, on propagated clocks with
+# the SDC read again as sign-off reads it.
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -77,6 +77,14 @@ export GPL_TIMING_DRIVEN      = 0
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place.tcl
 
+# The partitions bring chains 0 to 15 to the top's ports. The top's own
+# flops form chains 16 to 18 on clk and chain 19 on hclk, stitched once
+# global placement has put them in their places.
+export SCAN_CHAINS       = 4
+export SCAN_FIRST_CHAIN  = 16
+export SCAN_DOMAINS      = clk 3 hclk 1
+export SCAN_PORT_BUFFER  = sg13g2_buf_2
+
 # A cell that global placement leaves inside a fence it does not belong to
 # can be a fence width away from the nearest free site. The placement
 # improver moves fence members out of their fences, so it stays off.
@@ -104,3 +112,11 @@ export POST_CTS_TCL           = $(TOP_FLOW)/clock.tcl
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+# Fillers only. Decap cells placed after detailed routing break Metal1
+# spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

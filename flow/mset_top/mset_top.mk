@@ -29,16 +29,16 @@ floorplan-top: $(TOP_RUN)/2_floorplan.odb
 gp-top:        $(TOP_RUN)/3_3_place_gp.odb
 place-top:     $(TOP_RUN)/3_place.odb
 
-$(TOP_RUN)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_CONF) $(TOP_VIEWS)
+$(TOP_RUN)/1_synth.odb: $(call sums,$(TOP_RTL) $(TOP_SDC) $(TOP_CONF) $(TOP_VIEWS))
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RUN)/2_floorplan.odb: $(TOP_RUN)/1_synth.odb $(TOP_FLOORPLAN)
+$(TOP_RUN)/2_floorplan.odb: $(TOP_RUN)/1_synth.odb $(call sums,$(TOP_FLOORPLAN))
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RUN)/3_3_place_gp.odb: $(TOP_RUN)/2_floorplan.odb flow/mset_top/place.tcl
+$(TOP_RUN)/3_3_place_gp.odb: $(TOP_RUN)/2_floorplan.odb $(call sums,flow/mset_top/place.tcl flow/common/scan_stitch.tcl)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_RUN)/3_place.odb: $(TOP_RUN)/3_3_place_gp.odb flow/common/connect_supplies.tcl
+$(TOP_RUN)/3_place.odb: $(TOP_RUN)/3_3_place_gp.odb $(call sums,flow/common/connect_supplies.tcl)
 	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Constraints of the top on its placed database
@@ -49,15 +49,42 @@ early-top: $(TOP_RUN)/3_place.odb
 .PHONY: repair-top
 repair-top: $(TOP_RUN)/3_6_place_repair_timing.odb
 
-$(TOP_RUN)/3_6_place_repair_timing.odb: $(TOP_RUN)/3_place.odb flow/mset_top/place_repair.tcl
+$(TOP_RUN)/3_6_place_repair_timing.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/place_repair.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 
 # Picture of the placed top
 .PHONY: image-top
 image-top: $(TOP)/mset_top_placed.png
 
-$(TOP)/mset_top_placed.png: $(TOP_RUN)/3_place.odb flow/common/layout_image.py
+$(TOP)/mset_top_placed.png: $(TOP_RUN)/3_place.odb $(call sums,flow/common/layout_image.py)
 	$(TOP_ORFS) 3_place.odb.def
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/common/layout_image.py \
 	  -rd defin=$(TOP_RUN)/3_place.odb.def -rd png=$@ -rd width=1400 -rd height=1000 \
 	  -rd lefs="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(abspath $(TOP_TRACKER))/mset_tracker.lef"
+
+# -----------------------------------------------------------------------------
+# Top level, clock tree to GDS
+# -----------------------------------------------------------------------------
+
+.PHONY: cts-top grt-top route-top final-top gds-top
+
+cts-top:   $(TOP_RUN)/4_cts.odb
+grt-top:   $(TOP_RUN)/5_1_grt.odb
+route-top: $(TOP_RUN)/5_route.odb
+final-top: $(TOP_RUN)/6_final.odb
+gds-top:   $(TOP_RUN)/6_final.gds
+
+$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/clock.tcl flow/common/early_clock.tcl)
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+$(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb $(call sums,flow/mset_top/route.tcl)
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RUN)/6_final.odb: $(TOP_RUN)/5_route.odb
+	$(TOP_ORFS) do-finish
+
+$(TOP_RUN)/6_final.gds: $(TOP_RUN)/6_final.odb $(TOP_TRACKER)/6_final.gds
+	$(TOP_ORFS) do-gds

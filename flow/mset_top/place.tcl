@@ -21,6 +21,7 @@ if {[info exists ::withheld_rows]} {
   }
   utl::info FLW 621 "[llength $::withheld_rows] rows restored outside the spine"
   unset ::withheld_rows
+  source $::env(FLOW_COMMON)/scan_stitch.tcl
   return
 }
 

@@ -9,3 +9,50 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set_routing_layers -signal Metal2-TopMetal1
+
+# -----------------------------------------------------------------------------
+# Antenna diodes at the partitions
+# -----------------------------------------------------------------------------
+
+# The partition's abstract carries no antenna areas, so the top's router
+# cannot see the gates behind the partition's inputs, and the partition's
+# own flow could not see the top's wire on its outputs. A diode stands
+# beside each partition input pin and beside each top gate that a partition
+# output drives.
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set count  0
+
+proc place_diode {block diode name net x y} {
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne "mset_tracker"} continue
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2 * $dbu : [$box yMin] - 6 * $dbu}]
+      place_diode $block $diode "partition_diode_[incr count]" $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $partition} continue
+        lassign [[$load getInst] getLocation] x y
+        place_diode $block $diode "partition_diode_[incr count]" $net $x $y
+      }
+    }
+  }
+}
+utl::info FLW 640 "$count antenna diodes at the partitions"
+detailed_placement
+global_connect

@@ -2,15 +2,6 @@
 # clock.tcl : tracker partition clock tree and early macro clock
 # =============================================================================
 
-# Sourced after clock tree synthesis, once the timing repair of the stock
-# step is skipped (SKIP_CTS_REPAIR_TIMING). The constraints are read again
-# with the tree built, so that the port budgets count from the registers'
-# mean clock arrival.
-
-# -----------------------------------------------------------------------------
-# Early macro clock
-# -----------------------------------------------------------------------------
-
 # Every clock pin of the four macros (A_CLK, B_CLK, A_BIST_CLK, B_BIST_CLK)
 # must see its edge 0.9 ns (0.8 to 1.0) before the flops at the slow corner.
 # Liberty windows at 0.11 ns clock slew and 0.06 ns data slew, relative to
@@ -28,16 +19,43 @@
 # above need after 5% derates. The MEN inputs keep 6.3 ns of the period and
 # the read path gains the offset.
 #
-# The tree builder ignores set_clock_latency on pins and balances macros
-# with flops, so the macro clock pins are taken off the clock net before the
-# tree is built and joined afterwards to the net of the tree level whose
-# slow-corner arrival lies 0.9 ns ahead of the flops' mean arrival. Delay
-# cells on that branch trim the offset into the 0.8 to 1.0 ns window at the
-# slow corner, and the fast-corner hold on every macro input is read back.
+# flow/common/early_clock.tcl builds that offset on a branch of its own.
+
+# The flow sources this file before and after the tree, in one session.
+
+source $::env(FLOW_COMMON)/early_clock.tcl
 
 # -----------------------------------------------------------------------------
-# Constraints with the tree
+# Before the tree
 # -----------------------------------------------------------------------------
 
+if {![info exists ::parked_sram_clocks]} {
+  park_sram_clocks clk {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+  return
+}
+
+# -----------------------------------------------------------------------------
+# Early SRAM clock
+# -----------------------------------------------------------------------------
+
+# The port budgets follow the tree, so the stock repair in the tree step is
+# skipped and the SDC is read again here, as sign-off reads it.
 set ::clock_tree_built 1
-source $::env(PROJECT_ROOT)/constraints/mset_tracker.func.sdc
+read_sdc $::env(TRACKER_SDC)
+set_propagated_clock [all_clocks]
+
+build_sram_clock_branch clk
+
+# -----------------------------------------------------------------------------
+# Repair after the tree
+# -----------------------------------------------------------------------------
+
+# Port budgets moved with the branch, so the SDC is read once more.
+read_sdc $::env(TRACKER_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+global_connect
+check_placement -verbose

@@ -83,3 +83,32 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 # Partition signals stay on Metal1 to Metal5; TopMetal1 carries the grid.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too. clock.tcl parks the macro
+# clock pins before the tree and hangs them on an early branch after it.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRACKER_SDC            = $(SDC_FILE)
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
+
+# -----------------------------------------------------------------------------
+# Routing and finishing
+# -----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/route.tcl
+
+# Global-route parasitics read the products 1.1 ns worse than the tree's
+# estimate, and the repair there made no progress in 30 minutes before it
+# stopped with DRT-9419. Repair waits for the routed database's extracted
+# parasitics instead (eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Fillers only. Decap cells placed after detailed routing break Metal1
+# spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

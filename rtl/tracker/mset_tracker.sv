@@ -139,7 +139,8 @@ module mset_tracker #(
   logic [3:0]            bist_capture;
   logic [3:0][31:0]      cap_data;
   logic [LAGS-1:0][31:0] w_op_pre;
-  logic [31:0]           w_op_post;
+  logic [31:0]           w_op_pre_energy;
+  logic [LAGS:0][31:0]   w_op_post;
   logic [LAGS-1:0]       w_op_en;
   logic [LAGS-1:0]       w_op_first;
   logic                  w_acc_done;
@@ -203,6 +204,7 @@ module mset_tracker #(
     .bist_capture       (bist_capture),
     .cap_data           (cap_data),
     .w_op_pre           (w_op_pre),
+    .w_op_pre_energy    (w_op_pre_energy),
     .w_op_post          (w_op_post),
     .w_op_en            (w_op_en),
     .w_op_first         (w_op_first),
@@ -238,7 +240,7 @@ module mset_tracker #(
       .rst_n    (rst_n),
       .scan_en  (scan_en),
       .op_pre   (w_op_pre[k]),
-      .op_post  (w_op_post),
+      .op_post  (w_op_post[k]),
       .op_en    (w_op_en[k]),
       .op_first (w_op_first[k]),
       .acc_i    (corr_i[k]),
@@ -250,8 +252,8 @@ module mset_tracker #(
     .clk      (clk),
     .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .op_pre   (w_op_pre[0]),
-    .op_post  (w_op_post),
+    .op_pre   (w_op_pre_energy),
+    .op_post  (w_op_post[LAGS]),
     .op_en    (w_op_en[0]),
     .op_first (w_op_first[0]),
     .epre     (epre),

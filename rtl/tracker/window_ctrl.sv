@@ -49,7 +49,8 @@ module window_ctrl #(
   output logic [3:0][31:0]          cap_data,
 
   output logic [LAGS-1:0][31:0]     w_op_pre,
-  output logic [31:0]               w_op_post,
+  output logic [31:0]               w_op_pre_energy,
+  output logic [LAGS:0][31:0]       w_op_post,
   output logic [LAGS-1:0]           w_op_en,
   output logic [LAGS-1:0]           w_op_first,
   output logic                      w_acc_done,
@@ -521,15 +522,28 @@ module window_ctrl #(
     .gclk    (operand_clk)
   );
 
-  // Post samples outside the line enter as zero, which also leaves them out of Epost.
+  // Each multiplier array gets its own operand copy (post copy k for lag k,
+  // the last post copy and the pre copy for the energies). One shared
+  // register drove both arrays through about 1.3 ns of fanout buffers at
+  // the slow corner. The copies are kept, or synthesis merges them again.
   always_ff @(posedge operand_clk) begin
     w_op_pre[0] <= operand_pre_high ? cap_data[1] : cap_data[0];
-    if (!operand_post_inside) begin
-      w_op_post <= '0;
-    end else if (operand_post_high) begin
-      w_op_post <= cap_data[3];
-    end else begin
-      w_op_post <= cap_data[2];
+  end
+
+  (* keep *) always_ff @(posedge operand_clk) begin
+    w_op_pre_energy <= operand_pre_high ? cap_data[1] : cap_data[0];
+  end
+
+  // Post samples outside the line enter as zero, which also leaves them out of Epost.
+  for (genvar copy = 0; copy <= LAGS; copy++) begin : g_post_copy
+    (* keep *) always_ff @(posedge operand_clk) begin
+      if (!operand_post_inside) begin
+        w_op_post[copy] <= '0;
+      end else if (operand_post_high) begin
+        w_op_post[copy] <= cap_data[3];
+      end else begin
+        w_op_post[copy] <= cap_data[2];
+      end
     end
   end
 
