@@ -94,8 +94,15 @@ $(TRACKER_RUN)/4_cts.odb: $(TRACKER_RUN)/3_place.odb $(call sums,flow/mset_track
 $(TRACKER_RUN)/5_1_grt.odb: $(TRACKER_RUN)/4_cts.odb $(call sums,flow/mset_tracker/route.tcl)
 	$(TRACKER_ORFS) do-5_1_grt
 
-$(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_1_grt.odb
-	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb
+	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair with extracted parasitics on the routed database, which the
+# finishing stages then take as the routed result
+$(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb $(call sums,flow/mset_tracker/eco.tcl)
+	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TRACKER_RUN)/5_4_eco.odb $@
+	cp $(TRACKER_RUN)/5_4_eco.sdc $(TRACKER_RUN)/5_route.sdc
 
 $(TRACKER_RUN)/6_final.odb: $(TRACKER_RUN)/5_route.odb
 	$(TRACKER_ORFS) do-finish
@@ -177,6 +184,10 @@ signoff: $(TRACKER_FINAL).gds $(TOP_FINAL).gds
 	run tm2-tracker  python3 flow/check/tm2_spacing.py --allow-empty $(TRACKER_FINAL).gds; \
 	run outline-top     flow/check/outline_check.sh $(TOP_FINAL).odb; \
 	run outline-tracker flow/check/outline_check.sh $(TRACKER_FINAL).odb; \
+	run scan-tracker tb/scan/flush.sh mset_tracker $(TRACKER_FINAL).v; \
+	run scan-top     tb/scan/flush.sh mset_top $(TOP_FINAL).v $(TRACKER_FINAL).v; \
+	run xcheck-rtl   tb/xcheck/run.sh; \
+	run xcheck-final tb/xcheck/run.sh $(TOP_FINAL).v $(TRACKER_FINAL).v; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -1,10 +1,104 @@
 # =============================================================================
-# eco.tcl : tracker partition changes on the routed database
+# eco.tcl : tracker partition repair on the routed database
 # =============================================================================
 
-# A round of changes on 6_final.odb reads sign-off's parasitics for each
-# corner, opens incremental global routing, makes its edits (buffers, sizes
-# or straps), legalizes with detailed placement, destroys the wires of every
-# net whose pins moved, closes incremental routing, routes in detail, fills
-# and joins the supplies again. The frozen design's scripts stay as they
-# are; each round is written here as plain commands once it is decided.
+# Sizing and buffering with extracted parasitics on the routed partition.
+# Global-route parasitics read the partition's products and CORDIC stages
+# over a nanosecond worse than the tree's estimate, so repair waits for
+# extraction. Only the nets whose pins changed or moved are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Constraints and parasitics
+# -----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(TRACKER_SDC)
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Pins and places of every signal net, to find afterwards the nets whose
+# wires no longer fit.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+remove_fillers
+source $::env(PROJECT_ROOT)/flow/mset_tracker/route.tcl
+global_route -start_incremental
+set before [net_pins $block]
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+global_connect
+
+set after [net_pins $block]
+set touched 0
+dict for {name entries} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 650 "$touched nets to route again"
+global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Result
+# -----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
