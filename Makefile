@@ -98,11 +98,21 @@ $(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb
 	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair with extracted parasitics on the routed database, which the
-# finishing stages then take as the routed result
+# finishing stages then take as the routed result. The stage stops in its
+# detailed routing with DRT-1010 (non-orthogonal Metal2 wires left on nets
+# that it did not reroute), so it runs only with TRACKER_ECO=1 and the
+# routed database goes to finishing as it is.
+TRACKER_ECO ?= 0
+
+ifeq ($(TRACKER_ECO),1)
 $(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb $(call sums,flow/mset_tracker/eco.tcl)
 	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(TRACKER_RUN)/5_4_eco.odb $@
 	cp $(TRACKER_RUN)/5_4_eco.sdc $(TRACKER_RUN)/5_route.sdc
+else
+$(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb
+	$(TRACKER_ORFS) do-5_route do-5_route.sdc
+endif
 
 $(TRACKER_RUN)/6_final.odb: $(TRACKER_RUN)/5_route.odb
 	$(TRACKER_ORFS) do-finish
@@ -135,6 +145,15 @@ $(TRACKER)/mset_tracker_placed.png: $(TRACKER_RUN)/3_place.odb $(call sums,flow/
 	$(TRACKER_ORFS) 3_place.odb.def
 	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/common/layout_image.py \
 	  -rd defin=$(TRACKER_RUN)/3_place.odb.def -rd png=$@ -rd width=1500 -rd height=1010 \
+	  -rd lefs="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)"
+
+# Picture of the routed partition
+.PHONY: image-tracker-routed
+image-tracker-routed: $(TRACKER)/mset_tracker_routed.png
+
+$(TRACKER)/mset_tracker_routed.png: $(TRACKER_RUN)/6_final.odb $(call sums,flow/common/layout_image.py)
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/common/layout_image.py \
+	  -rd defin=$(TRACKER_RUN)/6_final.def -rd png=$@ -rd width=1500 -rd height=1010 \
 	  -rd lefs="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)"
 
 # Constraints and taps of the partition on its globally placed database.

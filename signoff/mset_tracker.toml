@@ -71,3 +71,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_recip"]
+reason = "the reciprocal of the phase step serves only the Newton step of LAGS = 1; at LAGS = 2 the lag comes from the phase comparison"
+
+[[allow]]
+what   = "unread_input"
+names  = ["seed_data[0]", "seed_data[1]", "seed_data[2]", "seed_data[3]", "seed_data[4]", "seed_data[5]", "seed_data[6]", "seed_data[7]"]
+reason = "a lateral seed sets only the whole-sample lag of the first pass, so its eight fraction bits are not read"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer or test multiplexer; the port stands for the scan interface, which the top's reset synchronizers use"

@@ -113,6 +113,11 @@ export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 
+# As in the partition, the repair in the global-route step is skipped. Its
+# parasitics are no nearer extraction than the tree's estimate, and at the
+# partition it stopped with DRT-9419.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
