@@ -167,8 +167,8 @@ The findings are listed below with their fixes.
        frame that were still being tracked lost their lateral seeds.
      - serious
      - Each line carries a first-group tag, and validity is kept for each bank
-       and slot. It is set by the line's last window result, and a frame start
-       clears nothing (*Mayenne-SET tracker partition*, 3.2.2, and
+       and slot as a count of the windows that its latest line has written.
+       A window-0 write restarts the count, and a frame start clears nothing (*Mayenne-SET tracker partition*, 3.2.2, and
        *Mayenne-SET tracking arithmetic*, 2.8).
      - ``frames``, whose second frame starts while the lines of the first are
        still tracked, against the model (passes).

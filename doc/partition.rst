@@ -35,7 +35,7 @@ seed_window         out   6      window index of the request
 seed_bank           out   1      bank to read (the previous group's)
 seed_rsp            in    1      pulse: response to the one outstanding request
 seed_data           in    16     lateral displacement
-seed_ok             in    1      the bank and slot hold a complete line
+seed_ok             in    1      the requested window is written
 disp_valid          out   1      pulse: one window result
 disp_window         out   6      window index
 disp_bank           out   1      the line's bank
