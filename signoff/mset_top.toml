@@ -60,7 +60,7 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # die corners and the middle of the south edge, each on its net's TopMetal2
 # ring. The grid script prints these points (FLW-0633).
 [power]
-sources.VDD = [["TopMetal2",    6.24,    6.24], ["TopMetal2", 1995.36,    6.24], ["TopMetal2", 3984.48,    6.24],
-               ["TopMetal2",    6.24, 2843.88], ["TopMetal2", 3984.48, 2843.88]]
-sources.VSS = [["TopMetal2",   22.24,   22.24], ["TopMetal2", 1995.36,   22.24], ["TopMetal2", 3968.48,   22.24],
-               ["TopMetal2",   22.24, 2827.88], ["TopMetal2", 3968.48, 2827.88]]
+sources.VDD = [["TopMetal2",    6.24,    6.24], ["TopMetal2", 2065.44,    6.24], ["TopMetal2", 4124.64,    6.24],
+               ["TopMetal2",    6.24, 2942.16], ["TopMetal2", 4124.64, 2942.16]]
+sources.VSS = [["TopMetal2",   22.24,   22.24], ["TopMetal2", 2065.44,   22.24], ["TopMetal2", 4108.64,   22.24],
+               ["TopMetal2",   22.24, 2926.16], ["TopMetal2", 4108.64, 2926.16]]

@@ -49,8 +49,14 @@ export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 # floorplan.tcl derives the die from the partition outline before
 # initialize_floorplan and places every macro, fence and pin after it, so
 # the macro placer skips.
+#
+# Beside each SRAM only the escape strip is open below Metal5, and every
+# east-west wire of the spine (about 660 partition port nets from each side
+# and the through bus) crosses the SRAMs near the centre. With a 70 um strip
+# global routing overflowed there and detoured across the partitions, so the
+# strip is 170 um.
 export CHANNEL_WIDTH = 50
-export ESCAPE_STRIP  = 70
+export ESCAPE_STRIP  = 170
 export EDGE_MARGIN   = 40
 export DIE_ASPECT    = 1.4
 export CORE_INSET    = 30

@@ -2,12 +2,15 @@
 # route.tcl : top level global routing capacity
 # =============================================================================
 
-# Crowded Metal2 slows detailed routing most, so it keeps the largest
-# reserve. These stand here rather than at the floorplan, where the placer
-# would read them as congestion.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+# The spine carries the partitions' ports, the through bus and the buffers'
+# wiring east and west on Metal3 and Metal5 alone, about 800 tracks at the
+# partition reserve of 0.65 and 0.50, and global routing overflowed there
+# and detoured across the partitions. The top's cells are sparse, so it
+# keeps a small reserve on every layer. These stand here rather than at the
+# floorplan, where the placer would read them as congestion.
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.10
 set_routing_layers -signal Metal2-TopMetal1
 
 # -----------------------------------------------------------------------------

@@ -102,13 +102,33 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     return result;
   endfunction
 
+  // PATH may hold '*', which stands for any run of characters, because a
+  // flattened netlist renames the instances between the partition and the
+  // macro (u_u_pre_lo.u_macro for u_pre_lo.u_macro).
   function automatic bit path_matches(input string path, input string pattern);
-    if (pattern.len() == 0 || pattern.len() > path.len())
+    int    position;
+    int    start;
+    int    found;
+    string part;
+    if (pattern.len() == 0)
       return 1'b0;
-    for (int i = 0; i + pattern.len() <= path.len(); i++)
-      if (path.substr(i, i + pattern.len() - 1) == pattern)
-        return 1'b1;
-    return 1'b0;
+    position = 0;
+    start = 0;
+    for (int i = 0; i <= pattern.len(); i++)
+      if (i == pattern.len() || pattern.getc(i) == "*") begin
+        if (i > start) begin
+          part = pattern.substr(start, i - 1);
+          found = -1;
+          for (int j = position; j + part.len() <= path.len() && found < 0; j++)
+            if (path.substr(j, j + part.len() - 1) == part)
+              found = j;
+          if (found < 0)
+            return 1'b0;
+          position = found + part.len();
+        end
+        start = i + 1;
+      end
+    return 1'b1;
   endfunction
 
   task automatic add_fault(input string entry, input string path);
