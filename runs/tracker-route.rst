@@ -32,19 +32,23 @@ Sign-off then read the routed partition far worse than any estimate had:
 
 On the worst path the operand flop drives 0.356 pF and a ``sg13g2_buf_1``
 further on drives 0.312 pF, 1.4 ns and 3.1 ns of delay. The same database
-with the flow's placement estimate reads -0.49 ns. The estimate uses the
-kit's layer capacitances, and extraction finds about 2.2 times as much wire
-capacitance, half of it coupling:
+with the flow's placement estimate reads -0.49 ns. Per unit of length the
+extraction agrees with the kit's estimate (569 pF over 3.02 m of wire at the
+slow corner, 0.19 fF/um against 0.17 fF/um estimated at nominal), but the
+critical nets are routed far longer than their placement estimate:
 
 .. code-block:: text
 
    net19096           estimate 0.252 pF wire    extracted 0.551 pF
    sram_clock_trunk   extracted 0.348 pF to ground, 0.395 pF coupling, 3125 ohm
 
-Placement, the tree and every repair therefore saw long nets at half their
-load and left them unbuffered. The nets are long because the correlators'
-and the energies' logic is spread around the macros. Flop centroids of the
-routed partition (core 1,848 x 1,232 um) show it:
+The correlators' and the energies' logic is spread over the logic band, the
+middle band and the side strips, so their nets cross the macro rows, which
+block Metal1 to Metal4 and leave Metal5 under the grid's straps. Such a net
+goes round a macro or through the 40 um gap between the two of a row.
+Net19096 has loads at y 572 and y 985 to 992 um, on both sides of the near
+macro row. Flop centroids of the routed partition (core 1,848 x 1,232 um)
+show the spread:
 
 .. code-block:: text
 
@@ -74,13 +78,16 @@ finishing without it.
 Run tracker-r9-calibrated
 =========================
 
-The flow's estimate now uses the kit's layer capacitances times 2.2
-(``flow/common/layer_rc.tcl``). From the r8 floorplan, resizing after
+Read first as a fault of the estimate, the difference led to a run with the
+kit's layer capacitances times 2.2. From the r8 floorplan, resizing after
 placement inserted 11,804 buffers, the SRAM branch led by 0.82 to 0.95 ns
 at the slow corner and 0.05 to 0.17 ns at the fast one, and global routing
 had no overflow. The estimate at global route read -2.82 ns, TNS -506 ns,
 in the energies' squares and the products. The run was stopped before
-detailed routing, to free the cores for the top.
+detailed routing, to free the cores for the top. The sign-off figures of
+r8 then showed that the capacitance per unit of length is the kit's, and
+the factor was withdrawn. The top's run top-r5 was placed and its tree
+built while the factor stood.
 
 Figures before and after
 ========================
@@ -97,5 +104,5 @@ Detailed-route violations           n/a            0              not run
 =================================== ============== ============== ==============
 
 What the sign-off run of r8 passed and missed is in ``signoff/pending`` and
-in the run table. Not checked: the estimate's factor of 2.2 rests on two
-nets and the worst path; it has not been fitted layer by layer.
+in the run table. The next pass has to keep each correlator's and the
+energies' logic on one side of the macro rows.

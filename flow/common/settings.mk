@@ -52,10 +52,6 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/l
 # covers the shift paths. Sign-off holds them by case analysis.
 export SCAN_CONTROLS_FREE = 1
 
-# Wire parasitics for every estimate, fitted to extraction on the routed
-# partition.
-export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
-
 # The platform's tracks miss the cells' grid: these pitches fit it.
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 

@@ -124,6 +124,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route.tcl
 # partition it stopped with DRT-9419.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Global routing still leaves overflow beside the strain SRAM, where its
+# pin edge meets the spine's east-west wiring, so its guides go to the
+# detailed router as they are.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------

@@ -163,20 +163,23 @@ foreach inst $partitions x [list $west_x $east_x $west_x $east_x] \
 # Seed and strain SRAMs
 # -----------------------------------------------------------------------------
 
-# Both stand beside the central channel, which continues between them. The
-# seed SRAM hangs from the north row with its pins down, and the strain SRAM
-# stands on the south row with its pins up, each on whole rows.
+# Both stand beside the central channel, which continues between them, and
+# both hang from the north row with their pins down, on whole rows. The
+# escape strip below them then runs the whole width of the spine on every
+# layer. With one SRAM on each row the open bands did not meet, and every
+# east-west wire had to change band inside the 50 um channel, where global
+# routing overflowed. The partitions' pins lie between 632 and 1,276 um of
+# their width, clear of both SRAMs.
 set seed_x   [grid_snap [expr {$channel_west - $sram_width}] $site_width floor]
 set strain_x [grid_snap $channel_east $site_width ceil]
-set seed_y   [expr {$core_y0 + [grid_snap [expr {$spine_top - $sram_height - $core_y0}] $row_height floor]}]
-set strain_y [expr {$core_y0 + [grid_snap [expr {$spine_bottom - $core_y0}] $row_height ceil]}]
+set sram_y   [expr {$core_y0 + [grid_snap [expr {$spine_top - $sram_height - $core_y0}] $row_height floor]}]
 
-place_fixed $seed_sram   $seed_x   $seed_y   R0
-place_fixed $strain_sram $strain_x $strain_y MX
+place_fixed $seed_sram   $seed_x   $sram_y R0
+place_fixed $strain_sram $strain_x $sram_y R0
 
 # Partition pins must not lie behind an SRAM's far edge, where no wire
 # reaches them
-foreach sram [list $seed_sram $strain_sram] row_y [list $spine_top $spine_bottom] {
+foreach sram [list $seed_sram $strain_sram] row_y [list $spine_top $spine_top] {
   set box [$sram getBBox]
   set blocked 0
   foreach inst $partitions {

@@ -77,8 +77,8 @@ gds-top:   $(TOP_RUN)/6_final.gds
 $(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/clock.tcl flow/common/early_clock.tcl)
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
-$(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb $(call sums,flow/mset_top/route.tcl)
-	$(TOP_ORFS) do-5_1_grt
+$(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb $(call sums,flow/mset_top/route.tcl flow/mset_top/global_route.tcl)
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 $(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -6,11 +6,10 @@
 # wiring east and west on Metal3 and Metal5 alone, about 800 tracks at the
 # partition reserve of 0.65 and 0.50, and global routing overflowed there
 # and detoured across the partitions. The top's cells are sparse, so it
-# keeps a small reserve on every layer. These stand here rather than at the
+# keeps only a token reserve, and the detailed router settles what global
+# routing leaves over (GLOBAL_ROUTE_ARGS). These stand here rather than at the
 # floorplan, where the placer would read them as congestion.
-set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.10
+set_global_routing_layer_adjustment Metal2-TopMetal1 0.05
 set_routing_layers -signal Metal2-TopMetal1
 
 # -----------------------------------------------------------------------------

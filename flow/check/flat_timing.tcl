@@ -1,0 +1,184 @@
+# =============================================================================
+# flat_timing.tcl : setup and hold across the partitions and the top
+# =============================================================================
+
+# Run by flat_timing.sh, one corner and one mode a session.
+
+set corner    $::env(FT_CORNER)
+set mode      $::env(FT_MODE)
+set instances $::env(FT_INSTANCES)
+set dry_run   [expr {$::env(FT_TOP_SPEF) eq ""}]
+
+proc fail {message} {
+  puts "FLAT FAIL: $message"
+  exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Libraries of the corner
+# -----------------------------------------------------------------------------
+
+# Standard cells from the flow's platform, which sign-off also reads
+switch $corner {
+  slow {
+    set cells sg13g2_stdcell_slow_1p08V_125C
+    set srams slow_1p08V_125C
+  }
+  fast {
+    set cells sg13g2_stdcell_fast_1p32V_m40C
+    set srams fast_1p32V_m55C
+  }
+  default {
+    fail "unknown corner $corner"
+  }
+}
+read_liberty $::env(FT_CELL_LIBS)/$cells.lib
+foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$srams.lib
+}
+
+# -----------------------------------------------------------------------------
+# Netlists, linked flat
+# -----------------------------------------------------------------------------
+
+# The partition's netlist comes first so that mset_tracker is a module, never
+# a black box.
+read_verilog $::env(FT_TRACKER_NETLIST)
+read_verilog $::env(FT_TOP_NETLIST)
+if {![link_design -no_black_boxes mset_top]} {
+  fail "mset_top does not link"
+}
+foreach name $instances {
+  set inst [get_cells -quiet $name]
+  if {![llength $inst] || [get_property $inst ref_name] ne "mset_tracker"
+      || ![get_property $inst is_hierarchical]} {
+    fail "$name is not a linked mset_tracker"
+  }
+}
+if {[llength [get_cells -hierarchical -filter "ref_name == mset_tracker"]] != [llength $instances]} {
+  fail "the netlist holds another count of mset_tracker than $instances"
+}
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+
+if {$dry_run} {
+  puts "FLAT NOTE: DRY RUN, no parasitics read; wires count as ideal"
+} else {
+  if {![read_spef $::env(FT_TOP_SPEF)]} {
+    fail "$::env(FT_TOP_SPEF) does not read"
+  }
+  foreach name $instances {
+    if {![read_spef -path $name $::env(FT_TRACKER_SPEF)]} {
+      fail "$::env(FT_TRACKER_SPEF) does not read for $name"
+    }
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
+    fail "the parasitic annotation report gives no count"
+  }
+  if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial] || $partial} {
+    fail "drivers with partly annotated nets, or no count of them"
+  }
+
+  # A driver whose net reaches no load has no wire to extract (unused
+  # inputs, clock-tree dummy loads); any other counts as a failure.
+  set unannotated {}
+  set skipped 0
+  foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      fail "unannotated driver $name is not found"
+    }
+    set loads 0
+    if {$net ni {{} NULL}} {
+      incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+      lappend unannotated $name
+    } else {
+      incr skipped
+    }
+  }
+  puts "FLAT NOTE: $listed unannotated drivers, $skipped of them with no load"
+  if {[llength $unannotated]} {
+    fail "[llength $unannotated] nets with loads carry no parasitics: [lrange $unannotated 0 9]"
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Constraints of the mode
+# -----------------------------------------------------------------------------
+
+# The top's SDC as sign-off reads it: scan controls held, and the SRAM clock
+# offset taken from the tree, not from the ideal latency that stands in for it
+# before the tree is built.
+unset -nocomplain ::env(SCAN_CONTROLS_FREE)
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $::env(FT_CORNER_NAME) SIGNOFF_ROLE $corner] {
+  set ::env($name) $value
+  set ::$name $value
+}
+set ::clock_tree_built [expr {$::env(FT_CLOCKS) eq "propagated"}]
+read_sdc constraints/mset_top.$mode.sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+} else {
+  # Ideal clocks: the partitions' macros get the offset that their own SDC
+  # gives them before the tree exists.
+  set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_2P_512x32_c2_bm_bist"]
+  set_clock_latency -0.9 [get_pins -of_objects $srams -filter "lib_pin_name =~ *CLK"]
+  puts "FLAT NOTE: ideal clocks, SRAM clock pins at -0.9 ns"
+}
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+
+set title "Flat timing, mode $mode, corner $corner"
+if {$dry_run} {
+  append title ", DRY RUN without parasitics"
+}
+puts "\n$title\n"
+check_setup -verbose
+
+# Summary, then the worst path of each group and the worst endpoints
+set failed 0
+set lines {}
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack_cmd $side]
+  set total [sta::total_negative_slack_cmd $side]
+  lappend lines [format "FLAT %-5s %-4s %-5s WNS %9.3f ns  TNS %10.3f ns" $mode $corner $check \
+    [expr {$worst * 1e9}] [expr {$total * 1e9}]]
+  if {$worst < 0} {
+    set failed 1
+  }
+}
+puts [join $lines \n]
+foreach side {max min} {
+  report_checks -path_delay $side -group_path_count 1 -digits 3 -fields {slew cap fanout} \
+    -format full_clock_expanded
+  report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -digits 3 -format end
+}
+puts [join $lines \n]
+
+if {$failed} {
+  puts "FLAT FAIL: negative slack in mode $mode at the $corner corner"
+  exit 1
+}
+if {$dry_run} {
+  puts "FLAT DRY RUN: mode $mode, corner $corner, no negative slack without parasitics"
+  exit 0
+}
+puts "FLAT PASS: mode $mode, corner $corner"
+exit 0
