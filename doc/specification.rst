@@ -371,17 +371,26 @@ channel.
 Quantity                     Value                                  Basis
 ============================ ====================================== ============
 Partition die                1,868.16 x 1,254.54                    LEF
-Die width                    3,990.72                               derived
-Die height                   2,850.54                               derived
-Aspect ratio                 3,990.72 / 2,850.54 = 1.40             requirement
+Die width                    4,130.88                               derived
+Die height                   2,950.50                               derived
+Aspect ratio                 4,130.88 / 2,950.50 = 1.40             requirement
 Central channel              50                                     requirement
-Spine                        about 261 (SRAM 191.34 + 70 strip)     derived
-Top standard cells           183,648 um² (8,270 cells placed)       placement
+Spine                        361.34 (SRAM 191.34 + 170 strip)       derived
 ============================ ====================================== ============
 
 The top's flow derives the die from the partition abstract: two partition
 widths, the channel and a margin of at least 40 um each side, then the width
 is raised to 1.4 times the height.
+
+Both SRAMs hang from the north partition row with their pins down, the seed
+SRAM west of the central channel and the strain SRAM east of it. Below
+Metal5 the spine is open only in the escape strip under them, and every
+east-west wire of the spine crosses the SRAMs near the centre: the
+partitions' ports (about 330 nets each) and the through bus. A 70 um strip,
+and an arrangement with one SRAM on each row, overflowed in global routing (run
+record *Top level clock tree and routing*), so the strip is 170 um and runs the whole width. The
+partitions' pins lie between 632 and 1,276 um of their width, clear of the
+SRAMs.
 
 Sizes
 =====

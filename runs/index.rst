@@ -28,11 +28,38 @@ tracker-r6-quality        tracker   repaired -0.42     -12.4    0 viol.   n/a   
 top-r1                    top       placed   -2.97     -270.2   n/a       n/a   not run     8,182 / 180,097
 top-r1-repair             top       repaired +0.06     0        n/a       n/a   not run     see record
 top-r2                    top       repaired -0.27     -12.7    -2.44     n/a   not run     8,270 / 183,648
+tracker-r7-tree           tracker   tree     -0.56     -35.0    -0.10     0     not run     global route stopped, DRT-9419
+tracker-r8-copies         tracker   GDS      -5.40     -293.2   -0.82     0     0           63,168 / 874,218, sign-off
+tracker-r8-eco            tracker   stopped  n/a       n/a      n/a       n/a   n/a         DRT-1010 in rerouting
+tracker-r9-calibrated     tracker   grt      -2.82     -506.5   -0.16     0     not run     estimate only, withdrawn
+top-r3                    top       grt      n/a       n/a      n/a       large not run     stopped, 70 um strip
+top-r4                    top       grt      n/a       n/a      n/a       3,055 not run     stopped, SRAMs apart
+top-r5                    top       see rec. see rec.  see rec.  see rec.  97    see rec.    runs/top-route.rst
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
-Global routing, detailed routing and DRC have not been run, so overflow and
-DRC count are "n/a" and "not run". Runs r5 and r6 give the functional-mode
+Up to top-r2, global routing, detailed routing and DRC had not been run,
+so overflow and DRC count are "n/a" and "not run". From tracker-r7 on the
+clocks are propagated; tracker-r8 is timed by sign-off on the extracted
+routed partition, the others by the flow's estimate with the scan controls
+held. Overflow counts gcells over capacity after global routing (top-r4
+counts the congestion report's entries after 20 iterations). Runs r5 and r6 give the functional-mode
 recheck with the scan controls held; the flow's own report, which leaves
 them free, read -0.27 ns and -0.21 ns. The top-r2 WNS leaves out the scan
 inputs into the partitions (-1.25 ns, test-only paths timed through the
 partition's view); its hold figure is before the clock tree.
+
+Records
+=======
+
+The records below give the cause, the fix and the figures of each run.
+
+.. toctree::
+   :maxdepth: 1
+
+   tracker-size
+   tracker-placement
+   top-placement
+   tracker-clock-tree
+   tracker-route
+   top-route
+   mutants
