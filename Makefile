@@ -207,6 +207,9 @@ signoff: $(TRACKER_FINAL).gds $(TOP_FINAL).gds
 	run scan-top     tb/scan/flush.sh mset_top $(TOP_FINAL).v $(TRACKER_FINAL).v; \
 	run xcheck-rtl   tb/xcheck/run.sh; \
 	run xcheck-final tb/xcheck/run.sh $(TOP_FINAL).v $(TRACKER_FINAL).v; \
+	run flat-timing  flow/check/flat_timing.sh; \
+	run ir-instances flow/check/ir_instances.sh --tracker-odb $(TRACKER_FINAL).odb \
+	  --tracker-spef $(TRACKER_FINAL).spef --top-odb $(TOP_FINAL).odb --top-spef $(TOP_FINAL).spef; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

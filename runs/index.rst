@@ -63,3 +63,4 @@ The records below give the cause, the fix and the figures of each run.
    tracker-route
    top-route
    mutants
+   macro-power

@@ -4,13 +4,14 @@ SRAM power added for the IR analysis
 
 .. sectnum::
 
-Run ir-r1. The power virus (``+test=virus``) cannot keep every SRAM port
-busy, so the IR analysis adds to each macro its full-duty power less the
-lowest virus power that any instance of that macro draws. This record gives
-both figures at the typical corner (1.20 V, 25 C) and the resulting
-``power.macro_mw`` of each macro type. The instance figures come from the
-gate-level virus run of ``flow/check/ir_instances.sh`` and must be derived
-again on the final databases, since they follow the layout's netlist.
+Runs ir-r1 and ir-r2. The power virus (``+test=virus``) cannot keep every
+SRAM port busy, so the IR analysis adds to each macro its full-duty power
+less the lowest virus power that any instance of that macro draws. This
+record gives both figures at the typical corner (1.20 V, 25 C) and the
+resulting ``power.macro_mw`` of each macro type. The instance figures come
+from the gate-level virus run of ``flow/check/ir_instances.sh`` and must be
+derived again on the final databases, since they follow the layout's
+netlist.
 
 Full duty
 =========
@@ -41,10 +42,13 @@ Power is computed by OpenSTA inside OpenROAD from the typical Liberty, the
 placement-estimated wire load and the activity of each instance over the
 virus run's power window (26,882 to 293,439 ns, from ``FIGURE
 power_from_ns`` and ``power_to_ns``). The activity file annotates every
-pin of each partition instance and of the top. The inputs were the
-partition's clock-tree database (``4_cts.odb``) and the top's placed
-database (``3_place.odb``) as they stood for run ir-r1, so the figures are
-preliminary.
+pin of each partition instance and of the top. Run ir-r1 read the
+partition's clock-tree database (``4_cts.odb``) with estimated wires and the
+top's placed database (``3_place.odb``). Run ir-r2 read the routed partition
+(``6_final.odb`` with its extracted ``6_final.spef``) and the top after global
+routing (``5_1_grt.odb``), each with its own gate-level virus run. Both runs
+gave the same macro figures to 0.1 uW, since a macro's power follows its pins'
+activity and hardly its wires.
 
 The table lists each 2P macro in microwatts.
 
@@ -72,9 +76,18 @@ RM_IHPSG13_2P_512x32_c2_bm_bist   9.40         0.461, u_tracker0 ``u_pre_lo``  8
 RM_IHPSG13_1P_512x32_c2_bm_bist   5.71         0.017, ``u_seed_buffer``        5.70
 ================================= ============ =============================== =================
 
-With these adders the four partitions draw 77.7 to 78.9 mW each and the die
-334.3 mW in the IR analysis of run ir-r1, against 42.0 to 43.1 mW and
-9.8 mW of virus power alone.
+The next table gives the power that the IR analysis then carries.
+
+======== ============================ ============================ =============
+Run      Partition, virus (mW)        Partition, with adders (mW)  Die (mW)
+======== ============================ ============================ =============
+ir-r1    42.0 to 43.1                 77.7 to 78.9                 334.3
+ir-r2    46.2 to 47.4                 81.9 to 83.2                 363.8
+======== ============================ ============================ =============
+
+The top's own cells draw 9.8 mW (ir-r1) and 22.2 mW (ir-r2, with its clock
+tree). Sign-off's power check of the partition alone reads 42.8 mW for the
+same routed layout, in line with ir-r2's instances at their wire loads.
 
 Caveat
 ======
@@ -91,7 +104,8 @@ conservative by at most the spread between instances, 0.25 mW per macro.
 Not checked
 ===========
 
-The figures are not yet from the routed databases or extracted parasitics.
-Whether sign-off's own power calculation shares the independence
-assumption has not been checked, so ``macro_mw`` must be derived from the
-same run that sign-off judges.
+The top was not yet routed or extracted in either run. Sign-off's power
+check of the partition reports 1.97 mW for its four macros, close to
+u_tracker0's 2.30 mW here, which suggests that it shares the independence
+assumption; this has not been confirmed, so ``macro_mw`` must be derived
+again from the run that sign-off judges.

@@ -59,7 +59,12 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # Supply enters only at the five taps that the chip floorplan fixes, the four
 # die corners and the middle of the south edge, each on its net's TopMetal2
 # ring. The grid script prints these points (FLW-0633).
+# Each macro is judged at no less than full duty: its typical full-duty power
+# less the lowest power that the virus gives any instance of it (run record
+# "SRAM power added for the IR analysis").
 [power]
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 8.94
+macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 5.70
 sources.VDD = [["TopMetal2",    6.24,    6.24], ["TopMetal2", 2065.44,    6.24], ["TopMetal2", 4124.64,    6.24],
                ["TopMetal2",    6.24, 2942.16], ["TopMetal2", 4124.64, 2942.16]]
 sources.VSS = [["TopMetal2",   22.24,   22.24], ["TopMetal2", 2065.44,   22.24], ["TopMetal2", 4108.64,   22.24],

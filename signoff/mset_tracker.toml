@@ -90,3 +90,13 @@ reason = "a lateral seed sets only the whole-sample lag of the first pass, so it
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "the partition has no reset synchronizer or test multiplexer; the port stands for the scan interface, which the top's reset synchronizers use"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Each macro is judged at no less than full duty: its typical full-duty power
+# less the lowest power that the virus gives any instance of it (run record
+# "SRAM power added for the IR analysis").
+[power]
+macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 8.94

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# flat_timing.sh : flat setup and hold of the top with its partitions
+# flat_timing.sh : flat setup and hold across the hierarchy
 # =============================================================================
 
 set -uo pipefail
@@ -14,7 +14,7 @@ modes="func mbist shift"
 corners="slow fast"
 clocks=propagated
 dry_run=0
-out=build/irdrop/flat_timing
+out=build/check/flat_timing
 
 usage() {
   cat <<EOF

@@ -66,12 +66,27 @@ if {[llength [get_cells -hierarchical -filter "ref_name == mset_tracker"]] != [l
 if {$dry_run} {
   puts "FLAT NOTE: DRY RUN, no parasitics read; wires count as ideal"
 } else {
-  if {![read_spef $::env(FT_TOP_SPEF)]} {
-    fail "$::env(FT_TOP_SPEF) does not read"
-  }
+  # A SPEF object that the netlist lacks means the two come from different
+  # layouts, or a netlist without its diodes.
+  set reads [list [list "" $::env(FT_TOP_SPEF)]]
   foreach name $instances {
-    if {![read_spef -path $name $::env(FT_TRACKER_SPEF)]} {
-      fail "$::env(FT_TRACKER_SPEF) does not read for $name"
+    lappend reads [list $name $::env(FT_TRACKER_SPEF)]
+  }
+  foreach read $reads {
+    lassign $read path spef
+    sta::redirect_string_begin
+    set status [catch {
+      if {$path eq ""} {
+        read_spef $spef
+      } else {
+        read_spef -path $path $spef
+      }
+    } result]
+    set text [sta::redirect_string_end]
+    set missing [regexp -all -line {not found} $text]
+    if {$status || !$result || $missing} {
+      puts [join [lrange [split $text \n] 0 9] \n]
+      fail "$spef does not read cleanly[expr {$path eq "" ? "" : " for $path"}]: $missing objects not found"
     }
   }
   sta::redirect_string_begin
@@ -80,8 +95,12 @@ if {$dry_run} {
   if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> listed]} {
     fail "the parasitic annotation report gives no count"
   }
-  if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial] || $partial} {
-    fail "drivers with partly annotated nets, or no count of them"
+  if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+    fail "the parasitic annotation report gives no count of partly annotated drivers"
+  }
+  if {$partial} {
+    puts [string range $annotation [string first "partially unannotated" $annotation] end]
+    fail "$partial drivers have partly annotated nets"
   }
 
   # A driver whose net reaches no load has no wire to extract (unused
@@ -111,7 +130,7 @@ if {$dry_run} {
       incr skipped
     }
   }
-  puts "FLAT NOTE: $listed unannotated drivers, $skipped of them with no load"
+  puts "FLAT NOTE: $listed unannotated drivers, $skipped of them with no load, $partial partly annotated"
   if {[llength $unannotated]} {
     fail "[llength $unannotated] nets with loads carry no parasitics: [lrange $unannotated 0 9]"
   }

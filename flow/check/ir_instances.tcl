@@ -2,8 +2,7 @@
 # ir_instances.tcl : static IR drop of each partition instance
 # =============================================================================
 
-# Run by ir_instances.sh, one stage a session (IR_STAGE): geometry and power
-# on the top, power and partition on the partition, then top on the top.
+# ir_instances.sh runs one stage (IR_STAGE) a session.
 
 set stage   $::env(IR_STAGE)
 set out_dir $::env(IR_OUT)
@@ -371,15 +370,23 @@ if {$stage eq "geometry"} {
     puts "IR NOTE: $rail taps $taps"
   }
 
-  # TopMetal1 to TopMetal2 vias over each partition, in top and partition
-  # coordinates; these feed the partition in its placement
+  # TopMetal1 to TopMetal2 vias on each partition's supply pins, in top and
+  # partition coordinates; these feed the partition in its placement. Vias of
+  # the top's own straps inside the partition's outline are left out.
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "mset_tracker"} {
       continue
     }
     set name [$inst getName]
-    set bbox [$inst getBBox]
     foreach rail $rails {
+      set pins {}
+      foreach mpin [[[$inst findITerm $rail] getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lassign [to_top $inst [$shape xMin] [$shape yMin]] x0 y0
+          lassign [to_top $inst [$shape xMax] [$shape yMax]] x1 y1
+          lappend pins [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+        }
+      }
       set points {}
       set id 0
       foreach swire [[$block findNet $rail] getSWires] {
@@ -396,7 +403,15 @@ if {$stage eq "geometry"} {
           }
           set x [expr {([$box xMin] + [$box xMax]) / 2}]
           set y [expr {([$box yMin] + [$box yMax]) / 2}]
-          if {$x <= [$bbox xMin] || $x >= [$bbox xMax] || $y <= [$bbox yMin] || $y >= [$bbox yMax]} {
+          set on_pin 0
+          foreach pin $pins {
+            lassign $pin x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+              set on_pin 1
+              break
+            }
+          }
+          if {!$on_pin} {
             continue
           }
           lassign [to_partition $inst $x $y] local_x local_y
@@ -707,6 +722,9 @@ if {$stage eq "top"} {
       lappend top_points [list $x $y [expr {$value * $scale}]]
       set top_worst [expr {max($top_worst, $value)}]
     }
+    if {$top_worst <= 0.0} {
+      fail "the top shows no drop on $rail"
+    }
     dict set top_drop $rail $top_worst
     write_map $out_dir/top/ir_top_$rail.png $top_points 0 0 [um [[$block getDieArea] xMax]] \
       [um [[$block getDieArea] yMax]] 8.0 $limit
@@ -742,6 +760,9 @@ if {$stage eq "top"} {
         set pin_worst [expr {max($pin_worst, $value)}]
       }
       set own [lindex [lsearch -inline -index 0 $result drop_$rail] 1]
+      if {$pin_worst <= 0.0 || $own eq "" || $own <= 0.0} {
+        fail "$name $rail has no drop from the top or no drop of its own"
+      }
       set sum [expr {($pin_worst + $own) * $scale}]
       set verdict [expr {$sum <= $limit ? "pass" : "FAIL"}]
       if {$sum > $limit} {
