@@ -60,3 +60,48 @@ The overflow shrank to about 830 gcells, each over by one or two tracks,
 next to the strain SRAM and the edge of ``u_tracker3``. With a token
 reserve of 0.05 it remained, so global routing passes its guides on with
 ``-allow_congestion`` and the detailed router settles the rest.
+
+Global routing, run by the top's own stage, ended with 97 gcells over
+(85 on Metal5) and 3.82 m of wire. Detailed routing then brought the
+violations down as follows, at about 1.5 minutes an iteration and 4 minutes
+for the later ones:
+
+.. code-block:: text
+
+   iteration   0     1     2     3     5    10    15    20    25    30    35  38
+   violations  24666 9234  8361  2263  674   230   77    58    38    16    7   3
+
+The pass was landed while the router was in its 39th iteration, so the top
+has no GDS yet, and its sign-off run, the TopMetal2 spacing of its GDS, its
+scan flush and the four-state simulation of its netlist have not been run.
+
+Checks on the globally routed top
+=================================
+
+Two of the project's own checks ran on the globally routed top, with its
+wires estimated, and the routed partition (run record *SRAM power added for
+the IR analysis* gives their power inputs). Flat timing across the
+hierarchy read the partition's own misses, -5.40 ns setup and -0.82 ns hold
+at the slow corner, and +1.97 ns setup and -0.68 ns hold at the fast one.
+The drop of each partition instance in its place, at 1.25 times the virus
+power, is given below.
+
+============ ====== ============ ============ ========== ========
+Instance     Rail   Top (mV)     Own (mV)     Sum (mV)   Limit
+============ ====== ============ ============ ========== ========
+u_tracker0   VDD    21.80        3.37         25.17      24.00
+u_tracker0   VSS    16.25        7.46         23.70      24.00
+u_tracker1   VDD    21.81        3.36         25.18      24.00
+u_tracker1   VSS    16.21        7.47         23.68      24.00
+u_tracker2   VDD    21.02        3.39         24.41      24.00
+u_tracker2   VSS    15.81        7.48         23.29      24.00
+u_tracker3   VDD    21.07        3.35         24.42      24.00
+u_tracker3   VSS    15.76        7.47         23.23      24.00
+============ ====== ============ ============ ========== ========
+
+The partitions stay within their share (7.5 mV at 1.25 times), and the
+top's drop at their pins exceeds its share of 16.5 mV on both rails. The
+top's own worst drop is 89.1 mV on VDD, in the spine near (1039, 1297) um,
+where the hclk tree's delay buffers and the partitions' antenna diodes
+stand. The top grid (TopMetal2 straps fed at five taps, TopMetal1 ring) is
+the next work on IR.

@@ -22,7 +22,7 @@ macro rows or pipeline the operand nets that cross them.
 
 Partition figures come from the sign-off run of commit `fe34972`'s flow on
 the database routed at commit `0074d6f` (run tracker-r8-copies, recorded in
-`runs/signoff.csv`). Top figures come from run top-r5 (`runs/top-route.rst`).
+`runs/signoff.csv`). Top figures come from run top-r5 (`runs/top-route.rst`), whose flow is that of commit `f005f55`; its placement and tree were built while the withdrawn wire-capacitance factor stood.
 Bench, coverage and mutant figures come from commit `34e54cf`, whose RTL is
 the current one. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV,
 the stated uncertainties and extracted parasitics, in every mode.
@@ -46,7 +46,11 @@ the stated uncertainties and extracted parasitics, in every mode.
 | Partition outline | 1.5:1, 54% at floorplan | core 1,848 x 1,228.5 um (1.504:1), 65.1% routed without fillers | `flow/check/outline_check.sh` |
 | Top outline | 1.4:1, channels at most 50 um | die 4,130.88 x 2,950.50 um (1.400:1), channels 49.92 um | `flow/check/outline_check.sh` |
 | Partition scan chains | flush through every chain | 4 chains of 1,078, 1,078, 1,078, 1,076 flops, pass | `tb/scan/flush.sh` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | partition has no TopMetal2 | `flow/check/tm2_spacing.py` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | partition has no TopMetal2; top not run (no GDS) | `flow/check/tm2_spacing.py` |
+| Top routing | no overflow, 0 violations | global 97 gcells over; detailed 3 violations at iteration 38, not finished | `runs/top-route.rst` |
+| IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail | VDD 24.4 to 25.2 mV, VSS 23.2 to 23.7 mV (top at the pins 15.8 to 21.8 mV), globally routed top | `flow/check/ir_instances.sh`, open |
+| Flat timing across the hierarchy | 0 ns | setup -5.40 ns, hold -0.82 ns slow; globally routed top | `flow/check/flat_timing.sh`, open |
+| SRAM full-duty power for IR | derived | 2P 8.94 mW, 1P 5.70 mW added per macro | `runs/macro-power.rst` |
 
 ## What is closed and what is open
 
@@ -70,12 +74,14 @@ Open, each with its figure in `signoff/pending`:
 - Partition size: 51,068 logic cells against 49,500.
 - Partition register correspondence: 151 registers whose next states the
   `rtl` check cannot match by name.
-- The top: its first pass was being routed when these figures were taken.
-  Global routing needed a wider spine and both SRAMs on the north row
-  (`runs/top-route.rst`) and left 97 gcells of overflow to the detailed
-  router. Its sign-off run, the TopMetal2 spacing of its GDS, its scan flush,
-  the four-state simulation on its netlist, flat timing and the IR drop of
-  each partition instance in its place have not been run on a routed top.
+- The top: global routing needed a wider spine and both SRAMs on the north
+  row (`runs/top-route.rst`) and left 97 gcells of overflow to the detailed
+  router, which was at 3 violations in its 39th iteration when this pass was
+  landed. The top has no GDS yet, so its sign-off run, the TopMetal2 spacing
+  of its GDS, its scan flush and the four-state simulation of its netlist
+  have not been run. Flat timing and the IR drop of each partition instance
+  ran on the globally routed top: the top's grid drops 89 mV in the spine at
+  1.25 times the virus power, and each instance's VDD sum is just over 2%.
 - The RTL is not frozen, since the partition's timing needs RTL or
   floorplan changes. CI does not run coverage yet.
 - The SDC sets no clock-path slew limit, so the project's own clock-slew
