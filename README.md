@@ -22,7 +22,7 @@ macro rows or pipeline the operand nets that cross them.
 
 Partition figures come from the sign-off run of commit `fe34972`'s flow on
 the database routed at commit `0074d6f` (run tracker-r8-copies, recorded in
-`runs/signoff.csv`). Top figures come from run top-r5 (`runs/top-route.rst`), whose flow is that of commit `f005f55`; its placement and tree were built while the withdrawn wire-capacitance factor stood.
+`runs/signoff.csv`). Top figures come from run top-r5 (`runs/top-route.rst`), built with the flow of commit `fe34972`, except that its placement and tree used the wire-capacitance factor that this commit withdrew.
 Bench, coverage and mutant figures come from commit `34e54cf`, whose RTL is
 the current one. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV,
 the stated uncertainties and extracted parasitics, in every mode.
