@@ -34,7 +34,7 @@ tracker-r8-eco            tracker   stopped  n/a       n/a      n/a       n/a   
 tracker-r9-calibrated     tracker   grt      -2.82     -506.5   -0.16     0     not run     estimate only, withdrawn
 top-r3                    top       grt      n/a       n/a      n/a       large not run     stopped, 70 um strip
 top-r4                    top       grt      n/a       n/a      n/a       3,055 not run     stopped, SRAMs apart
-top-r5                    top       droute   n/a       n/a      n/a       97    3 (it. 38)  not finished at landing
+top-r5                    top       droute   n/a       n/a      n/a       97    2 (it. 45)  not finished at landing
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,

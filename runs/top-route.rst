@@ -68,10 +68,11 @@ for the later ones:
 
 .. code-block:: text
 
-   iteration   0     1     2     3     5    10    15    20    25    30    35  38
-   violations  24666 9234  8361  2263  674   230   77    58    38    16    7   3
+   iteration   0     1     2     3     5    10    15    20    25    30    35  38  40-45
+   violations  24666 9234  8361  2263  674   230   77    58    38    16    7   3   2
 
-The pass was landed while the router was in its 39th iteration, so the top
+Its later iterations on the last two took about 7 minutes each, and the
+pass was landed while the router was in its 46th iteration, so the top
 has no GDS yet, and its sign-off run, the TopMetal2 spacing of its GDS, its
 scan flush and the four-state simulation of its netlist have not been run.
 

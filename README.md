@@ -47,7 +47,7 @@ the stated uncertainties and extracted parasitics, in every mode.
 | Top outline | 1.4:1, channels at most 50 um | die 4,130.88 x 2,950.50 um (1.400:1), channels 49.92 um | `flow/check/outline_check.sh` |
 | Partition scan chains | flush through every chain | 4 chains of 1,078, 1,078, 1,078, 1,076 flops, pass | `tb/scan/flush.sh` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | partition has no TopMetal2; top not run (no GDS) | `flow/check/tm2_spacing.py` |
-| Top routing | no overflow, 0 violations | global 97 gcells over; detailed 3 violations at iteration 38, not finished | `runs/top-route.rst` |
+| Top routing | no overflow, 0 violations | global 97 gcells over; detailed 2 violations from iteration 40, not finished at iteration 46 | `runs/top-route.rst` |
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail | VDD 24.4 to 25.2 mV, VSS 23.2 to 23.7 mV (top at the pins 15.8 to 21.8 mV), globally routed top | `flow/check/ir_instances.sh`, open |
 | Flat timing across the hierarchy | 0 ns | setup -5.40 ns, hold -0.82 ns slow; globally routed top | `flow/check/flat_timing.sh`, open |
 | SRAM full-duty power for IR | derived | 2P 8.94 mW, 1P 5.70 mW added per macro | `runs/macro-power.rst` |
@@ -76,8 +76,8 @@ Open, each with its figure in `signoff/pending`:
   `rtl` check cannot match by name.
 - The top: global routing needed a wider spine and both SRAMs on the north
   row (`runs/top-route.rst`) and left 97 gcells of overflow to the detailed
-  router, which was at 3 violations in its 39th iteration when this pass was
-  landed. The top has no GDS yet, so its sign-off run, the TopMetal2 spacing
+  router, which was at 2 violations from its 40th iteration on and still
+  routing in its 46th when this pass was landed. The top has no GDS yet, so its sign-off run, the TopMetal2 spacing
   of its GDS, its scan flush and the four-state simulation of its netlist
   have not been run. Flat timing and the IR drop of each partition instance
   ran on the globally routed top: the top's grid drops 89 mV in the spine at
