@@ -43,15 +43,32 @@ module energy_acc (
   // Squares
   // ---------------------------------------------------------------------------
 
-  logic signed [15:0] pre_i;
-  logic signed [15:0] pre_q;
-  logic signed [15:0] post_i;
-  logic signed [15:0] post_q;
+  // Each square is summed from its own partial products, about half the rows
+  // of a general product, with each neighbour pair folded into the diagonal.
+  // The sign bit weighs -2^15, so x^2 = u^2 - s u 2^16 + s 2^30 for the low
+  // bits u and the sign s. The negative term enters as the inverted u plus
+  // s 2^16, and 31 bits are exact since x^2 is at most 2^30.
+  function automatic logic [30:0] square(input logic [15:0] sample);
+    logic [14:0] low;
+    logic        sign;
+    logic [30:0] diagonal;
 
-  assign pre_i  = op_pre[15:0];
-  assign pre_q  = op_pre[31:16];
-  assign post_i = op_post[15:0];
-  assign post_q = op_post[31:16];
+    low  = sample[14:0];
+    sign = sample[15];
+
+    diagonal    = '0;
+    diagonal[0] = low[0];
+    for (int i = 1; i < 15; i++) begin
+      diagonal[2 * i]     = low[i] && !low[i - 1];
+      diagonal[2 * i + 1] = low[i] && low[i - 1];
+    end
+    diagonal[30] = sign;
+
+    square = diagonal + ({31{sign}} & {~low, 16'd0}) + {14'd0, sign, 16'd0};
+    for (int i = 0; i < 13; i++) begin
+      square = square + ({31{low[i]}} & (31'(low >> (i + 2)) << (2 * i + 3)));
+    end
+  endfunction
 
   logic square_clk;
 
@@ -62,26 +79,16 @@ module energy_acc (
     .gclk    (square_clk)
   );
 
-  // Each square is formed as two 16 x 8 halves, as in the complex products,
-  // and the halves are joined in the sum stage.
-  logic signed [23:0] square_pre_i_high;
-  logic signed [23:0] square_pre_i_low;
-  logic signed [23:0] square_pre_q_high;
-  logic signed [23:0] square_pre_q_low;
-  logic signed [23:0] square_post_i_high;
-  logic signed [23:0] square_post_i_low;
-  logic signed [23:0] square_post_q_high;
-  logic signed [23:0] square_post_q_low;
+  logic [30:0] square_pre_i;
+  logic [30:0] square_pre_q;
+  logic [30:0] square_post_i;
+  logic [30:0] square_post_q;
 
   always_ff @(posedge square_clk) begin
-    square_pre_i_high  <= pre_i * $signed(op_pre[15:8]);
-    square_pre_i_low   <= pre_i * $signed({1'b0, op_pre[7:0]});
-    square_pre_q_high  <= pre_q * $signed(op_pre[31:24]);
-    square_pre_q_low   <= pre_q * $signed({1'b0, op_pre[23:16]});
-    square_post_i_high <= post_i * $signed(op_post[15:8]);
-    square_post_i_low  <= post_i * $signed({1'b0, op_post[7:0]});
-    square_post_q_high <= post_q * $signed(op_post[31:24]);
-    square_post_q_low  <= post_q * $signed({1'b0, op_post[23:16]});
+    square_pre_i  <= square(op_pre[15:0]);
+    square_pre_q  <= square(op_pre[31:16]);
+    square_post_i <= square(op_post[15:0]);
+    square_post_q <= square(op_post[31:16]);
   end
 
   // ---------------------------------------------------------------------------
@@ -97,22 +104,12 @@ module energy_acc (
     .gclk    (sum_clk)
   );
 
-  // Each sum is at most 2^31 and never negative.
-  logic signed [32:0] full_sum_pre;
-  logic signed [32:0] full_sum_post;
-
-  assign full_sum_pre  = (33'(square_pre_i_high) <<< 8) + 33'(square_pre_i_low) + (33'(square_pre_q_high) <<< 8) + 33'(square_pre_q_low);
-  assign full_sum_post = (33'(square_post_i_high) <<< 8) + 33'(square_post_i_low) + (33'(square_post_q_high) <<< 8) + 33'(square_post_q_low);
-
-  logic unused_sign;
-  assign unused_sign = full_sum_pre[32] ^ full_sum_post[32];
-
   logic [31:0] sum_pre;
   logic [31:0] sum_post;
 
   always_ff @(posedge sum_clk) begin
-    sum_pre  <= full_sum_pre[31:0];
-    sum_post <= full_sum_post[31:0];
+    sum_pre  <= 32'(square_pre_i) + 32'(square_pre_q);
+    sum_post <= 32'(square_post_i) + 32'(square_post_q);
   end
 
   // ---------------------------------------------------------------------------
@@ -129,13 +126,8 @@ module energy_acc (
   );
 
   always_ff @(posedge acc_clk) begin
-    if (sum_first) begin
-      epre  <= 37'(sum_pre);
-      epost <= 37'(sum_post);
-    end else begin
-      epre  <= epre + 37'(sum_pre);
-      epost <= epost + 37'(sum_post);
-    end
+    epre  <= (sum_first ? 37'd0 : epre) + 37'(sum_pre);
+    epost <= (sum_first ? 37'd0 : epost) + 37'(sum_post);
   end
 
 endmodule

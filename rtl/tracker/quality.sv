@@ -143,6 +143,26 @@ module quality (
   // Shared multipliers
   // ---------------------------------------------------------------------------
 
+  // The square is summed from its own partial products, each pair u_i u_j
+  // once at 2^(i+j+1) and the diagonal u_i at 2^2i, about half the rows of a
+  // product. The neighbour pair u_(i-1) u_i falls in column 2i with u_i, and
+  // the two add up to u_i !u_(i-1) there and u_i u_(i-1) in the column above.
+  function automatic logic [31:0] square_of(input logic [15:0] value);
+    logic [31:0] diagonal;
+
+    diagonal    = '0;
+    diagonal[0] = value[0];
+    for (int i = 1; i < 16; i++) begin
+      diagonal[2 * i]     = value[i] && !value[i - 1];
+      diagonal[2 * i + 1] = value[i] && value[i - 1];
+    end
+
+    square_of = diagonal;
+    for (int i = 0; i < 14; i++) begin
+      square_of = square_of + ({32{value[i]}} & (32'(value >> (i + 2)) << (2 * i + 3)));
+    end
+  endfunction
+
   // The operands are registers that change between uses, so no select sits
   // in front of either multiplier. The right operand of the second use is
   // the low half of the product just formed.
@@ -175,7 +195,7 @@ module quality (
     end
   end
 
-  assign square  = square_operand * square_operand;
+  assign square  = square_of(square_operand);
   assign product = product_left * product_right;
 
   // ---------------------------------------------------------------------------
