@@ -210,6 +210,7 @@ module cordic_phase #(
     logic signed [17:0] next_x;
     logic signed [17:0] next_y;
     logic signed [17:0] next_z;
+    logic               z_lsb;
 
     if (s == 0) begin : g_first
       always_ff @(posedge stage_clk[s]) begin
@@ -217,11 +218,32 @@ module cordic_phase #(
         held_y <= turn_y;
         held_z <= turn_z;
       end
+
+      // Even start angle
+      always_ff @(posedge clk) begin
+        if (rst_n && stage_enable[s]) begin
+          assert (turn_z[0] == z_lsb)
+            else $error("start angle of the CORDIC is odd");
+        end
+      end
     end else begin : g_later
       always_ff @(posedge stage_clk[s]) begin
-        held_x <= g_stage[s-1].next_x;
-        held_y <= g_stage[s-1].next_y;
-        held_z <= g_stage[s-1].next_z;
+        held_x       <= g_stage[s-1].next_x;
+        held_y       <= g_stage[s-1].next_y;
+        held_z[17:1] <= g_stage[s-1].next_z[17:1];
+      end
+
+      // The LSB of z is the same for every sample (1, 1, 1 and 0 entering
+      // stages 1 to 4), so it is tied instead of held. Synthesis removes such a
+      // flop, and the netlist would then no longer match the RTL.
+      assign held_z[0] = z_lsb;
+
+      // Checks hold only out of reset, since flops start at random values in simulation.
+      always_ff @(posedge clk) begin
+        if (rst_n && stage_enable[s]) begin
+          assert (g_stage[s-1].next_z[0] == z_lsb)
+            else $error("z LSB entering CORDIC stage %0d is not constant", s);
+        end
       end
     end
 
@@ -235,7 +257,8 @@ module cordic_phase #(
       .z_in  (held_z),
       .x_out (next_x),
       .y_out (next_y),
-      .z_out (next_z)
+      .z_out (next_z),
+      .z_lsb (z_lsb)
     );
   end
 

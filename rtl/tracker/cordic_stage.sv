@@ -12,7 +12,8 @@ module cordic_stage #(
   input  logic signed [17:0] z_in,
   output logic signed [17:0] x_out,
   output logic signed [17:0] y_out,
-  output logic signed [17:0] z_out
+  output logic signed [17:0] z_out,
+  output logic               z_lsb
 );
 
   // atan(2^-i) in units of pi / 32768
@@ -32,6 +33,18 @@ module cordic_stage #(
       default: angle = 18'sd5;
     endcase
   endfunction
+
+  // The start angle is even and each iteration adds or subtracts its angle,
+  // so the LSB of z entering iteration FIRST is the parity of the angles
+  // before it, whatever the data.
+  function automatic logic entry_lsb(input int iteration);
+    entry_lsb = 1'b0;
+    for (int i = 0; i < iteration; i++) begin
+      entry_lsb = entry_lsb ^ 1'(angle(i));
+    end
+  endfunction
+
+  assign z_lsb = entry_lsb(FIRST);
 
   // Y is formed in Y_WIDTH bits. This is exact when every Y of the stage
   // fits, which holds for the widths that cordic_phase gives each stage.

@@ -23,10 +23,13 @@ module strain_fit (
   // Entry 0 holds the newest window of the fit and entry 7 the oldest. During
   // the sums the history rotates once through entry 7, which feeds the
   // multiplier without a read multiplexer and is back in place afterwards.
-  logic [15:0] history_disp    [8];
-  logic [15:0] history_quality [8];
-  logic        history_clk;
-  logic        rotate;
+  // The entries are packed so that synthesis keeps them as plain flops under
+  // their own names. Unpacked, they were mapped as a memory of paired entries
+  // that no longer matched the RTL register by register.
+  logic [7:0][15:0] history_disp;
+  logic [7:0][15:0] history_quality;
+  logic             history_clk;
+  logic             rotate;
 
   clock_gate u_history_gate (
     .clk     (clk),
