@@ -62,7 +62,8 @@ $(TRACKER_RUN)/2_floorplan.odb: $(TRACKER_RUN)/1_synth.odb \
     $(call sums,flow/mset_tracker/floorplan.tcl flow/mset_tracker/pdn.tcl flow/common/floorplan_util.tcl)
 	$(TRACKER_ORFS) do-floorplan
 
-$(TRACKER_RUN)/3_3_place_gp.odb: $(TRACKER_RUN)/2_floorplan.odb $(call sums,flow/common/scan_stitch.tcl)
+$(TRACKER_RUN)/3_3_place_gp.odb: $(TRACKER_RUN)/2_floorplan.odb \
+    $(call sums,flow/common/scan_stitch.tcl flow/mset_tracker/bands.tcl flow/mset_tracker/global_place_pre.tcl flow/mset_tracker/global_place_post.tcl)
 	$(TRACKER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TRACKER_RUN)/3_place.odb: $(TRACKER_RUN)/3_3_place_gp.odb $(call sums,flow/common/connect_supplies.tcl)

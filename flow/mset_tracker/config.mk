@@ -40,9 +40,10 @@ export CORE_AREA = 10.08 11.34 1858.08 1243.20
 
 # The far macro row is flush with the north edge of the core and the near
 # row stands MIDDLE_BAND below it; the logic band takes the rest, at least
-# LOGIC_BAND.
+# LOGIC_BAND. The middle band holds only the far row's read capture and the
+# wires to its pins (run record "Partition bands").
 export LOGIC_BAND  = 330
-export MIDDLE_BAND = 200
+export MIDDLE_BAND = 100
 export COLUMN_GAP  = 40
 export MACRO_HALO  = 10
 
@@ -73,7 +74,13 @@ export IO_PLACER_V   = $(PIN_LAYER_V)
 # placement has put the flops in their places.
 export SCAN_CHAINS           = 4
 export SCAN_PORT_BUFFER      = sg13g2_buf_2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_COMMON)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/mset_tracker/global_place_pre.tcl
+# With the middle band fenced, the placer's congestion estimate counts the
+# far row's nets over the near row and inflated the cells by 80%, which
+# spread the multipliers and read -4.0 ns at placement against -1.1 ns
+# without it. Global routing then had no overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
 # -----------------------------------------------------------------------------
@@ -102,6 +109,11 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/route.tcl
+
+# A few gcells at the port edge, where the writer meets the line ports, stay
+# over capacity after the congestion iterations. The detailed router settles
+# them, so global routing goes on with them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Global-route parasitics read the products 1.1 ns worse than the tree's
 # estimate, and the repair there made no progress in 30 minutes before it
