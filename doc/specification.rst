@@ -343,23 +343,26 @@ fewer cells per multiplier, and the partition is about 2.5 times that size.
 
 The width follows from the macro rows. Two macros and the 40 um gap between
 them take 2 x 685.49 + 40 = 1,411 um, which leaves side bands of 218.5 um.
-The height stacks, from the spine edge outward, the loop band (592 um), the
-near macro row (219.77 um), the middle band (200 um) and the far macro row
-(219.77 um), flush with the north edge of the core. The larger measured cell
-area went into the loop band and the side bands.
+The height stacks, from the spine edge outward, the loop band (689 um), the
+near macro row (219.77 um), the middle band (100 um) and the far macro row
+(219.77 um), flush with the north edge of the core.
 
 The near row holds ``u_post_lo`` and ``u_post_hi``. Its pins face the loop
-band, which holds the multipliers, the loop, the post-line read capture and
-the port flops. The far row holds ``u_pre_lo`` and ``u_pre_hi``. Its pins face
-the middle band, which holds the pre-line read capture, the writer and the
-BIST collar. The signals between the two bands (the line stream to the
-writer, the near row's write port and BIST pins, and the pre operands) come to
-about 400. They pass through the 40 um gap (166 vertical tracks on Metal2 and
-Metal4) and the two side bands (910 tracks each), about 1,990 tracks in all.
+band, which holds every unit of the partition, the writer and the BIST
+collar included. The far row holds ``u_pre_lo`` and ``u_pre_hi``. Its pins face
+the middle band, which holds only their read capture, functional and BIST,
+beside the pins. The 228 nets between the bands (the far row's address,
+data and BIST inputs, and the captured pre samples) pass through the 40 um
+gap (166 vertical tracks on Metal2 and Metal4) and the two side bands (910
+tracks each). A unit whose cells stood on both sides of the near row had its
+nets routed round the row, which cost 5.4 ns on the correlators, so global
+placement fences the middle band for the capture alone (record *Partition
+bands*). The plan's 200 um band for the writer and the collar gave 464
+crossing nets, which global routing could not take round the row.
 
-The cell density off the macros is 657,543 / 1,673,877 = 39.3% at synthesis,
-which leaves room for the straps, clock buffers and repeaters that the hot
-spots need where the multipliers meet the near macro row.
+The cell density off the macros is 657,543 / 1,673,877 = 39.3% at synthesis.
+In the loop band and the side strips, where all but the capture stands, the
+cells take about 48% of the free area at global placement.
 
 Top and die
 -----------

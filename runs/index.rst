@@ -35,6 +35,13 @@ tracker-r9-calibrated     tracker   grt      -2.82     -506.5   -0.16     0     
 top-r3                    top       grt      n/a       n/a      n/a       large not run     stopped, 70 um strip
 top-r4                    top       grt      n/a       n/a      n/a       3,055 not run     stopped, SRAMs apart
 top-r5                    top       droute   n/a       n/a      n/a       97    2 (it. 45)  not finished at landing
+tracker-r10a-bands        tracker   placed   -23.9     n/a      n/a       n/a   not run     strain fit in the middle band
+tracker-r10b-bands        tracker   grt      -1.85     -52.7    n/a       1,993 not run     stopped, 464 crossing nets
+tracker-r10c-bands        tracker   placed   -6.77     -354.3   n/a       n/a   not run     cells spilled into side strips
+tracker-r10d-bands        tracker   grt      -2.22     -101.0   n/a       9     not run     100 um band, cells inflated 51%
+tracker-r10e-squarer      tracker   placed   -4.01     -201.5   n/a       n/a   not run     48,009 logic, inflated 80%
+tracker-r10f-bands        tracker   placed   -1.13     -44.1    n/a       n/a   not run     congestion mode off
+tracker-r10g-bands        tracker   grt      -1.18     -43.2    n/a       0     not run     flow at GRT -0.89 / -57.5
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -42,8 +49,9 @@ so overflow and DRC count are "n/a" and "not run". From tracker-r7 on the
 clocks are propagated; tracker-r8 is timed by sign-off on the extracted
 routed partition, the others by the flow's estimate with the scan controls
 held. Overflow counts gcells over capacity after global routing (top-r4
-counts the congestion report's entries after 20 iterations). Runs r5 and r6 give the functional-mode
-recheck with the scan controls held; the flow's own report, which leaves
+counts the congestion report's entries after 20 iterations). Runs r5, r6 and r10 give the functional-mode
+recheck with the scan controls held (``flow/check/func_timing.sh`` from r10 on,
+on the detailed placement); the flow's own report, which leaves
 them free, read -0.27 ns and -0.21 ns. The top-r2 WNS leaves out the scan
 inputs into the partitions (-1.25 ns, test-only paths timed through the
 partition's view); its hold figure is before the clock tree.
@@ -64,3 +72,4 @@ The records below give the cause, the fix and the figures of each run.
    top-route
    mutants
    macro-power
+   tracker-bands

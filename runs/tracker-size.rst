@@ -41,6 +41,35 @@ Booth, prefix, split products   47,973       50,334        626,998 um2
 
 The last row is the built configuration, within the 49,500-cell bound.
 
+Squarers
+========
+
+The partition came to 51,068 logic cells once the operand copies were in,
+over the bound. The energy accumulator's four sample squares were each two
+general 16 x 8 Booth products joined in the sum stage, and the quality
+test's mantissa square used its shared 16 x 16 multiplier. A squarer sums
+only its own partial products, about half the rows, with each neighbour
+pair folded into the diagonal. Its output is exact in 31 bits. The
+accumulator also zeroes its old value on the first sample instead of
+choosing between two adders.
+
+=============================== ============
+Synthesis                       Logic cells
+=============================== ============
+before                          51,068
+energy squarers                 49,431
+and the quality squarer         48,555
+and the folded diagonal         48,446
+and the accumulator form        48,009
+=============================== ============
+
+The bench passed all runs with ``line_cycles`` and ``window_cycles``
+unchanged, and every partition output was cycle-equal to the previous RTL
+over all runs. Each squarer was checked against all 65,536 inputs. The
+register-name change in the strain fit and the CORDIC that followed moved
+the count to 48,574, from ABC's mapping of the flat netlist rather than
+from the change itself (each change alone gives 48,469 and 48,495).
+
 LAGS decision
 =============
 

@@ -1,0 +1,30 @@
+# =============================================================================
+# func_timing.tcl : functional-mode timing of a flow database
+# =============================================================================
+
+# Reads FUNC_ODB and FUNC_SDC at the slow corner with scan_en and test_mode
+# held at 0, as sign-off's functional mode holds them, and writes the
+# endpoint list to FUNC_OUT and the three worst paths beside it. Clocks are
+# propagated once the tree is built (FUNC_CTS = 1). Parasitics come from
+# placement; the flow's own reports leave the scan controls free.
+
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_db $::env(FUNC_ODB)
+
+set ::clock_tree_built $::env(FUNC_CTS)
+read_sdc $::env(FUNC_SDC)
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+if {$::env(FUNC_CTS)} {
+  set_propagated_clock [all_clocks]
+}
+
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end > $::env(FUNC_OUT)
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $::env(FUNC_OUT).paths
