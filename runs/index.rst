@@ -73,3 +73,4 @@ The records below give the cause, the fix and the figures of each run.
    mutants
    macro-power
    tracker-bands
+   top-grid

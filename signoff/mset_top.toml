@@ -43,6 +43,48 @@ name = "shift"
 sdc  = ["constraints/mset_top.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Crossings between hclk and clk
+# ----------------------------------------------------------------------------
+
+# Request, acknowledge and event toggles of the configuration CDC, each
+# through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.cfg_req_q", "u_cfg_cdc.cfg_seen_q", "u_cfg_cdc.status_req_q", "u_cfg_cdc.status_seen_q",
+          "u_cfg_cdc.gen_event[*].u_event_sync.src_toggle_q", "u_cfg_cdc.gen_event[*].u_event_sync.dst_seen_q",
+          "u_cfg_cdc.u_bist_start_sync.src_toggle_q", "u_cfg_cdc.u_bist_start_sync.dst_seen_q"]
+reason = "toggle handshakes of the configuration, status, event and BIST start transfers"
+
+# Held words, loaded behind a clock gate whose enable comes from the
+# request synchronizer of the receiving domain
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.cfg_hold_q"]
+to     = ["u_cfg_cdc.cfg_out"]
+reason = "configuration word held on hclk while its request toggle crosses to clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.snapshot_q"]
+to     = ["u_cfg_cdc.status_out"]
+reason = "status snapshot held on clk while its acknowledge toggle crosses to hclk"
+
+# Asynchronous resets, each released through a synchronizer in each domain
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2",
+          "u_core_reset_hclk_sync.sync_stage1", "u_core_reset_hclk_sync.sync_stage2"]
+reason = "core reset, released on clk and on hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_ahb_reset_sync.sync_stage1", "u_ahb_reset_sync.sync_stage2",
+          "u_ahb_reset_clk_sync.sync_stage1", "u_ahb_reset_clk_sync.sync_stage2"]
+reason = "AHB reset, released on hclk and on clk"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

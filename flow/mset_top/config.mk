@@ -129,6 +129,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # detailed router as they are.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Detailed routing reached 2 violations by its 39th iteration and held there
+# to the 46th, with stubborn-tile iterations of up to 29 minutes. It stops
+# after 45, and route_fix.tcl routes the nets of what is left again alone.
+export DETAILED_ROUTE_END_ITERATION = 45
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------

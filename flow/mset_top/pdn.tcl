@@ -100,24 +100,29 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Geometry from the placed partitions
 # -----------------------------------------------------------------------------
 
-set west_edges {}
-set east_edges {}
-set top_edges  {}
+set west_edges   {}
+set east_edges   {}
+set bottom_edges {}
+set top_edges    {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mset_tracker"} {
     set box [$inst getBBox]
-    lappend west_edges [expr {[$box xMin] / double($dbu)}]
-    lappend east_edges [expr {[$box xMax] / double($dbu)}]
-    lappend top_edges  [expr {[$box yMax] / double($dbu)}]
+    lappend west_edges   [expr {[$box xMin] / double($dbu)}]
+    lappend east_edges   [expr {[$box xMax] / double($dbu)}]
+    lappend bottom_edges [expr {[$box yMin] / double($dbu)}]
+    lappend top_edges    [expr {[$box yMax] / double($dbu)}]
   }
 }
 set channel_west   [tcl::mathfunc::min {*}$east_edges]
 set channel_east   [tcl::mathfunc::max {*}$west_edges]
 set channel_center [expr {($channel_west + $channel_east) / 2}]
 set spine_bottom   [tcl::mathfunc::min {*}$top_edges]
+set spine_top      [tcl::mathfunc::max {*}$bottom_edges]
 
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set core_x1 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+set core_y1 [expr {[[$block getCoreArea] yMax] / double($dbu)}]
 set die_x1  [expr {[[$block getDieArea] xMax] / double($dbu)}]
 set die_y1  [expr {[[$block getDieArea] yMax] / double($dbu)}]
 
@@ -126,21 +131,27 @@ set die_y1  [expr {[[$block getDieArea] yMax] / double($dbu)}]
 # -----------------------------------------------------------------------------
 
 # TopMetal2 straps wider than 5 um keep 5 um or more to every neighbour
-# (TM2.bR), and cover 60% of the layer, under its 70% density limit. A gap
-# is centred just above the spine's lower edge, where the spine's TopMetal1
-# straps end, so that no TopMetal2 strap overlaps an end too little for a via.
-# Offsets count from the core edge to the centre of the first (VSS) strap.
-set tm2_width   18.0
-set tm2_spacing 12.0
+# (TM2.bR). With the edge straps below they cover 67% of the layer, under its
+# 70% density limit. A gap is centred just above the spine's lower edge, where
+# the spine's TopMetal1 straps end, so that no TopMetal2 strap overlaps an end
+# too little for a via. Offsets count from the core edge to the centre of the
+# first (VSS) strap.
+set tm2_width   20.0
+set tm2_spacing 10.0
 set tm2_pitch   [expr {2 * ($tm2_width + $tm2_spacing)}]
 set tm2_offset  [expr {fmod($spine_bottom + 3.3 - ($tm2_width + $tm2_spacing) / 2 - $core_y0 + 100 * $tm2_pitch, $tm2_pitch)}]
 
 # TopMetal1 straps cross the spine and fill the central channel. The pattern
-# is anchored so that one pair sits in the channel, 3 um clear of both
+# is anchored so that one pair sits in the channel, 9 um clear of both
 # partitions, with VSS west and VDD east. Offsets count to a strap's centre.
+# At a 40 um pitch no point of a Metal1 rail in the spine lies more than
+# 14 um from a via stack, which holds the drop under the through bus.
 set tm1_width  12.0
-set tm1_pitch  60.0
+set tm1_pitch  40.0
 set tm1_offset [expr {fmod($channel_center - $tm1_pitch / 4 - $core_x0 + 100 * $tm1_pitch, $tm1_pitch)}]
+set tm1_first  [expr {int(ceil(([tcl::mathfunc::min {*}$west_edges] + $tm1_width / 2 - $core_x0 - $tm1_offset) / $tm1_pitch))}]
+set tm1_last   [expr {int(floor(([tcl::mathfunc::max {*}$east_edges] - $tm1_width / 2 - $tm1_pitch / 2 - $core_x0 - $tm1_offset) / $tm1_pitch))}]
+set tm1_count  [expr {$tm1_last - $tm1_first + 1}]
 
 # The ring stands between the die edge and the core: TopMetal1 on the west
 # and east sides, TopMetal2 on the south and north sides, where the supply
@@ -155,11 +166,72 @@ add_pdn_ring -grid die -layers {TopMetal1 TopMetal2} -widths $ring_width \
   -spacings $ring_spacing -core_offsets $ring_offset
 
 add_pdn_stripe -grid die -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid die -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
-  -offset $tm1_offset -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -extend_to_core_ring
-add_pdn_stripe -grid die -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
-  -offset $tm2_offset -spacing $tm2_spacing -extend_to_core_ring
 
+# Spine and channel
+add_pdn_stripe -grid die -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
+  -offset [expr {$tm1_offset + $tm1_first * $tm1_pitch}] -spacing [expr {$tm1_pitch / 2 - $tm1_width}] \
+  -number_of_straps $tm1_count -extend_to_core_ring
+
+# The side margins carry the current from the corner taps to the straps
+# over the partitions, so each is filled with four 25 um straps. VDD, the
+# rail with the higher drop, takes the outer strap on both sides.
+set margin_strap 25.0
+foreach {x0 x1 first} [list [expr {$core_x0 + 2}] [expr {[tcl::mathfunc::min {*}$west_edges] - 3}] POWER \
+                            [expr {[tcl::mathfunc::max {*}$east_edges] + 3}] [expr {$core_x1 - 2}] GROUND] {
+  set gap [expr {floor(100 * ($x1 - $x0 - 4 * $margin_strap) / 3) / 100}]
+  add_pdn_stripe -grid die -layer TopMetal1 -width $margin_strap -pitch [expr {2 * ($margin_strap + $gap)}] \
+    -offset [expr {$x0 + $margin_strap / 2 - $core_x0}] -spacing $gap -starts_with $first \
+    -number_of_straps 2 -extend_to_core_ring
+}
+
+# The first spine row's VDD rail lies beside the partitions' TopMetal1
+# obstruction, where the spine's straps cannot reach down far enough for a
+# via stack, so narrow Metal2 straps tie it to the VDD rail above. Without
+# them it is fed only from the margins and the channel.
+add_pdn_stripe -grid die -layer Metal2 -width 1.0 -pitch $tm1_pitch -nets VDD \
+  -offset [expr {$tm1_offset + $tm1_first * $tm1_pitch + $tm1_pitch / 2 + $tm1_width / 2 + 3}] \
+  -number_of_straps $tm1_count
+
+# TopMetal2 pattern, in three parts around the pairs at the spine's edges
+set south_pair [expr {int(floor(($spine_bottom - $core_y0 - $tm2_offset) / $tm2_pitch))}]
+set north_pair [expr {int(floor(($spine_top - $core_y0 - $tm2_offset) / $tm2_pitch))}]
+foreach {first count} [list 0 $south_pair [expr {$south_pair + 1}] [expr {$north_pair - $south_pair - 1}]] {
+  add_pdn_stripe -grid die -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
+    -offset [expr {$tm2_offset + $first * $tm2_pitch}] -spacing $tm2_spacing \
+    -number_of_straps $count -extend_to_core_ring
+}
+add_pdn_stripe -grid die -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
+  -offset [expr {$tm2_offset + ($north_pair + 1) * $tm2_pitch}] -spacing $tm2_spacing \
+  -extend_to_core_ring
+
+# One TopMetal2 strap between two heights
+proc tm2_strap {net bottom top} {
+  upvar core_y0 core_y0 core_y1 core_y1
+  add_pdn_stripe -grid die -layer TopMetal2 -width [expr {$top - $bottom}] -nets $net \
+    -pitch [expr {$core_y1 - $core_y0}] -offset [expr {($bottom + $top) / 2 - $core_y0}] \
+    -extend_to_core_ring
+}
+
+# Spine edges: the VSS strap at the south edge reaches up over the ends of
+# the spine's VSS straps, and the VDD strap at the north edge down over the
+# ends of its VDD straps, so that the spine's TopMetal1 joins the straps over
+# the partitions' pins.
+set south_vss    [expr {$core_y0 + $tm2_offset + $south_pair * $tm2_pitch}]
+set north_vss    [expr {$core_y0 + $tm2_offset + $north_pair * $tm2_pitch}]
+set south_bridge [expr {$spine_bottom + 8.0}]
+set north_bridge [expr {$spine_top - 6.0}]
+tm2_strap VSS [expr {$south_vss - $tm2_width / 2}] $south_bridge
+tm2_strap VDD [expr {$south_bridge + 5.0}] [expr {$south_vss + $tm2_pitch / 2 + $tm2_width / 2}]
+tm2_strap VSS [expr {$north_vss - $tm2_width / 2}] [expr {$north_bridge - 5.0}]
+tm2_strap VDD $north_bridge [expr {$north_vss + $tm2_pitch / 2 + $tm2_width / 2}]
+
+# The south VDD taps sit on the outer ring. A wide VDD strap between the VSS
+# ring and the first VSS strap takes their current along the south edge,
+# joined to the ring by the TopMetal1 stubs and to the lower ends of the
+# south partitions' pins.
+tm2_strap VDD [expr {$core_y0 - $ring_offset + 5.0}] [expr {$core_y0 + $tm2_offset - $tm2_width / 2 - 5.0}]
+
+add_pdn_connect -grid die -layers {Metal1 Metal2}
 add_pdn_connect -grid die -layers {Metal1 TopMetal1}
 add_pdn_connect -grid die -layers {TopMetal1 TopMetal2}
 
@@ -168,12 +240,14 @@ add_pdn_connect -grid die -layers {TopMetal1 TopMetal2}
 # -----------------------------------------------------------------------------
 
 # The supply pins VDD!, VDDARRAY! and VSS! run upright on Metal4, so Metal5
-# straps cross them and reach the TopMetal1 straps overhead. The pitch leaves
-# most of Metal5 free for the through bus, which crosses the SRAMs there.
+# straps cross them and reach the TopMetal1 straps overhead. Metal5 is the
+# only horizontal layer over the SRAMs, where the through bus crosses them:
+# at a 20 um pitch global routing overflowed there (85 of 97 gcells), so the
+# straps of each rail stand 40 um apart.
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_512x32_c2_bm_bist \
   -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0 \
-  -spacing 8.0
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 40.0 -offset 5.0 \
+  -spacing 18.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
