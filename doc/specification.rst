@@ -428,3 +428,15 @@ lowest virus power, 2P macro         1.80 mW           planned         1.8
 lowest virus power, 1P macro         0.25 mW           planned         1.8
 cycles per line                      8,700 to 8,780    8,737           1.4
 ==================================== ================= =============== ===========
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``5bd6c92``. The last changes before it came from
+reports: the squarers of the energy accumulator and the quality test took
+the partition from 51,068 to 48,009 logic cells against its bound of 49,500
+(record *Partition size at first synthesis*), and the strain fit's history
+and the CORDIC's z LSB were rewritten so that every register keeps its name
+through synthesis, which the register comparison against the RTL needs.
+Every later RTL change needs a reason from a report, a review or a failing
+test, and CI runs coverage on both levels from the freeze on.
