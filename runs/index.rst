@@ -42,6 +42,10 @@ tracker-r10d-bands        tracker   grt      -2.22     -101.0   n/a       9     
 tracker-r10e-squarer      tracker   placed   -4.01     -201.5   n/a       n/a   not run     48,009 logic, inflated 80%
 tracker-r10f-bands        tracker   placed   -1.13     -44.1    n/a       n/a   not run     congestion mode off
 tracker-r10g-bands        tracker   grt      -1.18     -43.2    n/a       0     not run     flow at GRT -0.89 / -57.5
+tracker-r11-bands         tracker   GDS      -2.23     -70.6    -0.04     0     0           48,574 logic, sign-off
+tracker-r11-eco           tracker   stopped  n/a       n/a      n/a       n/a   n/a         DRT-1010 in rerouting
+top-r5b                   top       droute   n/a       n/a      n/a       97    2 (it. 41)  stopped in antenna rerouting
+top-r6                    top       droute   n/a       n/a      n/a       19    226 (it. 19) in progress at landing
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,

@@ -106,3 +106,40 @@ top's own worst drop is 89.1 mV on VDD, in the spine near (1039, 1297) um,
 where the hclk tree's delay buffers and the partitions' antenna diodes
 stand. The top grid (TopMetal2 straps fed at five taps, TopMetal1 ring) is
 the next work on IR.
+
+Run top-r5b
+===========
+
+The detailed routing of top-r5 was run again from its global routing with
+the router stopped after 41 iterations. It reached 2 violations (two
+shorts beside the seed SRAM's pins) as before, and then the stock step's
+antenna repair put in 257 diodes and started the router again:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 257 diodes.
+   [INFO DRT-0199]   Number of violations = 14250.
+
+The run was stopped there. Its grid was also the one whose drop the record
+*Top level power grid* traces, so the next run changed both.
+
+Run top-r6
+==========
+
+Top-r6 is built from the floorplan with the grid of that record, the SRAMs'
+Metal5 straps 40 um apart, antenna repair at global routing and detailed
+routing stopped after 45 iterations. Global routing left 19 gcells over
+capacity (4 on Metal5, 15 on Metal3), against 97 in top-r5, and the antenna
+repair put in 94 and then 8 diodes:
+
+.. code-block:: text
+
+   Metal3          835208        187554           22.46%             1 /  0 / 15
+   Metal5          827633        117214           14.16%             1 /  0 /  4
+   Total          2393854        430203           17.97%             2 /  0 / 19
+   [INFO GRT-0015] Inserted 94 diodes.
+   [INFO GRT-0015] Inserted 8 diodes.
+
+Two of the diodes stood under the spine's new Metal2 straps, which the
+placement check refuses (DPL-0010, blocked layers). The stage now lets the
+detailed placer move them and routes their nets again incrementally.

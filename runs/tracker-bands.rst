@@ -85,8 +85,75 @@ that the previous floorplan's nets took round the near row. Global route
 does, and reads r10g 1.3 ns better. The flow of commit ``b79bd89`` builds
 r10g's settings from synthesis (run tracker-r11).
 
+Run tracker-r11, routed and signed off
+======================================
+
+``make gds-tracker views-tracker`` at commit ``b79bd89``, on the RTL of the
+freeze, built r10g's settings from synthesis (48,574 logic cells). Global
+routing had no overflow (4.14 m of guides), and detailed routing reached no
+violations, with 12 antenna diodes put in after it and routed clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 3139053 um.
+   Total number of vias = 400904.
+
+Sign-off of the routed partition (``runs/signoff.csv``) passed DRC (862
+rules, 0 violations), LVS, antennas, routing, IR drop (0.061%), power
+(79.5 mW with the SRAMs at full duty), size (48,574 logic cells), rtl,
+gate-level simulation and mutants, and read:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -2.2288 ns (at least 0),
+        u_bist_collar.capture_select$_DFF_PN0_/Q to u_bist_collar.bist_fail[1]$_DFF_PN0_/D;
+        137 of 9081 endpoints miss, by 70.6 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.040125 ns (at least 0),
+        seed_rsp to u_seed_select.rsp_pin$_DFF_PN0_/D; 35 of 9081 endpoints miss
+   fail slew/func/typ_1p20V_25C: 216.63 ps (at most 150),
+        u_window_ctrl.g_capture[1].captured[6]$_DFF_P_/CLK; 4 of 4236 pins over
+
+The worst path now runs between the bands: the collar's capture select, in
+the loop band, drives the read-data multiplexers of all four macros, and the
+far row's compare stands in the middle band. Its buffers drive 328 fF and
+288 fF and a multiplexer bit drives 242 fF (3.4 ns), the nets that repair
+before routing estimated straight across the near row. The slew and
+capacitance misses are on the same nets between the bands. The correlators
+have their own paths within the loop band, such as -1.44 ns from
+``w_op_post[2]`` into the first correlator's products behind a chain of
+``rebuffer`` cells that repair after the tree strung on the operand net.
+
+================================== ================== ==================
+Figure                             tracker-r8-copies  tracker-r11
+================================== ================== ==================
+Setup WNS, func, slow              -5.40 ns           -2.23 ns
+Setup TNS, func, slow              -293.2 ns          -70.6 ns
+Endpoints missing setup            223 of 9,219       137 of 9,081
+Hold WNS, slow / fast              -0.82 / -0.68 ns   met / -0.040 ns
+Pins over the slew limit, slow     604                266
+Pins over the capacitance limit    180                44
+Clock pins over 150 ps, typical    117                4
+Logic cells at synthesis           51,068             48,574
+Wire after detailed routing        3.02 m             3.14 m
+================================== ================== ==================
+
+The routed repair stage (``flow/mset_tracker/eco.tcl``) was run on r11's
+database as run tracker-r11-eco and stopped as on r8:
+
+.. code-block:: text
+
+   [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(807.6, 1019.89)
+                    end=(807.84, 1019.34), layer Metal2 on net net2597
+
+Such wires stand at the far row's pin edge (y 1019.34 to 1019.89 um) and at
+the port edge, on nets that the stage had not marked.
+
 Not checked
 ===========
 
 r10a to r10g were not routed in detail or signed off. r10e to r10g use the
-squarer RTL, the others the RTL before it.
+squarer RTL, the others the RTL before it. The placement figure of r11
+(-0.63 ns functional after repair at placement, TNS -11.9 ns) comes from a
+rebuild of its placement at the same commit, since the first one was
+overwritten.
