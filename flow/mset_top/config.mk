@@ -129,10 +129,17 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # detailed router as they are.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Detailed routing reached 2 violations by its 39th iteration and held there
-# to the 46th, with stubborn-tile iterations of up to 29 minutes. It stops
-# after 45, and route_fix.tcl routes the nets of what is left again alone.
-export DETAILED_ROUTE_END_ITERATION = 45
+# Detailed routing of top-r5 reached 2 violations by its 39th iteration and
+# held there to the 46th, with stubborn-tile iterations of up to 29 minutes.
+# With the stronger grid (top-r6) the iterations after the 9th took 6 to 13
+# minutes at 150 to 230 violations. It stops after 20, and route_fix.tcl
+# routes the nets of what is left again alone.
+export DETAILED_ROUTE_END_ITERATION = 20
+
+# Antennas are repaired at global route. A repair after detailed routing
+# restarts the router for up to the same number of iterations, which took
+# top-r5b from 2 violations back to 14,250.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # -----------------------------------------------------------------------------
 # Finishing
