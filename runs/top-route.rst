@@ -143,3 +143,32 @@ repair put in 94 and then 8 diodes:
 Two of the diodes stood under the spine's new Metal2 straps, which the
 placement check refuses (DPL-0010, blocked layers). The stage now lets the
 detailed placer move them and routes their nets again incrementally.
+
+The first detailed routing of top-r6, set to 45 iterations, took 6 to 13
+minutes an iteration after the 9th and stood at 176 to 226 violations in its
+16th to 19th. It was stopped and run again to stop after 20 iterations,
+without the antenna repair after routing, so that ``route_fix.tcl`` routes
+what is left.
+
+Checks on the globally routed top-r6, with the routed partition of run
+tracker-r11, each by the project's own script:
+
+============================== ==================================================
+Check                          Result
+============================== ==================================================
+Scan flush                     20 chains (16 to 18 on clk, 19 on hclk), pass
+Four-state simulation          10,400 values known over 200 cycles, pass
+IR per instance, 1.25 x virus  VDD 15.1 to 16.6 mV, VSS 17.3 to 17.5 mV, pass
+Top's own worst drop           15.2 mV VDD, 15.5 mV VSS
+Flat setup, func               -13.52 ns slow, -7.55 ns fast
+Flat hold, func                -0.93 ns slow, -0.42 ns fast
+============================== ==================================================
+
+The IR check ran on this database with the 8 grid vias that miss the new
+partition's supply pin taken out, as ``partition_vias.tcl`` does at
+finishing. Without that it fails, since such a via stands on no strap of
+the partition. Flat setup is set by ``u_cfg_cdc.cfg_out``, which drives
+1.77 pF into all four partitions without a buffer, so the partitions' hold
+cells on those inputs take 18.6 ns. Flat hold is set by ``scan_in[18]``
+into the input distribution. The top's wires are the global router's
+estimate here.

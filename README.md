@@ -49,10 +49,11 @@ uncertainties and extracted parasitics, in every mode.
 | Partition outline | 1.5:1, 54% at floorplan | core 1,848 x 1,228.5 um (1.504:1), 65.7% routed without fillers | `flow/check/outline_check.sh` |
 | Top outline | 1.4:1, channels at most 50 um | die 4,130.88 x 2,950.50 um (1.400:1), channels 49.92 um | `flow/check/outline_check.sh` (top-r5) |
 | Scan chains | flush through every chain | partition 4 chains (final netlist); top 20 chains (top-r6 globally routed netlist), pass | `tb/scan/flush.sh` |
+| No control output unknown after reset | four-state simulation | RTL and the top-r6 globally routed netlist with tracker-r11's: 10,400 values known over 200 cycles | `tb/xcheck/run.sh` |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | top-r6 grid script: holds on every TopMetal2 shape; no top GDS yet | `flow/mset_top/pdn.tcl`, `flow/check/tm2_spacing.py` |
 | Top routing | no overflow, 0 violations | global 19 gcells over; detailed routing in progress at landing | `runs/top-route.rst`, open |
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail | VDD 15.1 to 16.6 mV, VSS 17.3 to 17.5 mV; top's own worst 15.2 mV (globally routed top-r6) | `flow/check/ir_instances.sh` |
-| Flat timing across the hierarchy | 0 ns | not run on top-r6 | `flow/check/flat_timing.sh`, open |
+| Flat timing across the hierarchy | 0 ns | setup -13.52 ns slow, -7.55 ns fast; hold -0.93 ns slow, -0.42 ns fast (globally routed top-r6, estimated top wires) | `flow/check/flat_timing.sh`, open |
 | SRAM full-duty power for IR | derived | 2P 8.94 mW, 1P 5.70 mW added per macro | `runs/macro-power.rst` |
 
 ## What is closed and what is open
@@ -84,13 +85,18 @@ Open, each with its figure in `signoff/pending`:
 - The top: top-r6, with the grid that brings the drop within its share
   (`runs/top-grid.rst`), was still in detailed routing when this pass was
   landed, so the top has no GDS, and its sign-off run, the TopMetal2 spacing
-  of its GDS and the four-state simulation of its netlist have not been run.
+  of its GDS have not been run. Its globally routed netlist passes the scan
+  flush and the four-state simulation.
   Its global routing left 19 gcells over capacity. It is routed against the
   abstract of tracker-r8, which differs from tracker-r11's in one supply pin
   segment between the macro rows and by under 1 um of obstruction at the
   partition's sides; `flow/mset_top/partition_vias.tcl` takes out the 8 grid
   vias that miss the new segment.
-- Flat timing across the hierarchy has not been run on top-r6.
+- Flat timing across the hierarchy, on the globally routed top-r6: setup
+  -13.52 ns at the slow corner, where the top's configuration register
+  `u_cfg_cdc.cfg_out` drives 1.77 pF into all four partitions unbuffered and
+  the partitions' hold cells on those inputs then take 18.6 ns; hold
+  -0.93 ns from a scan input into the input distribution.
 - Rebuilding the partition with make from the same commit gave a different
   database before (the tree step's database hash differed), so the flow does
   not repeat exactly.
