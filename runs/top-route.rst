@@ -172,3 +172,19 @@ the partition. Flat setup is set by ``u_cfg_cdc.cfg_out``, which drives
 cells on those inputs take 18.6 ns. Flat hold is set by ``scan_in[18]``
 into the input distribution. The top's wires are the global router's
 estimate here.
+
+Detailed routing of top-r6 ended after its 20 iterations with 65
+violations (58 shorts, 7 Metal spacing), in 114 minutes:
+
+.. code-block:: text
+
+   iteration   0      5     10    15    19
+   violations  14250  829   545   187   65
+
+``route_fix.tcl`` then took the 51 signal nets of those violations off and
+routed them again alone. After 8 of its iterations it stood at 89
+violations, more than it started from, and it was stopped; the top was
+finished from the router's own database. The stage now runs only with
+``TOP_ROUTE_FIX=1``. The report's net names drop the escapes of flat names
+(``clknet_0_u_cfg_cdc/cfg_hold_clk`` for ``clknet_0_u_cfg_cdc\/cfg_hold_clk``),
+which the stage had first failed on.

@@ -132,8 +132,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Detailed routing of top-r5 reached 2 violations by its 39th iteration and
 # held there to the 46th, with stubborn-tile iterations of up to 29 minutes.
 # With the stronger grid (top-r6) the iterations after the 9th took 6 to 13
-# minutes at 150 to 230 violations. It stops after 20, and route_fix.tcl
-# routes the nets of what is left again alone.
+# minutes at 150 to 230 violations. It stops after 20 and leaves what
+# remains to the sign-off's DRC and to a later repair.
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # Antennas are repaired at global route. A repair after detailed routing

@@ -80,16 +80,19 @@ $(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/clock.tcl
 $(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb $(call sums,flow/mset_top/route.tcl flow/mset_top/global_route.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-# Detailed routing stops after DETAILED_ROUTE_END_ITERATION, and the nets of
-# any violation left are routed again alone (route_fix.tcl). Grid vias that
+# Detailed routing stops after DETAILED_ROUTE_END_ITERATION. With
+# TOP_ROUTE_FIX=1 the nets of any violation left are routed again alone
+# (route_fix.tcl); on top-r6 that took 65 violations to 89 after 8 of its
+# iterations, so it is off. Grid vias that
 # miss the partition abstract's supply pins are then taken out
 # (partition_vias.tcl).
+TOP_ROUTE_FIX ?= 0
 TOP_DRC_REPORT = $(TOP)/reports/ihp-sg13g2/mset_top/base/5_route_drc.rpt
 
 $(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb $(call sums,flow/mset_top/route_fix.tcl flow/mset_top/partition_vias.tcl)
 	$(TOP_ORFS) do-5_2_route
 	cp $(TOP_RUN)/5_2_route.odb $(TOP_RUN)/5_2_route_stopped.odb
-	if grep -q "violation type" $(TOP_DRC_REPORT); then \
+	if [ "$(TOP_ROUTE_FIX)" = 1 ] && grep -q "violation type" $(TOP_DRC_REPORT); then \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/route_fix.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_fix ROUTE_FIX_ITERATIONS=20; \
 	fi

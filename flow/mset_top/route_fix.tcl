@@ -42,12 +42,18 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# The report prints names without the escapes that flat names carry
+# ('\/', '\[' and '\]'), so nets are looked up by their unescaped names.
+array set unescaped {}
+foreach net [$block getNets] {
+  set unescaped([string map {\\ {}} [$net getName]]) $net
+}
 set nets {}
 foreach name [lsort -unique $names] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
+  if {![info exists unescaped($name)]} {
     utl::error FLW 641 "net $name of the violation report is not in the design"
   }
+  set net $unescaped($name)
   if {[$net getSigType] in {POWER GROUND}} continue
   lappend nets $net
 }
