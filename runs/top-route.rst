@@ -173,13 +173,13 @@ cells on those inputs take 18.6 ns. Flat hold is set by ``scan_in[18]``
 into the input distribution. The top's wires are the global router's
 estimate here.
 
-Detailed routing of top-r6 ended after its 20 iterations with 65
+Detailed routing of top-r6 ended after its iterations 0 to 20 with 65
 violations (58 shorts, 7 Metal spacing), in 114 minutes:
 
 .. code-block:: text
 
-   iteration   0      5     10    15    19
-   violations  14250  829   545   187   65
+   iteration   0      5     10    15    17    20
+   violations  25681  1117  337   147   226   65
 
 ``route_fix.tcl`` then took the 51 signal nets of those violations off and
 routed them again alone. After 8 of its iterations it stood at 89
