@@ -45,7 +45,7 @@ tracker-r10g-bands        tracker   grt      -1.18     -43.2    n/a       0     
 tracker-r11-bands         tracker   GDS      -2.23     -70.6    -0.04     0     0           48,574 logic, sign-off
 tracker-r11-eco           tracker   stopped  n/a       n/a      n/a       n/a   n/a         DRT-1010 in rerouting
 top-r5b                   top       droute   n/a       n/a      n/a       97    2 (it. 41)  stopped in antenna rerouting
-top-r6                    top       droute   n/a       n/a      n/a       19    226 (it. 19) in progress at landing
+top-r6                    top       GDS      -8.94     -1448    -0.39     19    65 router   partial sign-off, see record
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,

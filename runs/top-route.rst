@@ -188,3 +188,37 @@ finished from the router's own database. The stage now runs only with
 ``TOP_ROUTE_FIX=1``. The report's net names drop the escapes of flat names
 (``clknet_0_u_cfg_cdc/cfg_hold_clk`` for ``clknet_0_u_cfg_cdc\/cfg_hold_clk``),
 which the stage had first failed on.
+
+Finishing took out the 8 grid vias that miss the new partition's supply
+pin (``partition_vias.tcl``), filled, reported and wrote the GDS. On the
+final database the TopMetal2 check found 0 violations on 100 wide shapes
+and the outline check passed 10 of 10 items.
+
+Sign-off of top-r6 ran every check but DRC, gate-level simulation and
+mutants (``build/signoff/mset_top``, not recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -8.9421 ns (at least 0),
+        u_strain_buffer/gen_port[1].entry_q[35]$_DFF_P_/Q to u_strain_buffer/filled_q[11]$_DFFE_PN0P_/D;
+        454 of 4831 endpoints miss, by 1448 ns in all
+   fail hold/func/slow_1p08V_125C: -0.38577 ns (at least 0),
+        u_tracker0/disp_data[27] to u_seed_buffer/gen_port[0].entry_q[27]$_DFF_P_/D
+   fail capacitance/func/slow_1p08V_125C: 439 pins over;
+        worst u_cfg_cdc/cfg_out[21]$_DFF_PN0_/Q 2667 fF (at most 600)
+   fail nets: 76 nets break an antenna rule
+   fail shorts: 48 shorts: VDD to clknet_1_0_0_u_through_bus/stage1_clk on Metal2 at 1233.600 1440.180 um
+   fail lef/mset_tracker: 7 differences from the LEF that the layout was made with
+
+Lock, design, size, equivalence, rtl, crossings, placement, grid, corners,
+parasitics, constraints, SDC, exceptions, bench and coverage passed. The
+structure check failed on the AHB port's constant outputs and unread write
+data, which are now listed with their reasons, and then passed. Power and
+IR stopped on a configuration fault (the 2P macros, which stand only inside
+the partitions, were listed under ``power.macro_mw``), which is mended.
+
+The shorts sit in the spine's lower rows, where the top's flow put the new
+Metal2 ties and the denser via stacks of the 40 um TopMetal1 pitch. The
+configuration register ``u_cfg_cdc.cfg_out`` reaches all four partitions
+with no buffer, which sets the capacitance, the slew at the partitions'
+input diodes and the flat-timing miss. Neither was repaired here.

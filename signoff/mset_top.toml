@@ -43,6 +43,31 @@ name = "shift"
 sdc  = ["constraints/mset_top.shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["hreadyout", "hresp"]
+reason = "every AHB-Lite transfer completes with no wait state and an OKAY response"
+
+[[allow]]
+what   = "constant_output"
+names  = ["hrdata[18]", "hrdata[19]", "hrdata[21]", "hrdata[23]", "hrdata[25]", "hrdata[28]", "hrdata[29]", "hrdata[31]"]
+reason = "above bit 17 only the ID register returns data, and these are its zero bits (0x4D534554)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "a transfer is taken on htrans[1]; NONSEQ and SEQ are handled alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]",
+          "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register has a field above bit 15"
+
+# ----------------------------------------------------------------------------
 # Crossings between hclk and clk
 # ----------------------------------------------------------------------------
 
@@ -103,9 +128,10 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 # ring. The grid script prints these points (FLW-0633).
 # Each macro is judged at no less than full duty: its typical full-duty power
 # less the lowest power that the virus gives any instance of it (run record
-# "SRAM power added for the IR analysis").
+# "SRAM power added for the IR analysis"). The 2P macros stand inside the
+# partitions, whose own sign-off adds theirs; at the top they are no macro of
+# the layout.
 [power]
-macro_mw.RM_IHPSG13_2P_512x32_c2_bm_bist = 8.94
 macro_mw.RM_IHPSG13_1P_512x32_c2_bm_bist = 5.70
 sources.VDD = [["TopMetal2",    6.24,    6.24], ["TopMetal2", 2065.44,    6.24], ["TopMetal2", 4124.64,    6.24],
                ["TopMetal2",    6.24, 2942.16], ["TopMetal2", 4124.64, 2942.16]]

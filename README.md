@@ -13,17 +13,22 @@ through bus and memory BIST for all 18 SRAMs.
 ![Routed partition: four SRAMs in two rows at the north edge, the loop band below them](doc/images/mset_tracker_routed.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with make,
-and the partition has had a full sign-off run. The RTL is frozen at commit
+the partition has had a full sign-off run and the top a run of every check
+but DRC, gate-level simulation and mutants. The RTL is frozen at commit
 `5bd6c92`. The partition misses setup by 2.23 ns at the slow corner, on nets
-between its two bands, and the top's sign-off is partial (see below).
+between its two bands. The top's routing is not clean (65 violations), and
+its timing and electrical checks fail on unbuffered nets into the
+partitions.
 
 ## Targets and results
 
 Partition figures come from the sign-off run (`runs/signoff.csv`) of run
 tracker-r11-bands, built by `make gds-tracker views-tracker` at commit
 `b79bd89` on the RTL of the freeze. Top figures come from run top-r6
-(`runs/top-route.rst`), routed at commit `7ef4998`'s flow on the views of
-run tracker-r8-copies and finished on those of tracker-r11.
+(`runs/top-route.rst`), routed by the flow of commits `7ef4998` and
+`d62f3a9` on the views of run tracker-r8-copies and finished on those of
+tracker-r11, with sign-off's partial run and the project's own scripts on its
+final database.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV, the stated
 uncertainties and extracted parasitics, in every mode.
 
@@ -47,11 +52,17 @@ uncertainties and extracted parasitics, in every mode.
 | Mutants | 85% all, 70% control | partition 90% and 100% | sign-off `mutants`, `runs/mutants.rst` |
 | Partition logic cells | at most 49,500 (1.5 x 33,000) | 48,574 | sign-off `size` |
 | Partition outline | 1.5:1, 54% at floorplan | core 1,848 x 1,228.5 um (1.504:1), 65.7% routed without fillers | `flow/check/outline_check.sh` |
-| Top outline | 1.4:1, channels at most 50 um | die 4,130.88 x 2,950.50 um (1.400:1), channels 49.92 um | `flow/check/outline_check.sh` (top-r5) |
+| Top outline | 1.4:1, channels at most 50 um | die 4,130.88 x 2,950.50 um (1.400:1), channels 49.92 um, 10 of 10 pass | `flow/check/outline_check.sh` (top-r6) |
 | Scan chains | flush through every chain | partition 4 chains (final netlist); top 20 chains (top-r6 globally routed netlist), pass | `tb/scan/flush.sh` |
 | No control output unknown after reset | four-state simulation | RTL and the top-r6 globally routed netlist with tracker-r11's: 10,400 values known over 200 cycles | `tb/xcheck/run.sh` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | top-r6 grid script: holds on every TopMetal2 shape; no top GDS yet | `flow/mset_top/pdn.tcl`, `flow/check/tm2_spacing.py` |
-| Top routing | no overflow, 0 violations | global 19 gcells over; detailed routing in progress at landing | `runs/top-route.rst`, open |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | top-r6 GDS: 100 wide shapes, 0 violations | `flow/check/tm2_spacing.py` |
+| Top routing | no overflow, 0 violations | global 19 gcells over; detailed 65 violations (48 shorts) after 21 iterations | sign-off `routing`, open |
+| Top setup, func and mbist | 0 ns | -8.94 ns slow (454 of 4,831 endpoints), -1.17 ns typical | sign-off `slack`, open |
+| Top hold | 0 ns | -0.39 ns slow, -0.21 ns fast | sign-off `slack`, open |
+| Top slew and capacitance | Liberty limits | slew to 17.4 ns on 1,065 pins, capacitance to 2,667 fF on 439 pins | sign-off `electrical`, open |
+| Top clock-pin slew | 150 ps at typical | 175.2 ps on 9 of 1,989 pins | sign-off `clocks`, open |
+| Top antennas, LVS | clean | 76 nets over the ratio; LVS 1 short and 2 wires touching a partition's inner metal | sign-off `antenna`, `lvs`, open |
+| Top DRC | clean | not run | open |
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail | VDD 15.1 to 16.6 mV, VSS 17.3 to 17.5 mV; top's own worst 15.2 mV (globally routed top-r6) | `flow/check/ir_instances.sh` |
 | Flat timing across the hierarchy | 0 ns | setup -13.52 ns slow, -7.55 ns fast; hold -0.93 ns slow, -0.42 ns fast (globally routed top-r6, estimated top wires) | `flow/check/flat_timing.sh`, open |
 | SRAM full-duty power for IR | derived | 2P 8.94 mW, 1P 5.70 mW added per macro | `runs/macro-power.rst` |
@@ -82,16 +93,22 @@ Open, each with its figure in `signoff/pending`:
   (`TRACKER_ECO=1`) stops with DRT-1010.
 - Placed timing of the partition after repair is -0.63 ns, over the
   -0.42 ns target.
-- The top: top-r6, with the grid that brings the drop within its share
-  (`runs/top-grid.rst`), was still in detailed routing when this pass was
-  landed, so the top has no GDS, and its sign-off run, the TopMetal2 spacing
-  of its GDS have not been run. Its globally routed netlist passes the scan
-  flush and the four-state simulation.
-  Its global routing left 19 gcells over capacity. It is routed against the
-  abstract of tracker-r8, which differs from tracker-r11's in one supply pin
-  segment between the macro rows and by under 1 um of obstruction at the
-  partition's sides; `flow/mset_top/partition_vias.tcl` takes out the 8 grid
-  vias that miss the new segment.
+- The top (top-r6) has a GDS with the grid that brings the drop within its
+  share (`runs/top-grid.rst`), but it is not clean. Sign-off (all but DRC,
+  gate-level simulation and mutants) passes lock, design, size, equivalence,
+  rtl, crossings, placement, grid, corners, parasitics, constraints, SDC,
+  exceptions, bench and coverage, and fails on routing (65 violations, most
+  of them shorts against the spine's supply straps and via stacks), antennas
+  (76 nets), LVS (one short, two wires touching a partition's inner metal),
+  setup (-8.94 ns in the strain buffer's queue), hold (-0.39 ns from the
+  partitions' ports into the seed buffer), slew and capacitance
+  (`u_cfg_cdc.cfg_out` drives 2.7 pF into all four partitions unbuffered) and
+  clock-pin slew. Its structure check passes once the constant AHB outputs
+  and unread write-data bits are listed with their reasons. It is routed
+  against the abstract of tracker-r8, which differs from tracker-r11's in one
+  supply pin segment and by under 1 um of obstruction at the partition's
+  sides (sign-off `macros`); `flow/mset_top/partition_vias.tcl` takes out the
+  8 grid vias that miss the new segment.
 - Flat timing across the hierarchy, on the globally routed top-r6: setup
   -13.52 ns at the slow corner, where the top's configuration register
   `u_cfg_cdc.cfg_out` drives 1.77 pF into all four partitions unbuffered and
