@@ -215,7 +215,14 @@ parasitics, constraints, SDC, exceptions, bench and coverage passed. The
 structure check failed on the AHB port's constant outputs and unread write
 data, which are now listed with their reasons, and then passed. Power and
 IR stopped on a configuration fault (the 2P macros, which stand only inside
-the partitions, were listed under ``power.macro_mw``), which is mended.
+the partitions, were listed under ``power.macro_mw``). Run again alone once
+mended (``build/signoff/top_power``), power passed at 353.3 mW on the virus
+and IR read:
+
+.. code-block:: text
+
+   pass drop/VDD: 1.0821 % (at most 1.1), 13 mV at delaybuf_104_clk (1370.64, 1334.85)
+   fail drop/VSS: 1.2077 % (at most 1.1), 14.5 mV at delaybuf_151_clk (1637.04, 1421.67)
 
 The shorts sit in the spine's lower rows, where the top's flow put the new
 Metal2 ties and the denser via stacks of the 40 um TopMetal1 pitch. The

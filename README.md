@@ -62,6 +62,8 @@ uncertainties and extracted parasitics, in every mode.
 | Top slew and capacitance | Liberty limits | slew to 17.4 ns on 1,065 pins, capacitance to 2,667 fF on 439 pins | sign-off `electrical`, open |
 | Top clock-pin slew | 150 ps at typical | 175.2 ps on 9 of 1,989 pins | sign-off `clocks`, open |
 | Top antennas, LVS | clean | 76 nets over the ratio; LVS 1 short and 2 wires touching a partition's inner metal | sign-off `antenna`, `lvs`, open |
+| Top IR drop at the virus power | 1.1% share | VDD 1.08% (13.0 mV), VSS 1.21% (14.5 mV) | sign-off `ir`, open |
+| Top power, virus | | 353.3 mW | sign-off `power` |
 | Top DRC | clean | not run | open |
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail | VDD 15.1 to 16.6 mV, VSS 17.3 to 17.5 mV; top's own worst 15.2 mV (globally routed top-r6) | `flow/check/ir_instances.sh` |
 | Flat timing across the hierarchy | 0 ns | setup -13.52 ns slow, -7.55 ns fast; hold -0.93 ns slow, -0.42 ns fast (globally routed top-r6, estimated top wires) | `flow/check/flat_timing.sh`, open |
@@ -103,7 +105,9 @@ Open, each with its figure in `signoff/pending`:
   setup (-8.94 ns in the strain buffer's queue), hold (-0.39 ns from the
   partitions' ports into the seed buffer), slew and capacitance
   (`u_cfg_cdc.cfg_out` drives 2.7 pF into all four partitions unbuffered) and
-  clock-pin slew. Its structure check passes once the constant AHB outputs
+  clock-pin slew. Power is 353.3 mW on the virus, and the grid's drop is
+  1.08% on VDD and 1.21% on VSS against the top's 1.1% share. Its structure
+  check passes once the constant AHB outputs
   and unread write-data bits are listed with their reasons. It is routed
   against the abstract of tracker-r8, which differs from tracker-r11's in one
   supply pin segment and by under 1 um of obstruction at the partition's
