@@ -74,7 +74,8 @@ $(TRACKER_RUN)/3_place.odb: $(TRACKER_RUN)/3_3_place_gp.odb $(call sums,flow/com
 .PHONY: repair-tracker
 repair-tracker: $(TRACKER_RUN)/3_6_place_repair_timing.odb
 
-$(TRACKER_RUN)/3_6_place_repair_timing.odb: $(TRACKER_RUN)/3_place.odb
+$(TRACKER_RUN)/3_6_place_repair_timing.odb: $(TRACKER_RUN)/3_place.odb \
+    $(call sums,flow/common/place_repair_post.tcl flow/common/rebuffer_chains.tcl)
 	$(TRACKER_ORFS) do-3_6_place_repair_timing
 
 # -----------------------------------------------------------------------------
@@ -89,13 +90,16 @@ route-tracker: $(TRACKER_RUN)/5_route.odb
 final-tracker: $(TRACKER_RUN)/6_final.odb
 gds-tracker:   $(TRACKER_RUN)/6_final.gds
 
-$(TRACKER_RUN)/4_cts.odb: $(TRACKER_RUN)/3_place.odb $(call sums,flow/mset_tracker/clock.tcl flow/common/early_clock.tcl)
+$(TRACKER_RUN)/4_cts.odb: $(TRACKER_RUN)/3_place.odb \
+    $(call sums,flow/mset_tracker/clock.tcl flow/common/early_clock.tcl flow/common/rebuffer_chains.tcl)
 	$(TRACKER_ORFS) do-4_1_cts do-4_cts
 
-$(TRACKER_RUN)/5_1_grt.odb: $(TRACKER_RUN)/4_cts.odb $(call sums,flow/mset_tracker/route.tcl)
-	$(TRACKER_ORFS) do-5_1_grt
+$(TRACKER_RUN)/5_1_grt.odb: $(TRACKER_RUN)/4_cts.odb \
+    $(call sums,flow/mset_tracker/route.tcl flow/mset_tracker/global_route.tcl flow/common/rebuffer_chains.tcl \
+      flow/common/release_clock_branch.tcl)
+	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-$(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb
+$(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb $(call sums,flow/common/release_clock_branch.tcl)
 	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair with extracted parasitics on the routed database, which the

@@ -46,6 +46,8 @@ tracker-r11-bands         tracker   GDS      -2.23     -70.6    -0.04     0     
 tracker-r11-eco           tracker   stopped  n/a       n/a      n/a       n/a   n/a         DRT-1010 in rerouting
 top-r5b                   top       droute   n/a       n/a      n/a       97    2 (it. 41)  stopped in antenna rerouting
 top-r6                    top       GDS      -8.94     -1448    -0.39     19    65 router   partial sign-off, see record
+tracker-r12-chains        tracker   placed   -0.30     -7.03    n/a       n/a   not run     rebuffer chains removed
+top-r7-chains             top       placed   -0.17     -1.21    n/a       n/a   not run     rebuffer chains removed
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -78,3 +80,4 @@ The records below give the cause, the fix and the figures of each run.
    macro-power
    tracker-bands
    top-grid
+   repair-chains

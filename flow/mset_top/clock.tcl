@@ -79,6 +79,14 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Detailed placement moved spine cells after the placement's repair, so
+# slew and capacitance are repaired again ahead of timing.
+repair_design_helper
 repair_timing_helper
+
+source $::env(FLOW_COMMON)/rebuffer_chains.tcl
+repair_without_chains
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 detailed_placement
 check_placement -verbose

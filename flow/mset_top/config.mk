@@ -105,6 +105,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# With the tree's non-default rule on its root nets, global routing left 80
+# gcells over beside the strain SRAM, and took the rule off one net at a time
+# there, starting its 30 iterations again each time. Without it 27 were left
+# after the first 30. CTS_ARGS replaces the settings above, so they are
+# repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock.tcl

@@ -19,7 +19,48 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
-repair_antennas -iterations 5
+# Repair on global-route parasitics
+#
+# The spine's nets into the partitions and across the strain buffer detour
+# round the SRAMs and the fences. On top-r6 the placement's estimate missed
+# them, and sign-off read 1.2 pF on a queue register's output and 2.7 pF on
+# the configuration words, unbuffered.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Setup is repaired in functional mode. With scan_en free, 2,834 shift
+# paths into the scan inputs read as setup misses at the functional period
+# and took the repair's time; shift runs at 25 MHz. Hold is repaired with
+# the scan controls free, so that shift paths are covered.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_timing_helper -setup
+global_route -start_incremental
+source $::env(FLOW_COMMON)/rebuffer_chains.tcl
+repair_without_chains -global_routing
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing_helper -hold
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion
+
+# Diodes go in with a margin of 30% on the ratio, since the detailed router's
+# wires differ from the guides and no repair follows it.
+source $::env(FLOW_COMMON)/release_clock_branch.tcl
+repair_antennas -iterations 5 -ratio_margin 30
 
 # The repair legalizes its diodes against the rows only, and two of them
 # stood under the spine's Metal2 straps (DPL-0010, blocked layers). The
@@ -27,6 +68,7 @@ repair_antennas -iterations 5
 # the moved cells' nets are routed again.
 global_route -start_incremental
 detailed_placement
+global_connect
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

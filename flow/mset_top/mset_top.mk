@@ -49,7 +49,7 @@ early-top: $(TOP_RUN)/3_place.odb
 .PHONY: repair-top
 repair-top: $(TOP_RUN)/3_6_place_repair_timing.odb
 
-$(TOP_RUN)/3_6_place_repair_timing.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/place_repair.tcl)
+$(TOP_RUN)/3_6_place_repair_timing.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/place_repair.tcl flow/common/rebuffer_chains.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 
 # Picture of the placed top
@@ -74,10 +74,13 @@ route-top: $(TOP_RUN)/5_route.odb
 final-top: $(TOP_RUN)/6_final.odb
 gds-top:   $(TOP_RUN)/6_final.gds
 
-$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/clock.tcl flow/common/early_clock.tcl)
+$(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb \
+    $(call sums,flow/mset_top/clock.tcl flow/common/early_clock.tcl flow/common/rebuffer_chains.tcl)
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
-$(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb $(call sums,flow/mset_top/route.tcl flow/mset_top/global_route.tcl)
+$(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb \
+    $(call sums,flow/mset_top/route.tcl flow/mset_top/global_route.tcl flow/common/rebuffer_chains.tcl \
+      flow/common/release_clock_branch.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # Detailed routing stops after DETAILED_ROUTE_END_ITERATION. With

@@ -231,8 +231,13 @@ tm2_strap VDD $north_bridge [expr {$north_vss + $tm2_pitch / 2 + $tm2_width / 2}
 # south partitions' pins.
 tm2_strap VDD [expr {$core_y0 - $ring_offset + 5.0}] [expr {$core_y0 + $tm2_offset - $tm2_width / 2 - 5.0}]
 
+# A stack from a rail to a 12 um strap would take the strap's whole width on
+# Metal2 to Metal5. At the 40 um pitch that closed 60% of the vertical
+# Metal2 and Metal4 tracks in the spine, and top-r6's detailed routing ended
+# on 58 shorts there against the stacks. Four cuts carry a rail's few
+# microamperes.
 add_pdn_connect -grid die -layers {Metal1 Metal2}
-add_pdn_connect -grid die -layers {Metal1 TopMetal1}
+add_pdn_connect -grid die -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid die -layers {TopMetal1 TopMetal2}
 
 # -----------------------------------------------------------------------------

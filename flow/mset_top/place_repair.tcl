@@ -19,6 +19,8 @@ set_placement_padding -global \
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+source $::env(FLOW_COMMON)/rebuffer_chains.tcl
+repair_without_chains
 detailed_placement
 check_placement -verbose
 

@@ -56,6 +56,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+
+source $::env(FLOW_COMMON)/rebuffer_chains.tcl
+repair_without_chains
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 detailed_placement
 global_connect
 check_placement -verbose

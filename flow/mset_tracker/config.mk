@@ -83,6 +83,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
+# Repair strings rebuffer chains on the operand nets: they are taken out and
+# the paths sized again (rebuffer_chains.tcl).
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_repair_post.tcl
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
@@ -109,16 +113,15 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
 # -----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/release_clock_branch.tcl
 
 # A few gcells at the port edge, where the writer meets the line ports, stay
 # over capacity after the congestion iterations. The detailed router settles
 # them, so global routing goes on with them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Global-route parasitics read the products 1.1 ns worse than the tree's
-# estimate, and the repair there made no progress in 30 minutes before it
-# stopped with DRT-9419. Repair waits for the routed database's extracted
-# parasitics instead (eco.tcl).
+# Global routing and its repair run in global_route.tcl, in place of the
+# stock step, whose incremental reroutes do not allow the congestion above.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Fillers only. Decap cells placed after detailed routing break Metal1
