@@ -103,10 +103,11 @@ $(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb $(call sums,flow/com
 	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair with extracted parasitics on the routed database, which the
-# finishing stages then take as the routed result. The stage stops in its
-# detailed routing with DRT-1010 (non-orthogonal Metal2 wires left on nets
-# that it did not reroute), so it runs only with TRACKER_ECO=1 and the
-# routed database goes to finishing as it is.
+# finishing stages then take as the routed result. On tracker-r12 its
+# repair read sign-off's -1.32 ns and left -0.91 ns, but its detailed
+# routing began at 423,847 violations and still had 420,791 in the next
+# iteration, so it runs only with TRACKER_ECO=1 and the routed database
+# goes to finishing as it is.
 TRACKER_ECO ?= 0
 
 ifeq ($(TRACKER_ECO),1)

@@ -78,3 +78,52 @@ The partition's "before" at placement is the rebuild of tracker-r11's
 placement; its "before" after the tree is the same stage ahead of the chain
 removal. The top's "before" is top-r7's own placement repair with the chain
 matcher that missed hierarchical names, which removed nothing.
+
+Routed repair of tracker-r12 (tracker-r12-eco)
+==============================================
+
+Sign-off of the routed tracker-r12 read -1.32 ns, where the flow had read
+-0.46 ns at global route. Sign-off extracts with the kit's rules and takes
+their capacitance 12% higher at the slow corner. ``eco.tcl`` now does the
+same, one extraction a corner, and read -1.32 ns before repair. Its sizing
+left -0.91 ns and hold repair put in 53 buffers. The stage also routes again
+every net whose wire holds a pin stub (an extended point), which the router
+had stopped on before (DRT-1010); 810 touched and 1,451 stubbed nets were
+routed again. The router then started from the whole design:
+
+.. code-block:: text
+
+   [INFO DRT-0184] Done with 150989 vertical wires in 6 frboxes and 242552 horizontal wires in 4 frboxes.
+   [INFO DRT-0199]   Number of violations = 423847.
+       Completing 70% with 420791 violations.
+
+The run was stopped in its first iteration and the routed database of
+tracker-r12 went to sign-off as it was. The stage stays behind
+``TRACKER_ECO=1``.
+
+Top global route (top-r7)
+=========================
+
+With the root rule on the tree, global routing of top-r7 left 80 gcells
+over after its first 30 iterations, beside the strain SRAM, and then took
+the rule off one clock net at a time and ran 30 iterations again each time.
+The tree was built again without it (``-apply_ndr none``), and 27 gcells
+were left after one pass. Three steps of the top's stage then ran far
+longer than on the partition, because each call that changes a net reroutes
+the dirty nets through the spine's overflow:
+
+============================== ===================================================
+Step                           Seen
+============================== ===================================================
+remove_buffers on 12 cells     over 10 minutes in GlobalRouter::updateDirtyRoutes
+hold repair on global-route    first endpoint not done after 5 minutes
+parasitics
+repair_antennas                203 violations, 157 jumpers and 76 diodes, reroute
+                               not done after 30 minutes
+============================== ===================================================
+
+The chain removal at global route was left out (the chains were removed
+behind the tree), hold repair places its buffers on placement parasitics
+inside an incremental window, and antenna repair was left to the diodes at
+the partitions. Setup repair on global-route parasitics in functional mode
+took 54 seconds and read -0.17 ns.

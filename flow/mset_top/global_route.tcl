@@ -42,34 +42,32 @@ global_route -end_incremental -allow_congestion
 # Setup is repaired in functional mode. With scan_en free, 2,834 shift
 # paths into the scan inputs read as setup misses at the functional period
 # and took the repair's time; shift runs at 25 MHz. Hold is repaired with
-# the scan controls free, so that shift paths are covered.
+# the scan controls free, so that shift paths are covered. Rebuffer chains
+# were taken out behind the tree. Here remove_buffers reroutes every dirty
+# net through the congested spine on each call, and ran for over ten
+# minutes on 12 cells, so it is left out.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper -setup
-global_route -start_incremental
-source $::env(FLOW_COMMON)/rebuffer_chains.tcl
-repair_without_chains -global_routing
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# Hold buffers are placed on the placement's parasitics and routed at the
+# end of the window. On global-route parasitics each one rerouted the dirty
+# nets through the spine's overflow, and repair had not finished its first
+# endpoint after five minutes.
+global_route -start_incremental
+estimate_parasitics -placement
 repair_timing_helper -hold
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion
 
-# Diodes go in with a margin of 30% on the ratio, since the detailed router's
-# wires differ from the guides and no repair follows it.
-source $::env(FLOW_COMMON)/release_clock_branch.tcl
-repair_antennas -iterations 5 -ratio_margin 30
-
-# The repair legalizes its diodes against the rows only, and two of them
-# stood under the spine's Metal2 straps (DPL-0010, blocked layers). The
-# detailed placer moves what is illegal and leaves the rest in place, and
-# the moved cells' nets are routed again.
-global_route -start_incremental
-detailed_placement
-global_connect
-global_route -end_incremental -allow_congestion
+# Antennas are left to the diodes at the partitions (route.tcl). With
+# antenna repair here, 203 violations took 157 jumpers and 76 diodes, and
+# the reroute of those nets through the spine's overflow had not ended
+# after 30 minutes. The routed top's antenna check lists what is left.
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
