@@ -16,27 +16,25 @@ if {$::env(ABSTRACT_STEP) eq "write"} {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design 5_route.odb 5_route.sdc
   write_def $def
-  return
-}
-
-read_lef $::env(TECH_LEF)
-foreach lef $::env(SC_LEF) {
-  read_lef $lef
-}
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
-}
-read_def $def
-
-set block [ord::get_db_block]
-set count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mset_tracker"} {
-    incr count
+} else {
+  read_lef $::env(TECH_LEF)
+  foreach lef $::env(SC_LEF) {
+    read_lef $lef
   }
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $def
+
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "mset_tracker"} {
+      incr count
+    }
+  }
+  if {$count != 4} {
+    utl::error FLW 670 "$count partitions read back from $def"
+  }
+  utl::info FLW 671 "routed top read back on [lindex $::env(ADDITIONAL_LEFS) end]"
+  write_db $::env(RESULTS_DIR)/5_route.odb
 }
-if {$count != 4} {
-  utl::error FLW 670 "$count partitions read back from $def"
-}
-utl::info FLW 671 "routed top read back on [file tail [lindex $::env(ADDITIONAL_LEFS) end]]"
-write_db $::env(RESULTS_DIR)/5_route.odb
