@@ -13,7 +13,7 @@ TOP_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TOP_RTL       = $(wildcard rtl/common/*.sv rtl/top/*.sv)
 TOP_SDC       = $(wildcard constraints/mset_top.*.sdc)
 TOP_CONF      = flow/mset_top/config.mk flow/common/settings.mk flow/common/tracks.tcl
-TOP_FLOORPLAN = flow/mset_top/floorplan.tcl flow/mset_top/pdn.tcl \
+TOP_FLOORPLAN = flow/mset_top/floorplan.tcl flow/mset_top/pdn.tcl flow/mset_top/supplies.tcl \
                 flow/common/floorplan_util.tcl
 
 # The partition's abstract and its timing view at each corner, each written
@@ -93,7 +93,8 @@ TOP_ROUTE_FIX ?= 0
 TOP_DRC_REPORT = $(TOP)/reports/ihp-sg13g2/mset_top/base/5_route_drc.rpt
 
 $(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb \
-    $(call sums,flow/mset_top/route_fix.tcl flow/mset_top/partition_abstract.tcl flow/mset_top/partition_vias.tcl)
+    $(call sums,flow/mset_top/route_fix.tcl flow/mset_top/partition_abstract.tcl flow/mset_top/supplies.tcl \
+      flow/mset_top/partition_vias.tcl)
 	$(TOP_ORFS) do-5_2_route
 	cp $(TOP_RUN)/5_2_route.odb $(TOP_RUN)/5_2_route_stopped.odb
 	if [ "$(TOP_ROUTE_FIX)" = 1 ] && grep -q "violation type" $(TOP_DRC_REPORT); then \

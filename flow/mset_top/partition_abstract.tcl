@@ -26,11 +26,24 @@ if {$::env(ABSTRACT_STEP) eq "write"} {
   }
   read_def $def
 
+  # DEF keeps the grid's wires but not the cells' supply connections, and
+  # the global connection rules live in the database that was left behind
+  source $::env(PROJECT_ROOT)/flow/mset_top/supplies.tcl
+
   set count 0
+  set loose 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "mset_tracker"} {
       incr count
     }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    utl::error FLW 672 "$loose supply pins on no net after reading $def"
   }
   if {$count != 4} {
     utl::error FLW 670 "$count partitions read back from $def"

@@ -84,15 +84,7 @@ if {$vdd ne "NULL" && [llength [$vdd getSWires]]} {
 # Supply nets
 # -----------------------------------------------------------------------------
 
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDDPE$}
-add_global_connection -net VDD -pin_pattern {^VDDCE$}
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSSE$}
-add_global_connection -net VSS -pin_pattern {^VSS!$}
-global_connect
+source $::env(PROJECT_ROOT)/flow/mset_top/supplies.tcl
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
