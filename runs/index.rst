@@ -48,6 +48,10 @@ top-r5b                   top       droute   n/a       n/a      n/a       97    
 top-r6                    top       GDS      -8.94     -1448    -0.39     19    65 router   partial sign-off, see record
 tracker-r12-chains        tracker   placed   -0.30     -7.03    n/a       n/a   not run     rebuffer chains removed
 top-r7-chains             top       placed   -0.17     -1.21    n/a       n/a   not run     rebuffer chains removed
+tracker-r12-repair        tracker   GDS      -1.32     -20.1    -0.013    0     0           48,574 logic, sign-off
+tracker-r12-eco           tracker   stopped  n/a       n/a      n/a       n/a   423,847 it0 routed repair, DRT from scratch
+top-r7-ndr                top       grt      n/a       n/a      n/a       80    not run     root rule on the tree, stopped
+top-r7                    top       GDS      -3.93     -175.8   -0.037    28    0 router    sign-off, see record
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,

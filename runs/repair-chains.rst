@@ -127,3 +127,69 @@ behind the tree), hold repair places its buffers on placement parasitics
 inside an incremental window, and antenna repair was left to the diodes at
 the partitions. Setup repair on global-route parasitics in functional mode
 took 54 seconds and read -0.17 ns.
+
+Run tracker-r12, routed and signed off
+======================================
+
+Global routing with repair had no overflow and read -0.46 ns (TNS
+-9.83 ns, scan controls free). The first detailed routing stopped after it
+had converged: the stage's antenna repair found 207 violations, where
+tracker-r11, whose stock global route repairs antennas, needed 12 diodes
+after detailed routing, and then could not hang a diode on the SRAM clock
+branch:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 207 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net sram_clock_trunk
+
+The global-route stage now repairs antennas as the stock one does, and
+``release_clock_branch.tcl`` takes dont_touch off the branch ahead of
+detailed routing. Detailed routing then reached 0 violations, with one
+antenna left and two diodes put in after it (29 minutes on 8 threads).
+
+========================================= ================== ==================
+Figure (sign-off)                         tracker-r11        tracker-r12
+========================================= ================== ==================
+Setup WNS, func, slow                     -2.23 ns           -1.32 ns
+Setup TNS, func, slow                     -70.6 ns           -20.1 ns
+Endpoints missing setup                   137 of 9,081       53 of 9,081
+Setup WNS, typical / fast                 +2.16 / +2.53 ns   +1.92 / +2.34 ns
+Hold WNS, slow / typical / fast           +0.010 / -0.009 /  +0.103 / +0.035 /
+                                          -0.040 ns          -0.013 ns
+Pins over the slew limit, slow            266 (4.4 ns)       79 (4.01 ns)
+Pins over the capacitance limit, slow     44 (648 fF)        33 (601 fF)
+Clock-pin slew, typical                   216.6 ps           182.2 ps
+IR drop VDD / VSS                         0.061% / n/a       0.06% / 0.08%
+Power, virus                              79.5 mW            79.6 mW
+Wire after detailed routing               3.14 m             3.15 m
+========================================= ================== ==================
+
+The worst path now starts at ``u_window_ctrl.w_op_pre_energy[15]``, whose
+output also drives the scan input of a lag-step register 1.6 mm away
+(390 fF, 1.14 ns), and ends at a product register of the first correlator
+that stands 1.45 mm east of its multiplier, reached over 2.7 mm of routed
+wire. Global route read the same nets 0.86 ns better than sign-off.
+
+Run top-r7, routed and signed off
+=================================
+
+Detailed routing of top-r7 reached 0 violations in its ninth iteration,
+46 minutes on 8 threads, where top-r6 had stopped at 65 after 21 iterations
+and 114 minutes:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19524.
+   ...
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2532568 um.
+   Total number of vias = 99782.
+
+``partition_abstract.tcl`` then read the routed top back onto tracker-r12's
+abstract, which differs from tracker-r11's only in the obstructions' west
+edge (1.295 um against 0.815 um), and ``partition_vias.tcl`` kept all 6,168
+grid vias on the partitions' pins. The first read-back lost the cells'
+supply connections (sign-off's grid check: 1,053,936 supply pins on no net),
+and the stage now connects them again.
