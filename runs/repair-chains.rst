@@ -193,3 +193,32 @@ edge (1.295 um against 0.815 um), and ``partition_vias.tcl`` kept all 6,168
 grid vias on the partitions' pins. The first read-back lost the cells'
 supply connections (sign-off's grid check: 1,053,936 supply pins on no net),
 and the stage now connects them again.
+
+The table compares the sign-off figures of the two routed tops.
+
+========================================= ================== ==================
+Figure (sign-off)                         top-r6             top-r7
+========================================= ================== ==================
+Global-route overflow (gcells)            19                 28
+Detailed-route violations                 65 (21 iterations) 0 (10 iterations)
+Setup WNS, func, slow                     -8.94 ns           -3.93 ns
+Endpoints missing setup                   454 of 4,831       174 of 4,830
+Setup WNS, typical                        -1.17 ns           +1.46 ns
+Hold WNS, slow / fast                     -0.39 / -0.21 ns   +0.070 / -0.037 ns
+Pins over the slew limit, slow            1,065 (17.4 ns)    407 (3.72 ns)
+Pins over the capacitance limit, slow     439 (2,667 fF)     325 (499 fF)
+Clock-pin slew, typical                   175.2 ps, 9 pins   passes
+Antenna nets                              76                 211
+LVS                                       1 short, 2 wires   match
+IR drop VDD / VSS (1.1% share)            1.08% / 1.21%      1.12% / 1.38%
+========================================= ================== ==================
+
+The worst setup path runs from the strain buffer's order count into
+``core_idle`` through single-strength gates that drive 100 to 200 fF of spine
+wire (a ``nand4_1`` takes 3.54 ns into 204 fF), nets that global route's
+estimate had read within their limits. Flat timing of top-r7 with
+tracker-r12's partition, both extracted, reads the same -3.93 ns and hold
+-0.153 ns at the slow corner on the IQ stream inputs. The drop per
+partition instance at 1.25 times the virus power passes (VSS 19.8 mV worst
+against 24 mV). Whether the four-cut stacks raised the top's own drop, or
+the new placement did, was not separated.
