@@ -15,8 +15,8 @@ through bus and memory BIST for all 18 SRAMs.
 The design is **not signed off**. Both levels go from RTL to GDS with make,
 and both have had a full sign-off run in every mode and corner. The
 partition's is recorded in `runs/signoff.csv`; the top's had every check
-but one group of DRC's extra rules done when these figures were written. The RTL is frozen at commit `5bd6c92`. The partition
-misses setup by 1.32 ns at the slow corner and the top by 3.93 ns, both on
+but one group of DRC's extra rules done when these figures were written.
+The RTL is frozen at commit `5bd6c92`. The partition misses setup by 1.32 ns at the slow corner and the top by 3.93 ns, both on
 long nets that the flow's estimates read within limits. The top's routing,
 LVS and grid are clean; its DRC, antennas and share of the IR drop are not.
 
@@ -84,8 +84,12 @@ behind the tree and at global route, routing, fill, GDS, partition views
 one corner a session). Placed timing meets the target at both levels. The
 partition's sign-off passes 25 checks, among them DRC, LVS, antennas,
 routing, IR drop, power, equivalence, gate-level simulation and mutants;
-the top's passes lock, design, size, structure, equivalence, bench, coverage, mutants, gate-level simulation, rtl, crossings, placement, macros, grid, routing, parasitics, corners, LVS, power, clock-pin slew, constraints, SDC and exceptions. Scan chains flush on both final netlists,
-and the outlines, channels and TopMetal2 spacing meet the plan.
+the top's passes lock, design, size, structure, equivalence, bench,
+coverage, mutants, gate-level simulation, rtl, crossings, placement,
+macros, grid, routing, parasitics, corners, LVS, power, clock-pin slew,
+constraints, SDC and exceptions. Scan chains flush on both final netlists,
+the drop per partition instance passes, and the outlines, channels and
+TopMetal2 spacing meet the plan.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -103,12 +107,20 @@ Open, each with its figure in `signoff/pending`:
 - Top antennas (211 nets): repair at global route was left out because
   every reroute through the spine's remaining overflow took tens of minutes.
 - The top's share of the IR drop: VDD 1.12% and VSS 1.38% against 1.1%.
+- Top DRC: two TopMetal2 straps wider than 30 um without slits, and three
+  pieces of Metal2 and Metal4 under minimum area at partition pins. The
+  command also flags NW.b1 260 times, every marker inside the kit's 1P
+  SRAMs, which its notes call black boxes; that row's reason starts with
+  `tool:`.
 - Flat timing across the hierarchy.
 - The flow does not repeat exactly after placement. A clean clone's
   `make gds-tracker views-tracker` at commit `2798ed4` gave the same
   synthesis, placement and abstract bit for bit as tracker-r12, but a
   different routed netlist (global route -0.46 ns, TNS -9.91 ns against
   -9.83 ns).
+- `make check-floorplan` on the routed partition reports flops on no chain,
+  because it does not follow the hold buffers that repair put into the
+  chains. The scan flush, which traces through them, passes.
 
 ## Layout
 
