@@ -16,9 +16,10 @@ The design is **not signed off**. Both levels go from RTL to GDS with make,
 and both have had a full sign-off run in every mode and corner. The
 partition's is recorded in `runs/signoff.csv`; the top's had every check
 but one group of DRC's extra rules done when these figures were written.
-The RTL is frozen at commit `5bd6c92`. The partition misses setup by 1.32 ns at the slow corner and the top by 3.93 ns, both on
-long nets that the flow's estimates read within limits. The top's routing,
-LVS and grid are clean; its DRC, antennas and share of the IR drop are not.
+The RTL is frozen at commit `5bd6c92`. The partition misses setup by 1.32 ns
+at the slow corner and the top by 3.93 ns, both on long nets that the flow's
+estimates read within limits. The top's routing, LVS and grid are clean; its
+DRC, antennas and share of the IR drop are not.
 
 ## Targets and results
 
