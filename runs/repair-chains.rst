@@ -222,3 +222,16 @@ tracker-r12's partition, both extracted, reads the same -3.93 ns and hold
 partition instance at 1.25 times the virus power passes (VSS 19.8 mV worst
 against 24 mV). Whether the four-cut stacks raised the top's own drop, or
 the new placement did, was not separated.
+
+Scan hops on tracker-r12
+========================
+
+The serpentine that orders the chains runs west to east and back over bands
+of ten rows, so a band with no flops across the multipliers joins flops far
+apart. Of tracker-r12's 4,236 hops (112 mm in all), 29 are longer than
+200 um and 18 longer than 500 um, and 25 of the 29 hang on nets that also
+have functional loads. The longest, 1,639 um from
+``u_window_ctrl.w_op_pre_energy[15]`` to a lag-step register, is the one on
+the worst setup path. The far row's capture registers with the largest
+capacitance (601 fF on ``g_capture[1].captured[5]``) have hops of 16 um and
+4 um, so their misses come from the functional nets alone.
