@@ -197,11 +197,23 @@ add_pdn_stripe -grid die -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -extend_to_core_ring
 
 # One TopMetal2 strap between two heights
+#
+# TopMetal2 wider than 30 um needs slits (Slt.c.TM2), which pdngen does not
+# draw, so a wider strap is laid as two with 5 um between them. On top-r7 the
+# south VDD strap (35.5 um) and the spine's north VDD strap (32.7 um) broke
+# the rule.
 proc tm2_strap {net bottom top} {
   upvar core_y0 core_y0 core_y1 core_y1
-  add_pdn_stripe -grid die -layer TopMetal2 -width [expr {$top - $bottom}] -nets $net \
-    -pitch [expr {$core_y1 - $core_y0}] -offset [expr {($bottom + $top) / 2 - $core_y0}] \
-    -extend_to_core_ring
+  set pieces [list $bottom $top]
+  if {$top - $bottom > 30.0} {
+    set middle [expr {($bottom + $top) / 2}]
+    set pieces [list $bottom [expr {$middle - 2.5}] [expr {$middle + 2.5}] $top]
+  }
+  foreach {low high} $pieces {
+    add_pdn_stripe -grid die -layer TopMetal2 -width [expr {$high - $low}] -nets $net \
+      -pitch [expr {$core_y1 - $core_y0}] -offset [expr {($low + $high) / 2 - $core_y0}] \
+      -extend_to_core_ring
+  }
 }
 
 # Spine edges: the VSS strap at the south edge reaches up over the ends of
