@@ -211,7 +211,15 @@ Clock-pin slew, typical                   175.2 ps, 9 pins   passes
 Antenna nets                              76                 211
 LVS                                       1 short, 2 wires   match
 IR drop VDD / VSS (1.1% share)            1.08% / 1.21%      1.12% / 1.38%
+DRC (862 rules)                           not run            Slt.c.TM2, 2
+Power, virus                              353.3 mW           352.7 mW
 ========================================= ================== ==================
+
+The DRC took 11,837 seconds, most of it in the flat latch-up rules. The
+deck's own marker files also hold NW.b1 inside the kit's 1P SRAMs and
+minimum-area markers at the partitions' pins, which sign-off leaves out as
+inside black boxes; it counts only the two TopMetal2 straps wider than
+30 um (Slt.c.TM2).
 
 The worst setup path runs from the strain buffer's order count into
 ``core_idle`` through single-strength gates that drive 100 to 200 fF of spine

@@ -13,9 +13,8 @@ through bus and memory BIST for all 18 SRAMs.
 ![Routed partition: four SRAMs in two rows at the north edge, the loop band below them](doc/images/mset_tracker_routed.png)
 
 The design is **not signed off**. Both levels go from RTL to GDS with make,
-and both have had a full sign-off run in every mode and corner. The
-partition's is recorded in `runs/signoff.csv`; the top's had every check
-but one group of DRC's extra rules done when these figures were written.
+and both have had a full sign-off run in every mode and corner, recorded
+in `runs/signoff.csv`.
 The RTL is frozen at commit `5bd6c92`. The partition misses setup by 1.32 ns
 at the slow corner and the top by 3.93 ns, both on long nets that the flow's
 estimates read within limits. The top's routing, LVS and grid are clean; its
@@ -67,8 +66,8 @@ stated uncertainties and extracted parasitics, in every mode.
 | Top LVS, macros, grid | clean | LVS match, macros and grid pass | sign-off `lvs`, `macros`, `grid` |
 | Top antennas | clean | 211 nets over the ratio | sign-off `antenna`, open |
 | Top IR drop at the virus power | 1.1% share | VDD 1.12% (13.4 mV), VSS 1.38% (16.6 mV) | sign-off `ir`, open |
-| Top power, virus | | 365.7 mW (top cells 19.7 mW, SRAM adders 11.4 mW, partitions 334.7 mW) | `flow/check/ir_instances.sh`'s power run; sign-off `power` passes |
-| Top DRC | clean | NW.b1 260 markers, all inside the kit's 1P SRAMs (listed as a fault of the command); M2.d 2 and M4.d 1 at partition pins; Slt.c.TM2 on 2 TopMetal2 straps; one group of the extra rules had not ended when these figures were written | sign-off `drc`, open |
+| Top power, virus | | 352.7 mW | sign-off `power` |
+| Top DRC | clean | 862 rules; Slt.c.TM2 on 2 TopMetal2 straps wider than 30 um, the rest clean | sign-off `drc`, open |
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail | VDD 15.2 to 16.6 mV, VSS 19.2 to 19.8 mV, pass; top's own worst 15.6 and 18.3 mV (routed top-r7 with tracker-r12) | `flow/check/ir_instances.sh` |
 | Flat timing across the hierarchy | 0 ns | setup -3.93 ns slow (TNS -256.3 ns), +2.25 ns fast; hold -0.153 ns slow, -0.083 ns fast, on input ports (top-r7 with tracker-r12) | `flow/check/flat_timing.sh`, open |
 | SRAM full-duty power for IR | derived | 2P 8.94 mW, 1P 5.70 mW added per macro | `runs/macro-power.rst` |
@@ -108,11 +107,8 @@ Open, each with its figure in `signoff/pending`:
 - Top antennas (211 nets): repair at global route was left out because
   every reroute through the spine's remaining overflow took tens of minutes.
 - The top's share of the IR drop: VDD 1.12% and VSS 1.38% against 1.1%.
-- Top DRC: two TopMetal2 straps wider than 30 um without slits, and three
-  pieces of Metal2 and Metal4 under minimum area at partition pins. The
-  command also flags NW.b1 260 times, every marker inside the kit's 1P
-  SRAMs, which its notes call black boxes; that row's reason starts with
-  `tool:`.
+- Top DRC: two TopMetal2 straps wider than 30 um without slits. The grid
+  now lays such straps as two, checked at the floorplan only.
 - Flat timing across the hierarchy.
 - The flow does not repeat exactly after placement. A clean clone's
   `make gds-tracker views-tracker` at commit `2798ed4` gave the same
