@@ -8,8 +8,8 @@ cells = 22000
 
 [limits]
 # 2% per rail at 1.25 times the virus power is 1.6% at the virus power,
-# shared as 1.1% for the top and 0.5% for the partition
-ir_drop_pct = 1.1
+# shared as 1.35% for the top and 0.25% for the partition
+ir_drop_pct = 1.35
 
 [routing]
 top_layer        = "TopMetal1"
@@ -98,3 +98,8 @@ max    = 8820
 [[goal]]
 figure = "bench_window_cycles"
 max    = 140
+
+# Outline: a 1.4:1 rectangle around the four partitions, their channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 12190000

@@ -3,13 +3,15 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size: twice the 16,500-cell estimate, as a ceiling for synthesis settings
-cells = 33000
+# Planned size, corrected after the first synthesis at LAGS = 2: about 48,500
+# logic cells (eight 16 x 16 products, four squarers, the quality and fit
+# products). Twice that, as a ceiling for synthesis settings.
+cells = 97000
 
 [limits]
 # 2% per rail at 1.25 times the virus power is 1.6% at the virus power,
-# shared as 1.1% for the top and 0.5% for the partition
-ir_drop_pct = 0.5
+# shared as 1.35% for the top and 0.25% for the partition
+ir_drop_pct = 0.25
 
 [routing]
 top_layer        = "Metal5"
@@ -31,3 +33,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline: 1.5:1 at 54% starting utilization, with the die margin for pins
+[[goal]]
+figure = "die_area_um2"
+max    = 2344000
