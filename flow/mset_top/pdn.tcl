@@ -238,10 +238,11 @@ tm2_strap VDD [expr {$core_y0 - $ring_offset + 5.0}] [expr {$core_y0 + $tm2_offs
 # A stack from a rail to a 12 um strap would take the strap's whole width on
 # Metal2 to Metal5. At the 40 um pitch that closed 60% of the vertical
 # Metal2 and Metal4 tracks in the spine, and top-r6's detailed routing ended
-# on 58 shorts there against the stacks. Four cuts carry a rail's few
-# microamperes.
+# on 58 shorts there against the stacks. Eight cuts close 19% of them.
+# Four closed 9% but took the VSS drop of top-r7 from 1.20% to 1.38% (run
+# record "Causes of the top's IR drop on top-r7").
 add_pdn_connect -grid die -layers {Metal1 Metal2}
-add_pdn_connect -grid die -layers {Metal1 TopMetal1} -max_columns 4
+add_pdn_connect -grid die -layers {Metal1 TopMetal1} -max_columns 8
 add_pdn_connect -grid die -layers {TopMetal1 TopMetal2}
 
 # -----------------------------------------------------------------------------
