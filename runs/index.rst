@@ -85,3 +85,6 @@ The records below give the cause, the fix and the figures of each run.
    tracker-bands
    top-grid
    repair-chains
+   rc-calibration
+   top-ir-causes
+   repeatability

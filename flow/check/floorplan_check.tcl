@@ -54,10 +54,12 @@ foreach inst [$block getInsts] {
 
 # Counted as in the plan: cells and macros over the core. The plan's value
 # holds at the floorplan; scan, port buffers and repair add to it by the
-# placed database, up to the ceiling in the settings.
+# placed database, up to the ceiling in the settings. Fillers of the routed
+# database are left out, because they only take up the space left over.
 set cell_area 0.0
 foreach inst $cells {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set macro_area 0.0
@@ -319,23 +321,67 @@ if {![llength $scan_flops]} {
 }
 verdict scan_flops $faults "[llength $scan_flops] scan flops"
 
-# Follow a net through buffers to the scan flops and scan outputs that it
-# reaches, each as a pair of kind and object.
-proc chain_next {net} {
+# Repair puts buffers, delay cells and inverter pairs into the chain links
+# and the scan enable tree. A link is followed through them to the scan
+# flops and scan outputs that it reaches, each as a list of kind, object and
+# the parity of the inverters on the way.
+proc link_cell {inst} {
+  set name [[$inst getMaster] getName]
+  foreach pattern {sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*} {
+    if {[string match $pattern $name]} { return [string match sg13g2_inv_* $name] }
+  }
+  return -1
+}
+
+proc link_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc chain_next {net {inverted 0}} {
   set found {}
+  if {$net eq "NULL"} { return $found }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found [list flop $inst]
-    } elseif {[string match *_buf_* [[$inst getMaster] getName]]} {
-      lappend found {*}[chain_next [[$inst findITerm X] getNet]]
+      lappend found [list flop $inst $inverted]
+    } elseif {[set inverting [link_cell $inst]] >= 0} {
+      lappend found {*}[chain_next [link_output $inst] [expr {$inverted ^ $inverting}]]
     }
   }
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm $inverted] }
   }
   return $found
+}
+
+# Nets of the scan enable tree, true ones only.
+proc enable_nets {net {inverted 0}} {
+  set found {}
+  if {$net eq "NULL"} { return $found }
+  if {!$inverted} { lappend found $net }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[set inverting [link_cell $inst]] >= 0} {
+      lappend found {*}[enable_nets [link_output $inst] [expr {$inverted ^ $inverting}]]
+    }
+  }
+  return $found
+}
+
+set enable_port [$block findBTerm scan_en]
+set enable_tree {}
+if {$enable_port ne "NULL"} {
+  foreach net [enable_nets [$enable_port getNet]] { dict set enable_tree $net 1 }
+}
+
+proc describe {entry} {
+  lassign $entry kind object
+  return [expr {$kind eq "flop" ? "[$object getName]/SCD" : [$object getName]}]
 }
 
 set faults {}
@@ -347,19 +393,43 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     lappend faults "scan_in\[$chain\] is missing or unconnected"
     continue
   }
+  set from "scan_in\[$chain\]"
   set next [chain_next [$port getNet]]
   set length 0
+  set end ""
   while {[llength $next] == 1} {
-    lassign [lindex $next 0] kind object
-    if {$kind ne "flop" || [dict exists $on_chain $object]} break
+    lassign [lindex $next 0] kind object inverted
+    if {$inverted} {
+      set end "an odd number of inverters from $from to [describe [lindex $next 0]]"
+      break
+    }
+    if {$kind ne "flop"} break
+    if {[dict exists $on_chain $object]} {
+      set end "[$object getName] again, already on chain [dict get $on_chain $object]"
+      break
+    }
     dict set on_chain $object $chain
     incr length
+    set sce [$object findITerm SCE]
+    if {$sce eq "NULL" || [$sce getNet] eq "NULL" || ![dict exists $enable_tree [$sce getNet]]} {
+      lappend faults "[$object getName] on chain $chain has SCE off the scan_en tree"
+    }
+    set from "[$object getName]/Q"
     set next [chain_next [[$object findITerm Q] getNet]]
   }
   lappend lengths $length
-  lassign [lindex $next 0] kind object
-  if {[llength $next] != 1 || $kind ne "port" || [$object getName] ne "scan_out\[$chain\]"} {
-    lappend faults "chain $chain ends after $length flops without reaching scan_out\[$chain\]"
+  if {$end eq ""} {
+    lassign [lindex $next 0] kind object
+    if {[llength $next] == 0} {
+      set end "$from, which reaches no scan flop or scan_out"
+    } elseif {[llength $next] > 1} {
+      set end "$from, which reaches [join [lmap entry $next { describe $entry }] {, }]"
+    } elseif {$kind ne "port" || [$object getName] ne "scan_out\[$chain\]"} {
+      set end "$from, which reaches [describe [lindex $next 0]]"
+    }
+  }
+  if {$end ne ""} {
+    lappend faults "chain $chain stops after $length flops at $end"
   }
 }
 foreach flop $scan_flops {
@@ -367,7 +437,7 @@ foreach flop $scan_flops {
     lappend faults "[$flop getName] is on no chain"
   }
 }
-verdict scan_chains $faults "$::env(SCAN_CHAINS) chains of [join $lengths {, }] flops"
+verdict scan_chains $faults "$::env(SCAN_CHAINS) chains of [join $lengths {, }] flops, [dict size $on_chain] of [llength $scan_flops] scan flops, every SCE on scan_en"
 
 # -----------------------------------------------------------------------------
 

@@ -110,7 +110,10 @@ proc build_sram_clock_branch {clock_port} {
 
   # One leaf buffer outside each SRAM's pin edge, under its clock pins
   set leaf_pins {}
-  set srams [lsort -unique [lmap entry $::parked_sram_clocks { lindex $entry 0 }]]
+  # Sorted by name: a handle's text holds its address, which moves with the
+  # process environment, so sorting handles gave two orders of the leaves.
+  set names [lsort -unique [lmap entry $::parked_sram_clocks { [lindex $entry 0] getName }]]
+  set srams [lmap name $names { $block findInst $name }]
   foreach inst $srams {
     set xs {}
     set ys {}
