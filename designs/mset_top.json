@@ -59,7 +59,7 @@
       "+test=backpressure +seed=16",
       "+test=passes +case=passes1+lateral +seed=17",
       "+test=passes +case=early+steps +seed=18",
-      "+test=reset_min +seed=19 +verilator+rand+reset+1"
+      "+test=reset_cross +seed=19 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/specification.rst",

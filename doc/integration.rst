@@ -5,14 +5,19 @@ Mayenne-SET integration notes
 .. sectnum::
    :prefix: 5.
 
-Mayenne-SET sits in the ultrasound back end between the beamformer to the west
-and the Doppler processor to the east. The frame DMA feeds it from the south
-with pre- and post-compression IQ lines, the AHB-Lite master controls it from
-the south, and its strain values leave to the north for the scan converter.
-The beamformer's 128-bit IQ bus crosses it from west to east. These notes give
-what the chip must provide and what it receives. The ports and registers are
-specified in *Mayenne-SET interface*, and the floorplan and budgets in
+Mayenne-SET sits in the ultrasound back end between the beamformer to the
+west and the Doppler processor to the east. The frame DMA feeds it from the
+south with pre- and post-compression IQ lines, the AHB-Lite master controls
+it from the south-west, and its strain values leave to the north for the
+scan converter. The beamformer's 128-bit IQ bus crosses it from west to east.
+These notes give what the chip must provide and what it receives. The ports
+and registers are specified in *Mayenne-SET interface*, and the floorplan in
 *Mayenne-SET specification*.
+
+Every figure below names the run that it comes from. Runs are named as in
+the run log (tracker-r12 is the partition and top-r7 the top that were last
+signed off). A figure marked *plan* is a planned value that no run has
+measured.
 
 Line order of the frame DMA
 ===========================
@@ -46,125 +51,332 @@ strain line ``4g + p`` at image line ``pG + g`` as well. The first line of each
 quarter (image lines 0, ``G``, 2\ ``G`` and 3\ ``G``) belongs to group 0, has
 no neighbour inside its quarter and starts from INIT_LAG.
 
-Frame size
-==========
+A frame must hold a multiple of four lines, so that the quarters are equal
+and the neighbour rule holds in every group. The design does not count the
+lines of a frame. A frame of another size is padded by the DMA to the next
+multiple of four with lines of zero samples at the end of the last quarter.
+Such a line fails every quality test and gives strain values of 0, which the
+scan converter discards. Frames may follow each other without a gap. In
+steady state a group of four lines takes one line time, 8,737 cycles in the
+``virus`` run, and the DMA should send at full rate whenever ``s_iq_tready``
+is 1.
 
-A frame must hold a multiple of four lines, so that the four quarters are
-equal and the neighbour rule of 5.1 holds in every group. The design does not
-count the lines of a frame. A short last group is tracked like any other, and
-the next frame start restarts at slot 0. A frame of another size is padded by
-the DMA to the next multiple of four with lines of zero samples at the end of
-the last quarter. A line of zero samples fails every quality test and gives
-strain values of 0, which the scan converter discards.
+Outline, orientation and keep-outs
+==================================
 
-Frames may follow each other without a gap. In steady state a group of four
-lines takes one line time of 8,700 to 8,780 cycles (*Mayenne-SET
-specification*, 1.4). The DMA must deliver 4,096 beats in that time and should
-send at full rate whenever ``s_iq_tready`` is high.
+The design is one hard block. Its outline and placement facts are listed
+below, from the final database of top-r7. Coordinates are in um from the
+south-west corner of the die.
 
-Clocks and modes
-================
+=============================== ============================================
+Item                            Value
+=============================== ============================================
+Die                             4,130.88 x 2,950.50 (1.400:1)
+Core                            4,070.40 x 2,887.92
+Orientation                     R0 only, since every interface has its side
+Partitions, north row           ``u_tracker0`` at (171.84, 1,656.06) and
+                                ``u_tracker1`` at (2,089.92, 1,656.06), R0
+Partitions, south row           ``u_tracker2`` at (171.84, 39.90) and
+                                ``u_tracker3`` at (2,089.92, 39.90), MX
+Partition outline               1,868.16 x 1,254.54
+Central channel                 x 2,040.00 to 2,089.92 (49.92 wide)
+Spine                           y 1,294.44 to 1,656.06
+Seed and strain SRAMs           (1,623.36, 1,462.86) and (2,089.92, 1,462.86),
+                                416.64 x 191.34, pins facing south
+=============================== ============================================
 
-``clk`` runs at 120 MHz and clocks the IQ input, the strain output and the
-through bus, so the DMA, the scan converter, the beamformer and the Doppler
-processor must be on the same clock at these ports. ``hclk`` runs at up to
-100 MHz and needs no phase relation to ``clk``. ``irq`` is on ``hclk``. The
-external delays that the chip must meet at each port are those of *Mayenne-SET
-specification*, 1.9.4. The clock latency from the ``clk`` pin to the flops is
-given in the top's timing model, for the chip clock tree to balance against.
+The design routes signals on Metal2 to TopMetal1 and lays its supply straps
+on TopMetal2 over the whole die, so the chip may route nothing over it on
+any layer. A chip strap on TopMetal2 wider than 5 um that runs beside one of
+the design's TopMetal2 lines for more than 50 um must keep 5 um from it
+(TM2.bR). The design's supply ring lies between the die edge and the core,
+on TopMetal2 along the south and north edges and on TopMetal1 along the west
+and east edges, and the signal pins sit on the die edge, so the chip's routes
+reach them from outside the die only.
 
-The modes are selected by ``scan_en`` and ``test_mode``, which must be 0 in
-functional operation. Memory BIST runs in functional mode from the BIST
-register. In scan shift both ports are 1 and both clocks run at 25 MHz.
+Pins
+====
 
-Resets
-======
+Every signal pin is a 0.2 x 0.8 um shape on the die edge. Pins on the south
+and north edges alternate between Metal2 and Metal4 at a pitch of 0.48 um,
+and pins on the west and east edges between Metal3 and Metal5 at 0.42 um. The
+groups below give the span of each along its edge, from the final database
+of top-r7.
 
-The core reset ``rst_n`` and the AHB reset ``hresetn`` are active low. Both
-assert asynchronously and are released through synchronizers inside the
-design, so the chip may drive them from any source. Each must be held for its
-minimum length (*Mayenne-SET interface*, 4.1), which is counted in cycles of
-both clocks, so both clocks must run while a reset is asserted.
+=============================================== ====== ================ ===================
+Pins                                            Edge   Layers           Span (um)
+=============================================== ====== ================ ===================
+``haddr``, ``hclk``, ``hrdata``, ``hready``,    south  Metal2, Metal4   x 1.92 to 44.16
+``hreadyout``, ``hresetn``, ``hresp``,
+``hsel``, ``hsize``, ``htrans``, ``hwdata``,
+``hwrite``, ``irq``
+``clk``, ``rst_n``, ``s_iq_*``                  south  Metal2, Metal4   x 2,048.64 to
+                                                                        2,081.76
+``m_strain_*``                                  north  Metal2, Metal4   x 2,056.80 to
+                                                                        2,073.60
+``thru_in_data``, ``thru_in_valid``             west   Metal3, Metal5   y 1,448.58 to
+                                                                        1,502.34
+``scan_en``, ``scan_in``, ``test_mode``         west   Metal3, Metal5   y 1,507.80 to
+                                                                        1,516.62
+``thru_out_data``, ``thru_out_valid``           east   Metal3, Metal5   y 1,448.58 to
+                                                                        1,502.34
+``scan_out``                                    east   Metal3, Metal5   y 1,507.80 to
+                                                                        1,515.78
+=============================================== ====== ================ ===================
+
+The chip floorplan must therefore put the DMA south of the design at the
+foot of the central channel, the AHB-Lite master at the south-west corner,
+the scan converter north, the beamformer west and the Doppler processor
+east. The exact positions are in the top's LEF abstract.
+
+Supply and IR drop
+==================
+
+Supply enters on TopMetal2 at five taps per rail, which the chip floorplan
+fixes at the four die corners and the middle of the south edge. The tap
+points below are those of the sign-off configuration of the top.
+
+====== ============================================================================
+Rail   Taps (um)
+====== ============================================================================
+VDD    (6.24, 6.24), (2,065.44, 6.24), (4,124.64, 6.24), (6.24, 2,942.16),
+       (4,124.64, 2,942.16)
+VSS    (22.24, 22.24), (2,065.44, 22.24), (4,108.64, 22.24), (22.24, 2,926.16),
+       (4,108.64, 2,926.16)
+====== ============================================================================
+
+The VDD and VSS pins of the LEF abstract are the whole TopMetal2 straps and
+rings, but the IR analysis feeds the grid at the taps alone, so the chip's
+grid must connect to every tap and nowhere else. The limit is 2% per rail
+(24 mV at 1.2 V) at 1.25 times the virus power, counted from the taps. The
+chip's own drop up to the taps is outside it. Static drop is linear in
+current, so at the virus power the limit is 1.6%, shared as 1.35% for the
+top and 0.25% for each partition. The figures measured so far are listed
+below.
+
+=============================================== ======================== =====================
+Figure                                          Value                    Run
+=============================================== ======================== =====================
+Power of the whole design, virus, typical       352.7 mW                 top-r7 sign-off
+Power of one partition, virus, typical          79.6 mW                  tracker-r12 sign-off
+Top drop at the virus power                     VDD 1.12%, VSS 1.38%     top-r7 sign-off
+Partition drop at the virus power               VDD 0.06%, VSS 0.08%     tracker-r12 sign-off
+Each partition instance in its placement,       VDD 15.2 to 16.6 mV,     top-r7 with
+taps to cells, 1.25 times the virus power       VSS 19.2 to 19.8 mV      tracker-r12
+=============================================== ======================== =====================
+
+The VSS drop of the top exceeds its share (5.11). Every partition instance
+still meets the 24 mV of the whole.
+
+Clocks, modes and resets
+========================
+
+``clk`` clocks the IQ input, the strain output and the through bus, so the
+DMA, the scan converter, the beamformer and the Doppler processor must be on
+the same clock at these ports. ``hclk`` needs no phase relation to ``clk``,
+and ``irq`` is on ``hclk``. The clocks of the three modes follow.
+
+======== ================ ================ ============================================
+Mode     ``clk``          ``hclk``         Port settings
+======== ================ ================ ============================================
+func     8.333 ns         10.0 ns          ``scan_en`` 0, ``test_mode`` 0
+mbist    8.333 ns         10.0 ns          as func, BIST started from the BIST register
+shift    40 ns            40 ns            ``scan_en`` 1, ``test_mode`` 1
+======== ================ ================ ============================================
+
+Sign-off times the clocks with 0.25 ns of setup uncertainty on ``clk``,
+0.30 ns on ``hclk`` and 0.05 ns of hold uncertainty on both. The mean clock
+arrival at the port registers, which the chip's clock tree must balance
+against, is given below for top-r7 in the functional mode.
+
+============ ======== ======== ======== ======================================
+Clock        Slow     Typical  Fast     Port register skew, slow
+============ ======== ======== ======== ======================================
+``clk``      3.81 ns  2.42 ns  1.66 ns  0.24 ns over 561 port registers
+``hclk``     1.68 ns  1.07 ns  0.73 ns  0.11 ns over 92 port registers
+============ ======== ======== ======== ======================================
+
+Both resets are active low, assert asynchronously and are released through
+synchronizers inside the design, so the chip may drive them from any source.
+Each must be held for at least 8 cycles of ``clk`` and 4 of ``hclk`` with both
+clocks running (*Mayenne-SET interface*, 4.1). Neither reset has a timed
+relation to a clock: each is held to a maximum delay of 8.333 ns from its
+pin, and ``hresetn`` also arrives with the AHB-Lite signals within their
+4.0 ns. With ``test_mode`` at 1 the synchronizers are bypassed and both
+resets act straight from their pins.
 
 A core reset alone leaves the AHB-Lite port working and the through bus
-running. It holds ``s_iq_tready`` and ``m_strain_tvalid`` low and clears every
-line in progress. After it ends, the design discards beats until one with
-``s_iq_tuser``, so the DMA must restart with a new frame. An AHB reset alone
-returns every register to its reset value. Lines in progress finish with their
-own configuration. CTRL.ENABLE returns to 0, so ``s_iq_tready`` stays low from
-the time the reset values reach the core until software has programmed the
-registers again and set CTRL.ENABLE.
+running. It clears every line in progress, and afterwards the design
+discards beats until one with ``s_iq_tuser``, so the DMA must restart with a
+new frame. An AHB reset alone returns every register to its reset value, and
+CTRL.ENABLE at 0 stops the stream, also in mid-line, until software has
+programmed the registers again. A start-up that meets these rules is as
+follows:
 
-A start-up sequence that meets these rules is as follows:
-
-1. Hold both resets for at least their minimum lengths with both clocks
+1. Hold both resets for at least their minimum length with both clocks
    running, then release them.
-2. Program the configuration registers.
-3. Run memory BIST if required, which needs CTRL.ENABLE at 0 as after reset.
+2. Wait for STATUS.CORE_RESET to read 0, then program the configuration
+   registers.
+3. Run memory BIST if required (5.9), which needs CTRL.ENABLE at 0 as after
+   reset.
 4. Set CTRL.ENABLE and start the DMA with a frame start.
 
-With ``test_mode`` at 1 the reset synchronizers are bypassed, so the resets
-act directly from their ports during test.
+Port budgets
+============
+
+Each port has a budget for the chip's side of its path, counted from the
+mean clock arrival at the design's port registers. Input budgets are the
+latest arrival after the clock edge and output budgets the time that the
+chip needs after the design's output, so the design keeps the rest of the
+period. The minimum delay is 0 ns on every port. The budgets below hold in
+every mode, and each refers to the clock named. The port driver is
+``sg13g2_buf_4`` and the load 10 fF.
+
+====================================== ========== ====================== ======================
+Ports                                  Clock      Input                  Output
+====================================== ========== ====================== ======================
+``s_iq_*``                             ``clk``    3.3 ns                 3.3 ns
+``m_strain_*``                         ``clk``    3.8 ns                 3.8 ns
+``thru_*``                             ``clk``    4.6 ns                 4.6 ns
+AHB-Lite, ``irq`` and ``hresetn``      ``hclk``   4.0 ns                 4.0 ns
+``scan_in``, ``scan_out`` 0 to 18      ``clk``    40% of the period      40% of the period
+``scan_in[19]``, ``scan_out[19]``      ``hclk``   40% of the period      40% of the period
+``scan_en``, ``test_mode``             both       40% of each period     none
+``rst_n``, ``hresetn``                 none       8.333 ns maximum delay none
+====================================== ========== ====================== ======================
+
+In the functional and BIST modes 40% of the period is 3.33 ns on ``clk``
+and 4.0 ns on ``hclk``, and in scan shift 16 ns on both. Every functional
+output is driven by a flop with nothing after it, except ``hreadyout`` and
+``hresp``, which are constant. The stream data and the through bus go from
+their pins straight into flops.
 
 Through bus
 ===========
 
 The through bus passes ``thru_in_valid`` and ``thru_in_data`` to
-``thru_out_valid`` and ``thru_out_data`` through exactly two ``clk`` stages.
-The latency is two edges in every functional state, during and after a core
-reset, an AHB reset and a BIST run. Between beats ``thru_out_data`` holds the
-last valid beat.
+``thru_out_valid`` and ``thru_out_data`` through exactly two ``clk`` stages,
+with a latency of two edges in every functional state, during and after
+either reset and during a BIST run. Between beats ``thru_out_data`` holds
+the last valid beat. The bus flops have no reset, so ``thru_out_valid`` is
+unknown until two ``clk`` edges after ``thru_in_valid`` is known, and the
+beamformer must drive ``thru_in_valid`` to a known value from the first
+``clk`` edge. In scan shift the bus flops are on the scan chains and the bus
+carries scan data.
 
-The bus flops have no reset. ``thru_out_valid`` is therefore unknown until
-two ``clk`` edges after ``thru_in_valid`` is known, and the beamformer must
-drive ``thru_in_valid`` to a known value from the first ``clk`` edge. In scan
-shift the bus flops are on the scan chains and the bus carries scan data.
+The two stages stand in the spine at about a third and two thirds of the
+die width, which gives the bus three segments inside the design. Their
+positions in the final database of top-r7 are given below.
 
-Scan chains
-===========
+======================= ============================= ==================
+Segment                 From, to                      Length along x
+======================= ============================= ==================
+west pins to stage 1    x 0 to x 1,169 to 1,224       about 1.2 mm
+stage 1 to stage 2      to x 2,727 to 2,747           about 1.5 mm
+stage 2 to east pins    to x 4,130.88                 about 1.4 mm
+======================= ============================= ==================
+
+The far ends of the bus, the beamformer's launching flops and the Doppler
+processor's capturing flops, are taken to be about 1.1 mm outside the die on
+either side (*plan*). Their paths must fit the 4.6 ns budget of the port
+that they reach.
+
+Scan chains and test mode
+=========================
 
 The design has 20 scan chains, numbered as in *Mayenne-SET interface*, 4.6.
-Each chain holds flops of one level and one clock only. The chains and their
-lengths are listed below. The lengths are filled in from the scan insertion
-of the final netlists.
+Each chain holds flops of one level and one clock only. Every chain enters on
+the west edge and leaves on the east edge. The lengths below come from the
+scan flush of the final netlists of tracker-r12 and top-r7, which passed
+through every chain.
 
-========== ================ ======== ====== =============================
-Chains     Level            Clock    Edge   Length
-========== ================ ======== ====== =============================
-0 to 3     ``u_tracker0``   ``clk``  west   planned (scan insertion)
-4 to 7     ``u_tracker1``   ``clk``  east   planned (scan insertion)
-8 to 11    ``u_tracker2``   ``clk``  west   planned (scan insertion)
-12 to 15   ``u_tracker3``   ``clk``  east   planned (scan insertion)
-16 to 18   ``mset_top``     ``clk``  east   planned (scan insertion)
-19         ``mset_top``     ``hclk`` west   planned (scan insertion)
-========== ================ ======== ====== =============================
+========== ================ ======== ==================
+Chains     Level            Clock    Flops per chain
+========== ================ ======== ==================
+0 to 3     ``u_tracker0``   ``clk``  1,059
+4 to 7     ``u_tracker1``   ``clk``  1,059
+8 to 11    ``u_tracker2``   ``clk``  1,059
+12 to 15   ``u_tracker3``   ``clk``  1,059
+16 and 17  ``mset_top``     ``clk``  591
+18         ``mset_top``     ``clk``  590
+19         ``mset_top``     ``hclk`` 217
+========== ================ ======== ==================
 
-``scan_en`` and ``test_mode`` are on the west edge. Shift runs at 25 MHz, and
-the scan ports have 40% of the shift period for the chip's own delay. Hold is
-closed in shift mode on every chain.
+The longest chain takes 1,059 shift cycles, 42.4 us at 25 MHz. In shift
+``scan_en`` and ``test_mode`` are 1, which opens every clock gate and
+bypasses the reset synchronizers, and both clocks run at 25 MHz. Of the test
+modes, sign-off times scan shift only, so capture timing is not covered.
 
-Supply taps
+Memory BIST
 ===========
 
-Supply enters on TopMetal2 at five taps per rail, at the four die corners and
-the middle of the south edge. The chip's grid must connect to every tap and
-nowhere else. The tap shapes are supply pins in the top's LEF abstract. Where
-a chip strap wider than 5 um meets a tap and runs beside another TopMetal2
-line for more than 50 um, it keeps 5 um of spacing (TM2.bR).
+Memory BIST tests all 18 macros from the BIST register on ``clk``. Software
+clears CTRL.ENABLE, waits for STATUS.BUSY to read 0, writes 1 to BIST.START
+and waits for STATUS.BIST_DONE or the BIST_DONE interrupt. A run takes
+10,273 cycles of ``clk``, 85.6 us at 120 MHz, derived from the controller's
+sequence. BIST_FAIL then gives one flag for each macro. A request while
+CTRL.ENABLE is 1 or the core is busy is refused with BIST_REFUSED. The
+bench runs ``bist``, ``ahb`` and ``frames`` plant faults in the macro models
+and check that BIST_FAIL holds exactly them, and sign-off ran every bench run
+on the final netlist of top-r7.
 
-The design's IR limit of 2% per rail at 1.25 times the virus power is counted
-from the taps. The chip's drop up to the taps is outside it. The design routes
-signals up to TopMetal1 and uses TopMetal2 for its own supply straps over the
-whole die, so no chip route may cross it.
+Sign-off corners
+================
 
-Pin sides
-=========
+Sign-off times every mode at the three corners below on extracted
+parasitics, with derates of 5% early and late on cells and nets.
 
-The pins are placed by interface (*Mayenne-SET specification*, 1.7.6). The
-chip floorplan must therefore put the DMA and the AHB-Lite master south of the
-design, with the AHB-Lite master toward the south-west corner, the scan
-converter north, the beamformer west and the Doppler processor east. The
-exact pin positions are in the top's LEF abstract.
+=============== ========== ======== ======================================
+Corner          Supply     Temp.    Parasitics
+=============== ========== ======== ======================================
+slow            1.08 V     125 C    maximum RC (nominal capacitance x 1.12)
+typical         1.20 V     25 C     nominal RC
+fast            1.32 V     -40 C    minimum RC (nominal capacitance x 0.88)
+=============== ========== ======== ======================================
+
+The targets are setup at the slow corner and hold at the slow and fast
+corners, in every mode. Power and the IR drop use the typical corner with the
+activity of the ``virus`` run. The kit's only fast view of the macros is
+characterized at 1.32 V and -55 C, and the flow's fast corner reads it.
+
+Open items
+==========
+
+The design is not signed off. The items below stand open in the sign-off
+records, each with its figure and run.
+
+=============================================== ===================================== ================
+Item                                            Figure                                Run
+=============================================== ===================================== ================
+Partition setup, slow corner, func and mbist    -1.32 ns, 53 endpoints                tracker-r12
+Partition hold, fast corner                     -0.013 ns on 4 ``bist_data`` inputs   tracker-r12
+Partition slew and capacitance, slow corner     slew to 4.01 ns, capacitance to       tracker-r12
+                                                601 fF
+Partition clock-pin slew, typical               182.2 ps on 4 of 4,236 pins           tracker-r12
+Top setup, slow corner, func and mbist          -3.93 ns, 174 endpoints               top-r7
+Top hold, fast corner                           -0.037 ns, 16 endpoints into the      top-r7
+                                                seed buffer's scan inputs
+Top slew and capacitance, slow corner           slew to 3.72 ns on 407 pins,          top-r7
+                                                capacitance to 499 fF, fanout 16 on
+                                                6 clock buffers
+Top antennas                                    211 nets over the ratio, worst on     top-r7
+                                                the AHB-Lite address inputs
+Top IR drop, VSS                                1.38% against the 1.35% share         top-r7
+Top DRC, Slt.c.TM2                              2 TopMetal2 straps wider than 30 um;  top-r7
+                                                now laid as two straps, not yet
+                                                routed
+Flat timing across the hierarchy                setup -3.93 ns slow; hold -0.153 ns   top-r7 with
+                                                slow from ``s_iq_tdata`` and          tracker-r12
+                                                -0.083 ns fast from ``scan_in[16]``
+Repeatability of the flow after placement       a clean build gave another routed     clean build at
+                                                partition netlist (-0.46 ns at        ``2798ed4``
+                                                global route)
+=============================================== ===================================== ================
+
+The flat hold misses sit on input ports, so the chip's minimum input delay
+on ``s_iq_tdata`` and ``scan_in`` decides whether they matter at the chip
+level. Until sign-off passes, figures that rest on the abstract or on the
+typical-only macro power are estimates.
 
 Hand-off views
 ==============
@@ -180,7 +392,7 @@ routed database (OpenROAD)     yes                      yes
 GDS                            yes                      with the partitions and
                                                         macros merged
 LEF abstract                   used by the top          for the chip
-Liberty timing model           slow and fast            slow and fast
+Liberty timing model           slow, typical and fast   slow and fast
 netlist (Verilog)              yes                      yes
 SPEF                           slow and fast            slow and fast
 SDC                            func, mbist, shift       func, mbist, shift

@@ -7,13 +7,16 @@ Mayenne-SET interface
 
 Mayenne-SET is seen through five interfaces: the IQ input stream, the strain
 output stream, the through bus, the AHB-Lite control port and the test
-port. This document specifies what each port and register does, fully enough
-to verify the design from its ports alone.
+port. This chapter specifies what each port and register does, and what
+happens wherever two requests meet on one address or resource, fully enough
+to verify the design from its ports alone. All times at the ports are
+counted in rising edges of the clock named.
 
 Clocks and resets
 =================
 
-The design has two clocks, which are asynchronous to each other.
+The design has two clocks, which are asynchronous to each other, and one
+reset for each.
 
 ========== ========= ========== ==============================================
 Port       Direction Frequency  Use
@@ -24,54 +27,83 @@ rst_n      in        async      core reset, active low
 hresetn    in        async      AHB-Lite reset, active low
 ========== ========= ========== ==============================================
 
-Both resets assert asynchronously and release through a two-stage
-synchronizer in their own clock domain. The minimum reset lengths below
-cover the synchronizers and every handshake between the clocks.
+Both resets assert asynchronously and are released through two-stage
+synchronizers. Each reset reaches both clock domains. ``rst_n`` clears the
+core, the ``hclk`` copy of the core status and both ends of the event
+handshakes. ``hresetn`` clears the registers, the ``hclk`` end of the
+configuration and status handshakes and both ends of the BIST request
+handshake. A reset must stay asserted
+for the minimum length below with both clocks running. The length covers both
+synchronizers of the reset and the handshakes between the clocks that it
+clears. At the nominal clocks it is 66.7 ns for either reset.
 
 ========== =====================================================
 Reset      Minimum length while asserted
 ========== =====================================================
 rst_n      8 cycles of clk and 4 cycles of hclk
-hresetn    4 cycles of hclk and 8 cycles of clk
+hresetn    8 cycles of clk and 4 cycles of hclk
 ========== =====================================================
 
-A core reset alone (``rst_n``):
+No port accepts a transfer while the logic behind it is in reset. During
+``rst_n``, ``s_iq_tready`` and ``m_strain_tvalid`` are 0 from the assertion
+until at least the third rising edge of ``clk`` after the release. During
+``hresetn``, ``hreadyout`` is 1, ``hresp`` is 0, ``hrdata`` and ``irq`` are 0,
+and no transfer is taken.
 
-* clears the partitions, the input distribution, the seed and strain
-  buffers and the BIST controller;
-* holds ``s_iq_tready`` and ``m_strain_tvalid`` low from the cycle it is
-  asserted until the release has passed the synchronizer;
-* leaves the AHB-Lite registers as they are. Reads complete as usual, and
-  every core status field reads as it does in reset (STATUS.CORE_RESET is
-  1, all other STATUS bits, BIST_FAIL and WINDOW_CYCLES read 0);
-* leaves the through bus running. Its flops have no reset.
+Core reset alone
+----------------
 
-After a core reset the input distribution discards every beat until one
-with ``s_iq_tuser`` set, which starts group 0, slot 0. A frame direct
-memory access that keeps sending in mid-line after the reset is therefore
-realigned at the next frame.
+A core reset alone clears the partitions, the input distribution, the seed
+and strain buffers and the BIST controller. A value offered on ``m_strain``
+is withdrawn without a handshake. A BIST run in progress stops and leaves
+BIST_DONE at 0, BIST_FAIL at 0 and no BIST_DONE event. The contents of every
+macro are undefined after it, and the seed banks read as empty.
 
-An AHB reset alone (``hresetn``) sets every register to its reset value and
-clears the ``hclk`` side of every crossing. The core side keeps its last
-configuration until the transfer of the reset values completes, and each
-partition takes the new configuration at its next line start. Lines in
-progress finish with the configuration that they started with. A pending
-BIST start is dropped.
+The AHB-Lite port keeps working and the registers keep their values. From
+the assertion on, STATUS reads 0x00000001 (CORE_RESET only, CFG_PENDING
+included at 0), and BIST_FAIL, LINES and WINDOW_CYCLES read 0, until the
+first status snapshot after the release has arrived. IRQ_STATUS keeps its
+bits, and an event that is crossing at the assertion is dropped, so a reset
+never raises an event. The through bus keeps running.
+
+After the release the core takes the configuration from the registers by a
+new transfer. With CTRL.ENABLE at 1, ``s_iq_tready`` rises between the third
+and the eighth rising edge of ``clk`` after the release. The input
+distribution then accepts and discards every beat until one with
+``s_iq_tuser`` set, which starts group 0, slot 0. A frame DMA that keeps
+sending in mid-line is therefore realigned at the next frame start.
+
+AHB reset alone
+---------------
+
+An AHB reset alone sets every register to its reset value (4.5.1), clears
+IRQ_STATUS and ``irq``, and drops a BIST request that the core has not yet
+judged. A transfer whose data phase is cut by the assertion reads either its
+value or 0, and a write cut in its data phase may be lost. After the release,
+the first transfer taken is the one whose address phase is sampled on the
+third rising edge of ``hclk`` after the release, or on the fourth when the
+release falls so close to the first edge that the synchronizer's first stage
+resolves late. Earlier transfers complete with no effect and read 0.
+
+The core is not reset and STATUS keeps showing it. The reset values go to
+the core by a configuration transfer that starts at the release. Until it
+completes the core keeps its configuration, or takes the configuration of a
+transfer that was under way at the assertion. Once CTRL.ENABLE at 0 has
+reached the core, ``s_iq_tready`` is 0, also in mid-line. Lines that a
+partition has started to track finish with their own configuration. A line
+that a partition starts while the core holds the reset values is tracked
+with them, and its window results seed the lines of its slot in the later
+groups of the frame. Events that the core raises while ``hresetn`` or its
+synchronizer holds the registers in reset are lost. A BIST run goes on, and
+its BIST_DONE event is kept if it arrives after the release.
+
+Both resets
+-----------
 
 With both resets asserted together, everything is in its reset state when
-the later of the two releases has passed its synchronizer.
-
-After ``hresetn`` is released, the first transfer taken is the one whose
-address phase is sampled on the third rising edge of ``hclk`` after the
-release. Earlier transfers complete with no effect and ``hrdata`` 0. After
-``rst_n`` is released, the core takes the configuration registers again
-through a fresh transfer, so ``s_iq_tready`` rises a few cycles after the
-release has passed the synchronizer.
-
-No port accepts a transfer while the logic behind it is in reset. During
-``rst_n``, ``s_iq_tready`` is 0 and ``m_strain_tvalid`` is 0. During
-``hresetn``, ``hreadyout`` is 1 and ``hrdata`` is 0, and no transfer is
-taken.
+the later of the two releases has passed its synchronizer. A BIST request is
+dropped. Software must program the registers again before it sets
+CTRL.ENABLE.
 
 IQ input stream
 ===============
@@ -90,24 +122,37 @@ s_iq_tuser     in    1       first beat of a frame
 
 A line is 1,024 beats. Lines are counted by the design, and ``s_iq_tlast``
 is only checked: a beat whose ``s_iq_tlast`` differs from the count sets
-STATUS.LINE_ERR and is otherwise taken as counted. ``s_iq_tuser`` on the
-first beat of a line restarts the frame: that line is group 0, slot 0.
-``s_iq_tuser`` on any other beat sets STATUS.FRAME_ERR and is ignored.
+STATUS.LINE_ERR and IRQ_STATUS.LINE_ERR and is otherwise taken as counted.
+``s_iq_tuser`` on the first beat of a line restarts the frame, so that line
+is group 0, slot 0. ``s_iq_tuser`` on any other beat sets STATUS.FRAME_ERR
+and IRQ_STATUS.FRAME_ERR and is otherwise ignored.
 
 Line ``n`` after a frame start goes to partition ``n mod 4`` (its slot) as
 line ``n div 4`` of the frame (its group). The seed and strain banks
-alternate with every group, across frame starts too, so that a frame with
-an odd number of groups needs nothing special.
+alternate with every group, across frame starts too. A frame start in
+mid-group ends that group, so the new group takes the other bank. The lines
+of group 0 start from INIT_LAG where a later group takes its lateral seed.
 
-``s_iq_tready`` is 0 from the next line start while CTRL.ENABLE is 0 (a line
-already begun is taken to its end), while BIST runs, and while the
-partition of the current line cannot take its next sample. While a
-partition tracks a line, it takes sample ``j`` of its next line only once
-the window that it tracks starts above ``j + R + GUARD`` (GUARD is 4), and it
-takes the rest of the next line once the current line ends.
+``s_iq_tready`` is 1 in a cycle only when all of the following hold in the
+cycle before:
+
+* CTRL.ENABLE is 1 in the core and no BIST run is in progress;
+* the two-entry buffer behind the port has room;
+* the input discards after a core reset, or the partition of the current
+  line can take its next sample, or the next line can start.
+
+Clearing CTRL.ENABLE stops the stream within two cycles of its arrival in
+the core, also in mid-line, and the line goes on from the same beat once
+CTRL.ENABLE is set again. While a partition tracks a line, it takes sample
+``j`` of its next line only once the window that it tracks starts above
+``j + R + 4``, and it takes the rest of the next line once the current line
+ends. A line start also waits while 16 lines are waiting for their strain
+values to leave (4.3).
 
 Strain output stream
 ====================
+
+The stream is AXI4-Stream on ``clk``.
 
 ================ ===== ======= ==================================================
 Port             Dir   Width   Function
@@ -116,19 +161,26 @@ m_strain_tvalid  out   1       value valid
 m_strain_tready  in    1       value taken when valid and ready are both 1
 m_strain_tdata   out   32      strain, signed, unit 2^-24
 m_strain_tlast   out   1       last value of a line (value 55)
-m_strain_tuser   out   1       first value of the first line of a frame
+m_strain_tuser   out   1       value 0 of the group 0, slot 0 line of a frame
 ================ ===== ======= ==================================================
 
 Every line gives 56 values, numbered 0 to 55 from the top of the line down.
 Lines leave in the order in which they arrived. A value leaves as soon as it
-and every value before it have been computed, so a stalled output stream
-backs up into the strain buffer, which holds two groups. A partition that
-would write a value into a buffer slot that still holds unsent values of an
-older line stalls at the end of its current window until the slot has been
-sent. No value is dropped or replaced.
+and every value before it have been computed. Once ``m_strain_tvalid`` is 1,
+it and the data hold until ``m_strain_tready`` is 1, except through a core
+reset.
+
+A stalled output backs up into the strain buffer, which holds two banks of
+four lines. A partition whose first value of a line would go into a buffer
+slot that still holds unsent values of an older line waits with that value
+until the slot has been sent. No value is dropped or replaced. The input
+stream then stops once the partitions cannot take their next lines, and at a
+line start while 16 lines are waiting for output.
 
 Through bus
 ===========
+
+The through bus carries the beamformer's IQ bus to the Doppler processor.
 
 ============== ===== ======= ===============================================
 Port           Dir   Width   Function
@@ -141,11 +193,14 @@ thru_out_data  out   128     data of the last valid beat, two edges later
 
 The bus passes through exactly two register stages on ``clk``. Each data
 stage loads only when its valid is 1, so ``thru_out_data`` holds the last
-valid beat between beats. The bus has no reset and runs through a core
-reset. ``thru_out_valid`` is known two edges after ``thru_in_valid`` is known.
+valid beat between beats. The bus has no reset and runs through both resets
+and a BIST run. ``thru_out_valid`` is known two edges after ``thru_in_valid``
+is known. In scan shift the bus flops are on the scan chains.
 
 AHB-Lite control port
 =====================
+
+The slave runs on ``hclk`` with no wait states.
 
 ============ ===== ======= ===========================================
 Port         Dir   Width   Function
@@ -157,83 +212,117 @@ hwrite       in    1       write
 hsize        in    3       transfer size
 hwdata       in    32      write data, in the data phase
 hready       in    1       previous transfer complete
-hreadyout    out   1       always 1: no wait states
+hreadyout    out   1       always 1
 hrdata       out   32      read data, in the data phase
 hresp        out   1       always 0 (OKAY)
 irq          out   1       interrupt, active high, level
 ============ ===== ======= ===========================================
 
-A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1.
-Every transfer completes with no wait state. Reads of an address with no
-register return 0, and writes to it are ignored. Writes update the byte
-lanes that ``hsize`` and ``haddr[1:0]`` select. A read whose address phase
-overlaps the data phase of a write to the same register returns the value
-written, since the write data is forwarded into the read data flop. A read
-of IRQ_STATUS in the cycle after a write that clears a bit returns the
-cleared value alike.
+A transfer is taken when ``hsel``, ``hready`` and ``htrans[1]`` are 1 at its
+address phase, so BUSY and IDLE are ignored and SEQ counts as NONSEQ. Every
+transfer completes with no wait state and an OKAY response. Addresses 0x000
+to 0x03F hold the registers. A read of any other address, or of an offset
+with no register, returns 0, and a write to it is ignored. A write updates the
+byte lanes that ``hsize`` and ``haddr[1:0]`` select, and a size above a word
+counts as a word. A read returns the whole register on all four lanes,
+whatever its size. ``hrdata`` is 0 in every data phase that is not a read.
+
+A read whose address phase overlaps the data phase of a write to the same
+register returns the value as written, with the stored form of PASSES and
+RANGE and the bits that a write to IRQ_STATUS clears. ``irq`` is registered
+with IRQ_STATUS and IRQ_ENABLE, so it changes on the same edge as they do.
 
 Registers
 ---------
 
-The register map follows. Reserved bits read 0.
+The register map is listed below. Reserved bits read 0 and ignore writes.
 
 ======= ============== ==== ============ ===============================================
 Offset  Name           Type Reset        Function
 ======= ============== ==== ============ ===============================================
 0x000   ID             RO   0x4D534554   design identifier
-0x004   CTRL           RW   0x00000000   [0] ENABLE, [1] EARLY_EXIT
-0x008   PASSES         RW   0x00000003   [1:0] passes per window, 1 to 3
-0x00C   RANGE          RW   0x00000010   [5:0] search range R, 1 to 63
-0x010   THRESH         RW   0x00004000   [15:0] squared quality threshold, Q0.16
-0x014   INIT_LAG       RW   0x00000000   [7:0] initial lag, signed samples
-0x018   RECIP          RW   0x00000100   [15:0] reciprocal phase step (LAGS = 1 only)
-0x01C   STATUS         RO   see below    core and BIST status
-0x020   BIST           WO   0x00000000   [0] START, write 1 to request a run
-0x024   BIST_FAIL      RO   0x00000000   [17:0] fail flag of each macro
-0x028   IRQ_STATUS     W1C  0x00000000   [0] BIST_DONE, [1] BIST_REFUSED, [2] FRAME_ERR, [3] LINE_ERR
-0x02C   IRQ_ENABLE     RW   0x00000000   same bits; irq is the OR of enabled status bits
-0x030   LINES          RO   0x00000000   [15:0] lines accepted since core reset, wraps
-0x034   WINDOW_CYCLES  RO   0x00000000   [7:0] longest window of any partition since core reset
+0x004   CTRL           RW   0x00000000   enable and early exit
+0x008   PASSES         RW   0x00000003   passes per window, 1 to 3
+0x00C   RANGE          RW   0x00000010   search range R, 1 to 63
+0x010   THRESH         RW   0x00004000   squared quality threshold, Q0.16
+0x014   INIT_LAG       RW   0x00000000   initial lag of group 0, signed samples
+0x018   RECIP          RW   0x00000100   reciprocal phase step, used at LAGS = 1 only
+0x01C   STATUS         RO   0x00000001   core and BIST status
+0x020   BIST           WO   0x00000000   BIST request, reads 0
+0x024   BIST_FAIL      RO   0x00000000   fail flag of each macro
+0x028   IRQ_STATUS     W1C  0x00000000   interrupt events
+0x02C   IRQ_ENABLE     RW   0x00000000   interrupt enables
+0x030   LINES          RO   0x00000000   lines accepted since core reset
+0x034   WINDOW_CYCLES  RO   0x00000000   longest window since core reset
 ======= ============== ==== ============ ===============================================
 
-A write of 0 to PASSES or RANGE stores 1, and a PASSES write above 3 stores
-3, both judged on byte lane 0 alone (for RANGE on bits 5:0, so a write of 64
-also stores 1). LINES counts a line when
-its last beat is accepted. A core reset clears STATUS.BIST_REFUSED, BIST_DONE,
-FRAME_ERR and LINE_ERR.
+The fields follow. A field in byte lane 0 changes only when a write selects
+lane 0.
 
-STATUS bits:
+============== ======= ============= ====== ==================================================
+Register       Bits    Field         Reset  Function
+============== ======= ============= ====== ==================================================
+CTRL           0       ENABLE        0      the stream is accepted
+CTRL           1       EARLY_EXIT    0      a window ends after its first bracketed pass
+PASSES         1:0     PASSES        3      a lane-0 byte of 0 stores 1, above 3 stores 3
+RANGE          5:0     RANGE         16     bits 5:0 of 0 store 1, so a write of 64 stores 1
+THRESH         15:0    THRESH        0x4000 lanes 0 and 1
+INIT_LAG       7:0     INIT_LAG      0      clamped to -R to R - 1 in use
+RECIP          15:0    RECIP         0x0100 lanes 0 and 1, no effect at LAGS = 2
+STATUS         8:0     see below     1      read only
+BIST           0       START         0      a write of 1 requests a run
+BIST_FAIL      17:0    FAIL          0      bit 4p + k for macro k of partition p, 16 seed
+                                            buffer, 17 strain buffer
+IRQ_STATUS     0       BIST_DONE     0      a BIST run has completed
+IRQ_STATUS     1       BIST_REFUSED  0      a BIST request was refused
+IRQ_STATUS     2       FRAME_ERR     0      a frame start came in mid-line
+IRQ_STATUS     3       LINE_ERR      0      ``s_iq_tlast`` disagreed with the line count
+IRQ_ENABLE     3:0     same bits     0      ``irq`` is the OR of the enabled IRQ_STATUS bits
+LINES          15:0    LINES         0      counted at each line's last beat, wraps
+WINDOW_CYCLES  7:0     WINDOW_CYCLES 0      saturates at 255
+============== ======= ============= ====== ==================================================
+
+In BIST_FAIL, macro ``k`` is 0 for the pre-line samples 0 to 511, 1 for
+pre 512 to 1023, 2 for post 0 to 511 and 3 for post 512 to 1023. A write of
+1 to an IRQ_STATUS bit in lane 0 clears it. An event in the cycle of the
+clearing write sets the bit, so no event is lost.
+
+The STATUS bits are listed below. Bits 1 to 7 are core status and read 0
+while the core is in reset. A core reset clears BIST_DONE, BIST_FAIL,
+BIST_REFUSED, FRAME_ERR and LINE_ERR.
 
 ===== =============== =====================================================
 Bit   Name            Meaning
 ===== =============== =====================================================
-0     CORE_RESET      the core is in reset (reset value 1 until the core runs)
+0     CORE_RESET      the core is in reset
 1     BUSY            a line is being received or tracked, or values are unsent
 2     BIST_BUSY       a BIST run is in progress
 3     BIST_DONE       the last BIST run has completed
 4     BIST_FAIL       some BIST_FAIL flag is set
 5     BIST_REFUSED    the last BIST request was refused
-6     FRAME_ERR       a frame start came in mid-line (sticky until core reset)
-7     LINE_ERR        s_iq_tlast disagreed with the line count (sticky until core reset)
-8     CFG_PENDING     a configuration transfer to the core is in progress
+6     FRAME_ERR       a frame start came in mid-line, sticky until core reset
+7     LINE_ERR        ``s_iq_tlast`` disagreed with the count, sticky until core reset
+8     CFG_PENDING     a configuration transfer to the core is in progress (0 in core reset)
 ===== =============== =====================================================
-
-BIST_FAIL bit ``4p + k`` is macro ``k`` of partition ``p``, with ``k`` 0 for
-the pre line samples 0 to 511, 1 for pre 512 to 1023, 2 for post 0 to 511
-and 3 for post 512 to 1023. Bit 16 is the seed buffer and bit 17 the strain
-buffer.
 
 Configuration and status between the clocks
 -------------------------------------------
 
-Configuration registers live on ``hclk``. A write starts a transfer of the
-whole configuration to the core, which completes within 16 cycles of
-``clk`` plus 8 cycles of ``hclk``. A further write during a transfer is
-sent by a second transfer when the first completes. Each partition takes the
-configuration at the start of each line, so a write that arrives during a
-line applies from the next line of that partition. The order of a write and
-a line start that fall in the same cycle is free: the line takes either the
-old or the new configuration, never a mix.
+The configuration registers live on ``hclk``. A write to CTRL, PASSES,
+RANGE, THRESH, INIT_LAG or RECIP starts a transfer of the whole
+configuration to the core, which completes within 16 cycles of ``clk`` plus
+8 cycles of ``hclk``. A further write during a transfer is sent by a second
+transfer when the first completes. STATUS.CFG_PENDING is 1 from the write
+until the last transfer has completed. While the core is in reset the
+transfer is repeated until the core runs.
+
+CTRL.ENABLE acts on the stream as soon as it reaches the core. Every other
+field is taken by a partition when it starts to track a line, which is once
+the first 32 + R samples of the line are written and the partition has
+ended its previous line. A write that arrives while a line is tracked
+applies from the next line of that partition. The order of a configuration
+transfer and a line start that fall in the same cycle is free: the line
+takes either the old or the new configuration whole, never a mix.
 
 Core status reaches ``hclk`` by a snapshot that repeats continuously, so a
 status read reflects the core at most 32 ``hclk`` cycles earlier.
@@ -241,23 +330,33 @@ status read reflects the core at most 32 ``hclk`` cycles earlier.
 Memory BIST
 -----------
 
-A write of 1 to BIST.START requests a run. The request is accepted only when
-CTRL.ENABLE is 0 and every partition and buffer is idle (STATUS.BUSY 0 in
-the core), and is otherwise refused: STATUS.BIST_REFUSED and
-IRQ_STATUS.BIST_REFUSED are set and nothing else changes. A run tests all 18
-macros with March C- (both ports of every two-port macro) and sets
-BIST_DONE when the last compare has reached the fail flags. BIST_FAIL holds
-the result until the next run starts. After a run the seed banks are invalid
-and the strain buffer is empty, so the next frame starts clean. A request
-while a run is in progress is refused.
+A write of 1 to BIST.START requests a run. The request waits for a
+configuration transfer that is in progress, so the core judges it against
+the CTRL.ENABLE written before it. It is accepted only when CTRL.ENABLE is 0,
+every partition and buffer is idle (STATUS.BUSY 0) and no run is in
+progress. Otherwise it is refused: STATUS.BIST_REFUSED and
+IRQ_STATUS.BIST_REFUSED are set and nothing else changes. An accepted request
+clears BIST_DONE, BIST_REFUSED and BIST_FAIL.
+
+A run tests all 18 macros with March C-, both ports of every two-port macro,
+and holds ``s_iq_tready`` at 0. It takes 10,273 cycles of ``clk`` from its
+acceptance to BIST_DONE, which follows from the controller's sequence: two
+ports of 5,120 operations each, and 33 cycles in which every macro enable is
+low around the changes of the BIST enable and while the last compares
+drain. BIST_DONE and IRQ_STATUS.BIST_DONE are set when the last compare has
+reached the fail flags, and BIST_FAIL holds the result until the next run
+starts or a core reset. After a run the seed banks read as empty and the
+strain buffer is empty, so the next frame starts clean.
 
 Test port
 =========
 
+The test port selects the mode and carries the scan chains.
+
 =============== ===== ======= ==================================================
 Port            Dir   Width   Function
 =============== ===== ======= ==================================================
-scan_en         in    1       scan shift enable
+scan_en         in    1       scan shift enable, also opens every clock gate
 test_mode       in    1       bypasses the reset synchronizers
 scan_in         in    20      chain inputs
 scan_out        out   20      chain outputs
@@ -265,27 +364,80 @@ scan_out        out   20      chain outputs
 
 Chains 0 to 15 are the partitions' (four each, partition ``p`` on chains
 ``4p`` to ``4p + 3``), chains 16 to 18 hold the top's ``clk`` flops and chain
-19 its ``hclk`` flops. In functional operation ``scan_en`` and ``test_mode``
-are 0.
+19 its ``hclk`` flops. With ``test_mode`` at 1 each reset acts straight from
+its port. In functional operation and in memory BIST, ``scan_en`` and
+``test_mode`` are 0.
 
 Shared resources
 ================
 
-Where two requests can meet on one address or resource, the outcome is as
-follows.
+Wherever two requests can meet on one address or resource, the outcome is
+given below, or the statement that the order is free.
 
-============================================ ==================================================
-Case                                         Outcome
-============================================ ==================================================
-Line SRAM port A write and port B read of    never happens: the write-behind guard keeps writes
-one address in one cycle                     below every sample that a read can still touch
-Seed buffer: partition writes and lateral    one access a cycle by round robin; every request
-seed reads                                   is served within 16 cycles, in any order
-Strain buffer: partition writes and the      the output read has priority; writes wait
-output read
-AHB write while the core uses the            the core keeps its copy until a line start
-configuration
-AHB read in the data phase of a write to     the new value is returned
-the same register
-BIST requested while busy                    refused, BIST_REFUSED set, no data lost
-============================================ ==================================================
+=================================================== ==========================================================
+Case                                                Outcome
+=================================================== ==========================================================
+AHB write then read of one register, back to back   the read returns the new value
+Two AHB writes to one register, back to back        the second wins; the core gets both values or the second
+AHB read of IRQ_STATUS in the data phase of a       the read returns the cleared value; an event in the same
+clearing write                                      cycle sets its bit
+Configuration transfer and a line start in one      order free; the line takes the old or the new
+cycle                                               configuration whole
+CTRL.ENABLE cleared in mid-line                     ``s_iq_tready`` falls, the line continues when set again
+BIST request while CTRL.ENABLE is 1 or a line is    refused, BIST_REFUSED set, no beat or value lost
+received, tracked or unsent
+BIST request during a run                           refused, the run goes on
+BIST request during a configuration transfer        judged after the transfer
+BIST request and ``rst_n``                          held and judged after the reset if not yet sent to the
+                                                    core; dropped if crossing or judged with its event not
+                                                    yet across; BIST_REFUSED cleared, its IRQ_STATUS bit
+                                                    kept, if the event has crossed
+BIST request and ``hresetn``                        dropped if not yet judged; if judged, BIST_REFUSED
+                                                    stays set and the event is lost in the reset
+``rst_n`` during a beat offered on ``s_iq``         not accepted; beats are discarded until a frame start
+``rst_n`` during a value offered on ``m_strain``    withdrawn; unsent values are lost
+``rst_n`` during an AHB transfer                    completes as usual
+``hresetn`` during an AHB transfer                  a cut read returns its value or 0, a cut write may be lost
+``rst_n`` during a configuration transfer           the core returns to the reset configuration and takes the
+                                                    registers again after the release
+``hresetn`` during a configuration transfer         the core keeps its configuration or takes the one in
+                                                    flight, then takes the reset values
+Either reset during a BIST run                      ``rst_n`` stops it without result; under ``hresetn`` it
+                                                    completes
+Strain output stalled while partitions write        the output read has priority, writes wait; a partition
+values                                              waits at a line's first value while its slot is unsent
+Seed buffer: result writes and lateral seed reads   one access a cycle by round robin, each request served
+                                                    within 16 cycles, in any order
+Line macro port A write and port B read of one      never happens: the write-behind rule keeps writes below
+address                                             every sample that a read can still touch
+=================================================== ==========================================================
+
+Known differences
+=================
+
+This chapter was read against the RTL of the top level (every file of
+``rtl/top`` and ``rtl/common``), the configuration path of the partition,
+and the whole testbench. The differences found are listed below with their
+state. The other chapters and the partition's internals were not read in
+full for this comparison.
+
+=== ============================================ ============================================ ==================================
+#   Earlier text or other source                 RTL and testbench                            State
+=== ============================================ ============================================ ==================================
+1   ``s_iq_tready`` stays 1 after CTRL.ENABLE is the stream stops within two cycles of the    this chapter follows the RTL; the
+    cleared until the line begun has ended       arrival, also in mid-line (testbench         line continues when re-enabled
+                                                 ``bist`` and ``reset_ahb`` check it)
+2   PASSES above 3 stores 3                      RTL as stated; the testbench's register      testbench corrected, run ``ahb``
+                                                 model took bits 1:0 (a write of 4 would      now writes 4 and 0x82
+                                                 read back 1) and never wrote such a value
+3   first transfer after ``hresetn`` on the      RTL as stated; the testbench also accepted   testbench tightened, every run
+    third ``hclk`` edge                          the value on the second edge                 with reads across a release
+4   configuration taken at the line start        taken when tracking starts, after the first  this chapter states it; a line
+                                                 32 + R samples and the previous line; under  started under an AHB reset takes
+                                                 an AHB reset a line can take the reset       the reset values
+                                                 values
+5   transfer within 16 clk plus 8 hclk cycles,   the testbench waits for both bounds but      not checked
+    status at most 32 hclk cycles old            asserts neither
+6   configuration transfer and line start in     holds by construction (one word, loaded in   not checked by the testbench
+    one cycle never mix                          one edge); no run distinguishes old and new
+=== ============================================ ============================================ ==================================

@@ -28,7 +28,7 @@ BENCH_RUNS   := test=virus \
                 test=backpressure,seed=16 \
                 test=passes,case=passes1+lateral,seed=17 \
                 test=passes,case=early+steps,seed=18 \
-                test=reset_min,seed=19,verilator+rand+reset+1
+                test=reset_cross,seed=19,verilator+rand+reset+1
 
 $(BENCH_BIN): tb/mset_tb.sv $(BENCH_RTL) $(BENCH_MODELS)
 	mkdir -p $(BENCH_DIR)

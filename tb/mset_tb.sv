@@ -406,11 +406,14 @@ module mset_tb;
   longint      exp_start_cycle [QUEUE_LINES];
   longint      exp_end_cycle   [QUEUE_LINES];
   realtime     exp_end_time    [QUEUE_LINES];
+  bit          exp_unchecked   [QUEUE_LINES];
+  bit          unchecked_frame;
   int          exp_head;
   int          exp_tail;
   int          exp_value;
   longint      values_received;
   longint      values_compared;
+  longint      values_unchecked;
 
   task automatic push_line(input int source, input bit first);
     if (exp_tail - exp_head >= QUEUE_LINES) begin
@@ -420,7 +423,20 @@ module mset_tb;
     exp_source[exp_tail % QUEUE_LINES] = source;
     exp_first[exp_tail % QUEUE_LINES] = first;
     exp_start_cycle[exp_tail % QUEUE_LINES] = clk_cycle;
+    if (first)
+      unchecked_frame = 1'b0;
+    exp_unchecked[exp_tail % QUEUE_LINES] = unchecked_frame;
     exp_tail++;
+  endtask
+
+  // A line that a partition starts while the core holds the reset values of
+  // an AHB reset is tracked with them, and its lateral seeds reach every later
+  // group of the frame. Such lines, up to the next frame start, are checked
+  // for their framing only.
+  task automatic mark_unchecked();
+    for (int line = exp_head; line < exp_tail; line++)
+      exp_unchecked[line % QUEUE_LINES] = 1'b1;
+    unchecked_frame = 1'b1;
   endtask
 
   task automatic enqueue_line(input int source, input bit frame);
@@ -431,6 +447,7 @@ module mset_tb;
     job_source[job_length] = source;
     job_frame[job_length] = frame;
     job_length++;
+    last_progress_cycle = clk_cycle;
   endtask
 
   task automatic enqueue_case_lines(input int first, input int count);
@@ -545,11 +562,15 @@ module mset_tb;
       else fail($sformatf("line %0d value %0d: m_strain_tlast is %b", exp_head, index, m_strain_tlast));
     assert (m_strain_tuser === expect_user)
       else fail($sformatf("line %0d value %0d: m_strain_tuser is %b", exp_head, index, m_strain_tuser));
-    values_compared++;
-    assert (m_strain_tdata === case_strain[source * LINE_VALUES + index])
-      else fail($sformatf("line %0d (case line %0d) value %0d: strain %08x, model %08x",
-                          exp_head, source, index, m_strain_tdata,
-                          case_strain[source * LINE_VALUES + index]));
+    if (exp_unchecked[slot]) begin
+      values_unchecked++;
+    end else begin
+      values_compared++;
+      assert (m_strain_tdata === case_strain[source * LINE_VALUES + index])
+        else fail($sformatf("line %0d (case line %0d) value %0d: strain %08x, model %08x",
+                            exp_head, source, index, m_strain_tdata,
+                            case_strain[source * LINE_VALUES + index]));
+    end
     if (expect_last) begin
       exp_end_cycle[slot] = clk_cycle;
       exp_end_time[slot] = $realtime;
@@ -689,8 +710,8 @@ module mset_tb;
                                                 input logic [31:0] data, input logic [31:0] lanes);
     logic [31:0] merged;
     merged = ((old & ~lanes) | (data & lanes)) & field_mask(index);
-    if (index == 2 && lanes[0] && merged[1:0] == 2'd0)
-      merged = 32'h1;
+    if (index == 2 && lanes[0])
+      merged = (data[7:0] == 8'd0) ? 32'h1 : (data[7:0] > 8'd3) ? 32'h3 : 32'(data[1:0]);
     if (index == 3 && lanes[0] && merged[5:0] == 6'd0)
       merged = 32'h1;
     return merged;
@@ -960,13 +981,10 @@ module mset_tb;
       end else if (op_edge[i] < reset_asserted_at) begin
         assert (op_rdata[i] === earlier || op_rdata[i] === 32'h0)
           else fail($sformatf("%s: read cut by the reset reads %08x", label, op_rdata[i]));
-      end else if (op_edge[i] <= reset_released_at || after == 1) begin
+      end else if (op_edge[i] <= reset_released_at || after <= 2) begin
         assert (op_rdata[i] === 32'h0)
           else fail($sformatf("%s: read %0d in hresetn (%0d edges after release) reads %08x",
                               label, i, after, op_rdata[i]));
-      end else if (after == 2) begin
-        assert (op_rdata[i] === expected || op_rdata[i] === 32'h0)
-          else fail($sformatf("%s: second read after release reads %08x", label, op_rdata[i]));
       end else begin
         assert (op_rdata[i] === expected)
           else fail($sformatf("%s: read %0d, %0d edges after release, reads %08x, expected %08x",
@@ -990,8 +1008,8 @@ module mset_tb;
   // ==========================================================================
 
   task automatic dump_state(input string label);
-    $display("BENCH STATE %s: job line %0d beat %0d of %0d lines, offering %b, s_iq_tready %b, beats %0d",
-             label, job_line, job_beat, job_length, offering, s_iq_tready, beats_accepted);
+    $display("BENCH STATE %s: job line %0d beat %0d of %0d lines, offering %b, hold %b, gaps %0d%%, s_iq_tready %b, beats %0d",
+             label, job_line, job_beat, job_length, offering, stream_hold, stream_gap_pct, s_iq_tready, beats_accepted);
     $display("BENCH STATE %s: lines %0d started, %0d received, value %0d, m_strain_tvalid %b, tready %b",
              label, exp_tail, exp_head, exp_value, m_strain_tvalid, m_strain_tready);
   endtask
@@ -1466,11 +1484,83 @@ module mset_tb;
     enabled = expected[0];
   endtask
 
+  function automatic string reset_name(input int kind);
+    case (kind)
+      0:       return "rst_n";
+      1:       return "hresetn";
+      default: return "both";
+    endcase
+  endfunction
+
+  // Minimum resets, each kind in turn, at random points of running traffic:
+  // the stream with gaps, random strain ready, and reads every hclk cycle
+  // across the assertion and the release
+  logic [31:0] reset_random;
+
+  task automatic random_resets(input int count);
+    int          first_kind;
+    int          kind;
+    bit          core;
+    bit          ahb;
+    int          index;
+    int          lead;
+    logic [11:0] addr;
+    logic [31:0] previous;
+    logic [31:0] value;
+    string       label;
+    int          registers [7] = '{1, 2, 3, 4, 5, 6, 11};
+    for (int n = 0; n < count; n++) begin
+      if (n == 0) begin
+        reset_random = xorshift(reset_random);
+        first_kind = int'(reset_random % 3);
+      end
+      kind = (first_kind + n) % 3;
+      core = (kind != 1);
+      ahb = (kind != 0);
+      label = $sformatf("random reset %0d, %s", n, reset_name(kind));
+      reset_random = xorshift(reset_random);
+      wait_clk(500 + int'(reset_random % 11500));
+      reset_random = xorshift(reset_random);
+      index = registers[reset_random % 7];
+      lead = 2 + int'((reset_random >> 8) % 16);
+      addr = 12'(index * 4);
+      previous = reg_copy[index];
+      note($sformatf("%s after %0d beats, register %03x read across it", label, beats_accepted, addr));
+
+      fork
+        begin
+          ops_clear();
+          for (int i = 0; i < 36; i++)
+            op_add(OP_READ, addr, 3'd2, 32'h0);
+          ops_run();
+        end
+        begin
+          wait_hclk(lead);
+          reset_assert(core, ahb);
+          if (ahb && !core)
+            mark_unchecked();
+          reset_release(core, ahb, reset_min_length);
+        end
+      join
+      check_reads(previous, ahb ? reset_value(index) : previous, ahb, label);
+
+      // Software programs the registers again after an AHB reset
+      if (ahb)
+        program_case(1'b1, label);
+      wait_core_running(label);
+      wait_config_applied(label);
+      check_copies(label);
+      read_status(value);
+      assert (value[ST_CORE_RESET] === 1'b0 && value[8:2] === 7'h0)
+        else fail($sformatf("%s: STATUS %08x after the reset", label, value));
+    end
+  endtask
+
   task automatic test_reset_min();
     bit enabled;
     int steps;
     load_case("passes1");
-    watchdog_cycles = 150000;
+    watchdog_cycles = 300000;
     power_on(1'b1);
     check_copies("registers after the first reset");
     check_read(REG_ID, ID_VALUE, "ID after the first reset");
@@ -1486,11 +1576,244 @@ module mset_tb;
         sweep_point(kind, step, enabled);
     note($sformatf("reset_min: %0d sweep steps per reset", steps));
 
-    // The design still tracks after all that
-    program_case(1'b1, "reset_min");
+    // Random resets in running traffic, then a frame of its own
+    program_case(1'b1, "reset_min traffic");
+    stream_gap_pct = 20;
+    strain_ready_mode = READY_RANDOM;
+    strain_ready_pct = 60;
+    for (int copy = 0; copy < 10; copy++)
+      enqueue_case_lines(0, case_lines);
+    random_resets(6);
     enqueue_case_lines(0, case_lines);
     wait_values(30000, "reset_min");
     check_idle(case_min_window(), 32'h0, "reset_min");
+  endtask
+
+  // A BIST request refused with CTRL.ENABLE set, and a minimum reset in the
+  // step-th clk cycle of its way to the core and of its event's way back.
+  // Outcome letters: H held over the reset and refused after it, D dropped,
+  // J refused with its event kept, L refused with its event lost in hresetn.
+  task automatic bist_request_point(input int kind, input int step, inout bit refused_seen,
+                                    inout string outcomes);
+    bit          core;
+    bit          ahb;
+    logic [31:0] status;
+    logic [31:0] flags;
+    string       label;
+    core = (kind != 1);
+    ahb = (kind != 0);
+    label = $sformatf("BIST request, %s, step %0d", reset_name(kind), step);
+
+    // No refusal left from before, since only a core reset clears it
+    read_status(status);
+    if (status[ST_BIST_REFUSED]) begin
+      reset_assert(1'b1, 1'b0);
+      reset_release(1'b1, 1'b0, reset_min_length);
+      wait_core_running(label);
+    end
+    if (reg_copy[1][0] !== 1'b1)
+      ahb_write(REG_CTRL, 32'h1);
+    wait_config_applied(label);
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+
+    ops_clear();
+    op_add(OP_WRITE, REG_BIST, 3'd2, 32'h1);
+    ops_run();
+    @(posedge clk);
+    repeat (step) @(posedge clk);
+    #(clk_period / 4.0);
+    assert_now(core, ahb);
+    reset_release(core, ahb, reset_min_length);
+    if (ahb) begin
+      wait_hclk(4);
+      ahb_write(REG_CTRL, 32'h1);
+    end
+    wait_core_running(label);
+    wait_hclk(STATUS_LAG + 40);
+    read_status(status);
+    ahb_read(REG_IRQ_STATUS, flags);
+
+    assert (status[ST_BIST_BUSY] === 1'b0 && status[ST_BIST_DONE] === 1'b0)
+      else fail($sformatf("%s: STATUS %08x, a refused request started BIST", label, status));
+    assert ((flags & ~(32'h1 << IRQ_BIST_REFUSED)) === 32'h0)
+      else fail($sformatf("%s: IRQ_STATUS %0h holds an event that nothing raised", label, flags));
+    case (kind)
+      0: begin
+        assert (!(status[ST_BIST_REFUSED] && !flags[IRQ_BIST_REFUSED]))
+          else fail($sformatf("%s: BIST_REFUSED after the reset without its event", label));
+        outcomes = {outcomes, status[ST_BIST_REFUSED] ? "H" : flags[IRQ_BIST_REFUSED] ? "J" : "D"};
+        // Step 0 falls before the request is sent, which must then wait for the reset to end
+        assert (step != 0 || outcomes == "H")
+          else fail($sformatf("%s: a request not yet sent was not held over the reset", label));
+        assert (step == 0 || outcomes.getc(step - 1) != "J" || outcomes.getc(step) == "J")
+          else fail($sformatf("%s: dropped, though its event crossed at an earlier step", label));
+      end
+      1: begin
+        assert (!(flags[IRQ_BIST_REFUSED] && !status[ST_BIST_REFUSED]))
+          else fail($sformatf("%s: a refusal event with no refusal", label));
+        assert (!refused_seen || status[ST_BIST_REFUSED])
+          else fail($sformatf("%s: dropped, though the request was refused at an earlier step", label));
+        assert (step != 0 || !status[ST_BIST_REFUSED])
+          else fail($sformatf("%s: a request cut in its data phase was refused", label));
+        refused_seen = refused_seen | status[ST_BIST_REFUSED];
+        outcomes = {outcomes, !status[ST_BIST_REFUSED] ? "D" : flags[IRQ_BIST_REFUSED] ? "J" : "L"};
+      end
+      default: begin
+        assert (status[ST_BIST_REFUSED] === 1'b0 && flags[IRQ_BIST_REFUSED] === 1'b0)
+          else fail($sformatf("%s: STATUS %08x, IRQ_STATUS %0h after both resets", label, status, flags));
+        outcomes = {outcomes, "D"};
+      end
+    endcase
+
+    // A request right after is refused again, so both crossings work
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    ahb_write(REG_BIST, 32'h1);
+    wait_hclk(8);
+    poll_status(32'h1 << ST_BIST_REFUSED, 32'h1 << ST_BIST_REFUSED, 200, {label, ": request after the reset"}, status);
+    wait_hclk(8);
+    check_read(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED, {label, ": request after the reset"});
+  endtask
+
+  // Writes one a cycle across the release of hresetn: a write is taken from
+  // the third rising edge of hclk after the release on
+  task automatic writes_across_release(input bit core, input bit enable_last, input string label);
+    int after;
+    fork
+      begin
+        if ($realtime < reset_asserted_at + reset_min_length - 5.0 * HCLK_PERIOD)
+          #(reset_asserted_at + reset_min_length - 5.0 * HCLK_PERIOD - $realtime);
+        ops_clear();
+        for (int round = 0; round < 2; round++) begin
+          op_add(OP_WRITE, REG_PASSES, 3'd2, (round != 0) ? case_meta[2] : 32'h2);
+          op_add(OP_WRITE, REG_RANGE, 3'd2, (round != 0) ? case_meta[3] : 32'h21);
+          op_add(OP_WRITE, REG_THRESH, 3'd2, (round != 0) ? case_meta[4] : 32'h1357);
+          op_add(OP_WRITE, REG_INIT_LAG, 3'd2, (round != 0) ? case_meta[5] : 32'h7);
+          op_add(OP_WRITE, REG_RECIP, 3'd2, (round != 0) ? case_meta[6] : 32'h0202);
+          op_add(OP_WRITE, REG_IRQ_ENABLE, 3'd2, (round != 0) ? 32'h0 : 32'h3);
+          op_add(OP_WRITE, REG_CTRL, 3'd2, (round != 0 && enable_last) ? (case_meta[1] | 32'h1) : 32'h2);
+        end
+        ops_run();
+      end
+      reset_release(core, 1'b1, reset_min_length);
+    join
+    after = 0;
+    for (int i = 0; i < op_count; i++) begin
+      if (op_edge[i] > reset_released_at)
+        after++;
+      if (after >= 3)
+        copy_write(op_addr[i], op_size[i], op_wdata[i]);
+    end
+    if (op_edge[0] > reset_released_at || op_edge[op_count - 1] < reset_released_at + 3.0 * HCLK_PERIOD)
+      fail($sformatf("%s: the writes do not straddle the release", label));
+    wait_config_applied(label);
+    check_copies(label);
+  endtask
+
+  // Resets across BIST request transfers, BIST runs and first accesses
+  task automatic test_reset_cross();
+    bit          refused_seen;
+    string       outcomes;
+    logic [31:0] value;
+    longint      accepted_before;
+    int          ready_edges;
+    load_case("passes1");
+    watchdog_cycles = 400000 + 3 * BIST_LIMIT_HCLK;
+    power_on(1'b1);
+    check_copies("registers after the first reset");
+    check_read(REG_STATUS, 32'h0, "STATUS after the first reset");
+
+    // Each reset in each clk cycle of a BIST request's transfers
+    for (int kind = 0; kind < 3; kind++) begin
+      refused_seen = 1'b0;
+      outcomes = "";
+      for (int step = 0; step < 20; step++)
+        bist_request_point(kind, step, refused_seen, outcomes);
+      note($sformatf("BIST request under %s, steps 0 to 19: %s", reset_name(kind), outcomes));
+    end
+
+    // hresetn in mid-run: the run goes on and its done event is kept
+    ahb_write(REG_CTRL, 32'h0);
+    wait_config_applied("BIST with hresetn");
+    read_status(value);
+    if (value[ST_BIST_REFUSED]) begin
+      reset_assert(1'b1, 1'b0);
+      reset_release(1'b1, 1'b0, reset_min_length);
+      wait_core_running("BIST with hresetn");
+      wait_config_applied("BIST with hresetn");
+    end
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    ahb_write(REG_BIST, 32'h1);
+    poll_status(32'h1 << ST_BIST_BUSY, 32'h1 << ST_BIST_BUSY, 4 * STATUS_LAG, "BIST with hresetn starts", value);
+    wait_clk(3000);
+    reset_assert(1'b0, 1'b1);
+    reset_release(1'b0, 1'b1, reset_min_length);
+    poll_status(32'h1 << ST_BIST_DONE, 32'h1 << ST_BIST_DONE, BIST_LIMIT_HCLK, "BIST with hresetn completes", value);
+    bist_expected = fault_mask;
+    assert (value === ((32'h1 << ST_BIST_DONE) | (32'(fault_mask != 18'h0) << ST_BIST_FAIL)))
+      else fail($sformatf("BIST with hresetn: STATUS %08x after the run", value));
+    check_read(REG_BIST_FAIL, 32'(fault_mask), "BIST with hresetn");
+    check_read(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_DONE, "BIST with hresetn");
+
+    // rst_n in mid-run: the run stops and leaves neither result nor event
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    ahb_write(REG_BIST, 32'h1);
+    poll_status(32'h1 << ST_BIST_BUSY, 32'h1 << ST_BIST_BUSY, 4 * STATUS_LAG, "BIST with rst_n starts", value);
+    wait_clk(5000);
+    reset_assert(1'b1, 1'b0);
+    reset_release(1'b1, 1'b0, reset_min_length);
+    wait_core_running("BIST with rst_n");
+    wait_config_applied("BIST with rst_n");
+    check_read(REG_STATUS, 32'h0, "BIST with rst_n");
+    check_read(REG_BIST_FAIL, 32'h0, "BIST with rst_n");
+    wait_clk(12000);
+    check_read(REG_STATUS, 32'h0, "BIST with rst_n, after the rest of a run");
+    check_read(REG_IRQ_STATUS, 32'h0, "BIST with rst_n, after the rest of a run");
+
+    // A frame after the stopped run, from seed banks and buffers left clean
+    program_case(1'b1, "frame after a stopped BIST");
+    enqueue_case_lines(0, case_lines);
+    wait_values(30000, "frame after a stopped BIST");
+    check_idle(case_min_window(), 32'h0, "frame after a stopped BIST");
+
+    // rst_n with a frame start waiting on the stream and a read every cycle:
+    // the first beat taken after the release is the frame start
+    reset_assert(1'b1, 1'b0);
+    enqueue_case_lines(0, case_lines);
+    ready_edges = -1;
+    fork
+      reads_across_release(REG_CTRL, 12, 1'b1, 1'b0, reset_min_length);
+      begin
+        // Polled on clk alone, with no event control on rst_n in the bench
+        do
+          @(negedge clk);
+        while (rst_n !== 1'b1);
+        while (s_iq_tready !== 1'b1 && core_release_edges <= 100)
+          @(negedge clk);
+        ready_edges = core_release_edges;
+      end
+    join
+    check_reads(reg_copy[1], reg_copy[1], 1'b0, "CTRL across the release of rst_n");
+    note($sformatf("rst_n: s_iq_tready rises %0d clk edges after the release", ready_edges));
+    assert (ready_edges >= 3 && ready_edges <= 8)
+      else fail($sformatf("rst_n: s_iq_tready rises %0d clk edges after the release, expected 3 to 8", ready_edges));
+    wait_values(30000, "frame start across rst_n");
+    check_idle(case_min_window(), 32'h0, "frame start across rst_n");
+
+    // hresetn with writes every cycle across the release
+    reset_assert(1'b0, 1'b1);
+    writes_across_release(1'b0, 1'b1, "writes across hresetn");
+
+    // Both, with writes across the release and a frame start waiting: no
+    // beat is taken before the write that sets CTRL.ENABLE
+    reset_assert(1'b1, 1'b1);
+    enqueue_case_lines(0, case_lines);
+    accepted_before = beats_accepted;
+    writes_across_release(1'b1, 1'b0, "writes across both resets");
+    assert (beats_accepted == accepted_before)
+      else fail("both resets: beats taken with CTRL.ENABLE 0");
+    program_case(1'b1, "frame start across both resets");
+    wait_values(30000, "frame start across both resets");
+    check_idle(case_min_window(), 32'h0, "frame start across both resets");
   endtask
 
   // AHB-Lite slave: zero-wait sequences, lanes, forwarding, decoding, W1C
@@ -1559,6 +1882,15 @@ module mset_tb;
     op_add(OP_WRITE, REG_PASSES, 3'd2, 32'h0);
     op_add(OP_READ, REG_PASSES, 3'd2, 32'h0);
     op_add(OP_WRITE, REG_RANGE, 3'd2, 32'h0);
+    op_add(OP_READ, REG_RANGE, 3'd2, 32'h0);
+    op_add(OP_WRITE, REG_PASSES, 3'd2, 32'h4);
+    op_add(OP_READ, REG_PASSES, 3'd2, 32'h0);
+    op_add(OP_WRITE, REG_PASSES, 3'd2, 32'h2);
+    op_add(OP_WRITE, REG_PASSES, 3'd0, 32'h82);
+    op_add(OP_READ, REG_PASSES, 3'd2, 32'h0);
+    op_add(OP_WRITE, REG_RANGE, 3'd2, 32'h40);
+    op_add(OP_READ, REG_RANGE, 3'd2, 32'h0);
+    op_add(OP_WRITE, REG_RANGE, 3'd2, 32'hC5);
     op_add(OP_READ, REG_RANGE, 3'd2, 32'h0);
     op_add(OP_WRITE, REG_CTRL, 3'd2, 32'h2);
     op_add(OP_READ, REG_CTRL, 3'd2, 32'h0);
@@ -2012,6 +2344,8 @@ module mset_tb;
     exp_value = 0;
     values_received = 0;
     values_compared = 0;
+    values_unchecked = 0;
+    unchecked_frame = 1'b0;
 
     strain_ready_mode = READY_ALWAYS;
     strain_ready_pct = 100;
@@ -2042,6 +2376,7 @@ module mset_tb;
     stream_random = xorshift(thru_random ^ 32'h5151_A3A3);
     strain_random = xorshift(stream_random ^ 32'h0F0F_7171);
     ahb_random = xorshift(strain_random ^ 32'h3C3C_9D9D);
+    reset_random = xorshift(ahb_random ^ 32'h7A7A_1B1B);
     $display("BENCH NOTE test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
     read_faults();
 
@@ -2059,6 +2394,7 @@ module mset_tb;
       "reset_core":   test_reset_core();
       "reset_ahb":    test_reset_ahb();
       "reset_min":    test_reset_min();
+      "reset_cross":  test_reset_cross();
       "ahb":          test_ahb();
       "bist":         test_bist();
       "backpressure": test_backpressure(3);
@@ -2066,8 +2402,8 @@ module mset_tb;
     endcase
 
     wait_clk(10);
-    note($sformatf("%0d clk cycles, %0d beats taken, %0d strain values, %0d compared with the model, %0d through-bus beats",
-                   clk_cycle, beats_accepted, values_received, values_compared, thru_beats_checked));
+    note($sformatf("%0d clk cycles, %0d beats taken, %0d strain values, %0d compared with the model, %0d framing only, %0d through-bus beats",
+                   clk_cycle, beats_accepted, values_received, values_compared, values_unchecked, thru_beats_checked));
     if (error_count == 0)
       $display("BENCH PASS");
     else
