@@ -63,7 +63,7 @@ $(TRACKER_RUN)/2_floorplan.odb: $(TRACKER_RUN)/1_synth.odb \
 	$(TRACKER_ORFS) do-floorplan
 
 $(TRACKER_RUN)/3_3_place_gp.odb: $(TRACKER_RUN)/2_floorplan.odb \
-    $(call sums,flow/common/scan_stitch.tcl flow/mset_tracker/bands.tcl flow/mset_tracker/global_place_pre.tcl flow/mset_tracker/global_place_post.tcl)
+    $(call sums,flow/common/scan_stitch.tcl flow/common/scan_order.py flow/mset_tracker/bands.tcl flow/mset_tracker/global_place_pre.tcl flow/mset_tracker/global_place_post.tcl)
 	$(TRACKER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TRACKER_RUN)/3_place.odb: $(TRACKER_RUN)/3_3_place_gp.odb $(call sums,flow/common/connect_supplies.tcl)
@@ -75,7 +75,7 @@ $(TRACKER_RUN)/3_place.odb: $(TRACKER_RUN)/3_3_place_gp.odb $(call sums,flow/com
 repair-tracker: $(TRACKER_RUN)/3_6_place_repair_timing.odb
 
 $(TRACKER_RUN)/3_6_place_repair_timing.odb: $(TRACKER_RUN)/3_place.odb \
-    $(call sums,flow/common/place_repair_post.tcl flow/common/rebuffer_chains.tcl)
+    $(call sums,flow/common/place_repair_pre.tcl flow/common/place_repair_post.tcl flow/common/repair_modes.tcl)
 	$(TRACKER_ORFS) do-3_6_place_repair_timing
 
 # -----------------------------------------------------------------------------
@@ -91,11 +91,11 @@ final-tracker: $(TRACKER_RUN)/6_final.odb
 gds-tracker:   $(TRACKER_RUN)/6_final.gds
 
 $(TRACKER_RUN)/4_cts.odb: $(TRACKER_RUN)/3_place.odb \
-    $(call sums,flow/mset_tracker/clock.tcl flow/common/early_clock.tcl flow/common/rebuffer_chains.tcl)
+    $(call sums,flow/mset_tracker/clock.tcl flow/common/early_clock.tcl flow/common/repair_modes.tcl)
 	$(TRACKER_ORFS) do-4_1_cts do-4_cts
 
 $(TRACKER_RUN)/5_1_grt.odb: $(TRACKER_RUN)/4_cts.odb \
-    $(call sums,flow/mset_tracker/route.tcl flow/mset_tracker/global_route.tcl flow/common/rebuffer_chains.tcl \
+    $(call sums,flow/mset_tracker/route.tcl flow/mset_tracker/global_route.tcl flow/common/repair_modes.tcl \
       flow/common/release_clock_branch.tcl)
 	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
@@ -218,6 +218,8 @@ signoff: $(TRACKER_FINAL).gds $(TOP_FINAL).gds
 	  --tracker-spef $(TRACKER_FINAL).spef --top-odb $(TOP_FINAL).odb --top-spef $(TOP_FINAL).spef; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+-include flow/handoff.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

@@ -8,8 +8,15 @@
 # propagated once the tree is built (FUNC_CTS = 1). Parasitics come from
 # placement; the flow's own reports leave the scan controls free.
 
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+# The flow's wire RC names both of its corners, so both are defined. Only
+# the slow corner is reported.
+define_corners slow fast
+set stdcell $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+set sram    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+read_liberty -corner slow $stdcell/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty -corner fast $stdcell/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $sram/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 read_db $::env(FUNC_ODB)
 
 set ::clock_tree_built $::env(FUNC_CTS)
@@ -20,11 +27,12 @@ if {$::env(FUNC_CTS)} {
   set_propagated_clock [all_clocks]
 }
 
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The flow's own wire RC, so that the figure is the flow's estimate
+source [file dirname [info script]]/../common/layer_rc.tcl
 estimate_parasitics -placement
 
 report_tns
 report_wns
 report_worst_slack -min
-report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end > $::env(FUNC_OUT)
-report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $::env(FUNC_OUT).paths
+report_checks -corner slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end > $::env(FUNC_OUT)
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 3 > $::env(FUNC_OUT).paths

@@ -93,7 +93,7 @@ proc trim_cell {excess} {
   return $choice
 }
 
-proc build_sram_clock_branch {clock_port} {
+proc build_sram_clock_branch {clock_port {centre 0}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm $clock_port] getNet]
@@ -114,6 +114,7 @@ proc build_sram_clock_branch {clock_port} {
   # process environment, so sorting handles gave two orders of the leaves.
   set names [lsort -unique [lmap entry $::parked_sram_clocks { [lindex $entry 0] getName }]]
   set srams [lmap name $names { $block findInst $name }]
+  set leaves {}
   foreach inst $srams {
     set xs {}
     set ys {}
@@ -130,10 +131,29 @@ proc build_sram_clock_branch {clock_port} {
     set bottom [expr {[$box yMin] / double($dbu)}]
     set top    [expr {[$box yMax] / double($dbu)}]
     set leaf_y [expr {$pin_y - $bottom < $top - $pin_y ? $bottom - 20.0 : $top + 20.0}]
+    lappend leaves [list $inst $pin_x $leaf_y]
+  }
+
+  # With centre set, the trunk feeds a buffer at the centre of the leaves,
+  # so that SRAMs far apart get branches of one length. The top's two SRAMs
+  # stand 1.76 mm apart, and from the port their leads differed by 0.36 ns,
+  # more than the 0.2 ns window.
+  set feed $trunk
+  if {$centre} {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]] / [llength $leaves]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 2 }]] / [llength $leaves]}]
+    set hub  [add_clock_cell sg13g2_buf_16 u_sram_clock_centre $centre_x $centre_y]
+    set feed [add_clock_net sram_clock_centre]
+    [$hub findITerm A] connect $trunk
+    [$hub findITerm X] connect $feed
+  }
+
+  foreach leaf $leaves {
+    lassign $leaf inst pin_x leaf_y
     set leaf_name u_sram_clock_[string map {/ _ . _} [$inst getName]]
     set leaf     [add_clock_cell sg13g2_buf_8 $leaf_name $pin_x $leaf_y]
     set leaf_net [add_clock_net ${leaf_name}_net]
-    [$leaf findITerm A] connect $trunk
+    [$leaf findITerm A] connect $feed
     [$leaf findITerm X] connect $leaf_net
     foreach entry $::parked_sram_clocks {
       lassign $entry owner name

@@ -1,10 +1,12 @@
 # =============================================================================
-# place_repair_post.tcl : chain removal after placement repair
+# place_repair_post.tcl : hold repair of the placement in every mode
 # =============================================================================
 
-source $::env(FLOW_COMMON)/rebuffer_chains.tcl
-repair_without_chains
+# The stock repair before this ran in functional mode (place_repair_pre.tcl
+# holds the scan controls), so hold is repaired once more with them free.
+source $::env(FLOW_COMMON)/repair_modes.tcl
+repair_hold_free
+report_rebuffer_runs "placement repair"
 detailed_placement
 estimate_parasitics -placement
-report_wns
-report_tns
+report_setup_held "placement repair"

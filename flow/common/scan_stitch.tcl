@@ -90,20 +90,39 @@ foreach flop $flops {
 # Chain order
 # -----------------------------------------------------------------------------
 
-# A serpentine over bands of ten rows, west to east and back, cut into equal
-# runs, one run a chain.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set band_height [expr {10 * $row_height}]
-
-proc serpentine {flops band_height} {
-  set keyed {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    set stripe [expr {$y / $band_height}]
-    set along  [expr {$stripe % 2 ? -$x : $x}]
-    lappend keyed [list $stripe $along $flop]
+# scan_order.py cuts each domain's flops into regions of equal count, one a
+# chain, and orders each region as a short open path (2-opt and Or-opt on the
+# flops' places), so that a hop runs to a near flop.
+proc order_chains {domains grouped} {
+  set flops_file [file join $::env(OBJECTS_DIR) scan_flops.txt]
+  set order_file [file join $::env(OBJECTS_DIR) scan_order.txt]
+  set stream [open $flops_file w]
+  foreach {port count} $domains {
+    puts $stream "chains $count"
+    foreach flop [dict get $grouped $port] {
+      lassign [$flop getLocation] x y
+      puts $stream "[$flop getName] $x $y"
+    }
   }
-  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+  close $stream
+  exec python3 $::env(FLOW_COMMON)/scan_order.py $flops_file $order_file
+  set block [ord::get_db_block]
+  set runs {}
+  set stream [open $order_file]
+  while {[gets $stream line] >= 0} {
+    # Names hold backslashes, so the line is split, not read as a list.
+    set run {}
+    foreach name [lrange [split [string trim $line] " "] 1 end] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 526 "scan order names $name, which is not an instance"
+      }
+      lappend run $inst
+    }
+    lappend runs $run
+  }
+  close $stream
+  return $runs
 }
 
 # A chain never ends on a synchronizer's first stage, whose input is
@@ -130,8 +149,10 @@ proc safe_end {members} {
 # -----------------------------------------------------------------------------
 
 # Each chain runs from its scan_in port through a buffer to its first flop,
-# and from its last flop through a buffer to its scan_out port, which loses
-# its tie.
+# and from its last flop through a buffer beside it to its scan_out port,
+# which loses its tie. A hop longer than SCAN_HOP_BOUND from a flop whose
+# output also has functional loads gets a buffer beside that flop, so that
+# the long wire hangs on the scan path alone.
 proc port_buffer {block buffer name location input output} {
   set inst [odb::dbInst_create $block $buffer $name]
   [$inst findITerm A] connect $input
@@ -146,12 +167,18 @@ proc pin_location {bterm} {
   return [list [$box xMin] [$box yMin]]
 }
 
+set dbu        [$block getDbUnitsPerMicron]
+set hop_bound  [expr {$::env(SCAN_HOP_BOUND) * $dbu}]
+set longest    0
+set over       0
+set hop_buffers 0
+
 set chain $first_chain
+set runs  [order_chains $domains $grouped]
 foreach {port count} $domains {
-  set ordered [serpentine [dict get $grouped $port] $band_height]
-  set length [expr {int(ceil([llength $ordered] / double($count)))}]
   for {set run 0} {$run < $count} {incr run} {
-    set members [safe_end [lrange $ordered [expr {$run * $length}] [expr {($run + 1) * $length - 1}]]]
+    set members [safe_end [lindex $runs 0]]
+    set runs [lrange $runs 1 end]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set in_net  [$scan_in getNet]
@@ -162,13 +189,29 @@ foreach {port count} $domains {
     set previous [odb::dbNet_create $block "scan_chain${chain}_in"]
     port_buffer $block $buffer "scan_in${chain}_buffer" [pin_location $scan_in] $in_net $previous
 
+    set last ""
     foreach flop $members {
+      if {$last ne ""} {
+        set hop [expr {abs([lindex [$flop getLocation] 0] - [lindex [$last getLocation] 0]) \
+                     + abs([lindex [$flop getLocation] 1] - [lindex [$last getLocation] 1])}]
+        set longest [expr {max($longest, $hop)}]
+        if {$hop > $hop_bound} {
+          incr over
+          if {[llength [$previous getITerms]] > 1} {
+            set hop_net [odb::dbNet_create $block "scan_hop_[$last getName]"]
+            port_buffer $block $buffer "scan_hop${hop_buffers}_buffer" [$last getLocation] $previous $hop_net
+            set previous $hop_net
+            incr hop_buffers
+          }
+        }
+      }
       [$flop findITerm SCD] connect $previous
       set previous [[$flop findITerm Q] getNet]
       if {$previous eq "NULL"} {
         set previous [odb::dbNet_create $block "scan_[$flop getName]_q"]
         [$flop findITerm Q] connect $previous
       }
+      set last $flop
     }
 
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -185,12 +228,14 @@ foreach {port count} $domains {
         odb::dbInst_destroy $tie
       }
     }
-    port_buffer $block $buffer "scan_out${chain}_buffer" [pin_location $scan_out] $previous $out_net
+    port_buffer $block $buffer "scan_out${chain}_buffer" [$last getLocation] $previous $out_net
 
     utl::info FLW 521 "scan chain $chain: [llength $members] flops[expr {$port ne "" ? " on $port" : ""}]"
     incr chain
   }
 }
+utl::info FLW 525 [format "scan hops: longest %.1f um, %d over %s um, %d of them buffered beside a flop with functional loads" \
+  [expr {double($longest) / $dbu}] $over $::env(SCAN_HOP_BOUND) $hop_buffers]
 
 # -----------------------------------------------------------------------------
 # Supplies

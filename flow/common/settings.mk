@@ -52,6 +52,11 @@ export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/l
 # covers the shift paths. Sign-off holds them by case analysis.
 export SCAN_CONTROLS_FREE = 1
 
+# Wire and via RC per corner, fitted to sign-off's extraction of a routed
+# partition (run record "Wire RC calibrated to sign-off's extraction"). The platform's values read
+# wires 1.5 to 5.7 times as resistive as extracted.
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
+
 # The platform's tracks miss the cells' grid: these pitches fit it.
 export MAKE_TRACKS = $(FLOW_COMMON)/tracks.tcl
 
@@ -63,6 +68,33 @@ export SKIP_REPORT_METRICS    = 0
 # Repair
 # -----------------------------------------------------------------------------
 
+# Setup margins cover what the estimate still reads short of sign-off's
+# extraction: 0.3 ns at placement and behind the tree, 0.1 ns on the global
+# route's parasitics.
 export HOLD_SLACK_MARGIN  = 0.03
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.3
+export GRT_SETUP_MARGIN   = 0.1
 export TNS_END_PERCENT    = 100
+
+# The stock placement stages drop HOLD_SLACK_MARGIN, so repair_modes.tcl
+# reads it under a name of its own.
+export HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Setup repair without its rebuffer move. In this OpenROAD release the move
+# strings buffers on a net that it cannot close, 41 buf_1 in a row on the
+# top's strain-buffer arbiter behind the tree, with the fitted wire RC too.
+# Bounding its passes (50, 20) gave runs of 46 and 47, and barring buf_1 a
+# run of 37 buf_2. Split-load buffering stays, and repair_design buffers the
+# long nets (run record "Repair and rebuffer runs").
+export REPAIR_SETUP_ARGS = -sequence unbuffer,sizeup,swap,clone,split
+
+# Slew and capacitance are repaired 20% inside the limits, since sign-off's
+# extraction reads more capacitance than the estimate, and no net runs
+# longer than 800 um unbuffered.
+export SLEW_MARGIN     = 20
+export CAP_MARGIN      = 20
+export MAX_WIRE_LENGTH = 800
+
+# Scan hops longer than this from a flop with functional loads get a buffer
+# of their own (scan_stitch.tcl).
+export SCAN_HOP_BOUND = 100

@@ -19,8 +19,23 @@ set routed [string match *6_final.odb $::env(VIEW_ODB)]
 set ::clock_tree_built [expr {$routed || [string match *4_cts.odb $::env(VIEW_ODB)]}]
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# A routed view is timed on its own extraction at its corner. The kit's
+# rules are nominal, so capacitance is taken 12% higher at the slow corner
+# and 12% lower at the fast one, and a cut of Via1 to Via4 has 20 ohm
+# (run record "Wire RC calibrated to sign-off's extraction"). The flow's
+# 6_final.spef is the nominal extraction, which gave every corner's view
+# the same wires.
 if {$routed} {
-  read_spef [file rootname $::env(VIEW_ODB)].spef
+  foreach layer {Via1 Via2 Via3 Via4} {
+    [[ord::get_db_tech] findLayer $layer] setResistance 20.0
+  }
+  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $::env(VIEW_DIR)/${design}_$corner.spef
+  read_spef $::env(VIEW_DIR)/${design}_$corner.spef
 } else {
   estimate_parasitics -placement
 }

@@ -35,7 +35,7 @@ $(TOP_RUN)/1_synth.odb: $(call sums,$(TOP_RTL) $(TOP_SDC) $(TOP_CONF) $(TOP_VIEW
 $(TOP_RUN)/2_floorplan.odb: $(TOP_RUN)/1_synth.odb $(call sums,$(TOP_FLOORPLAN))
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RUN)/3_3_place_gp.odb: $(TOP_RUN)/2_floorplan.odb $(call sums,flow/mset_top/place.tcl flow/common/scan_stitch.tcl)
+$(TOP_RUN)/3_3_place_gp.odb: $(TOP_RUN)/2_floorplan.odb $(call sums,flow/mset_top/place.tcl flow/common/scan_stitch.tcl flow/common/scan_order.py)
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RUN)/3_place.odb: $(TOP_RUN)/3_3_place_gp.odb $(call sums,flow/common/connect_supplies.tcl)
@@ -49,7 +49,7 @@ early-top: $(TOP_RUN)/3_place.odb
 .PHONY: repair-top
 repair-top: $(TOP_RUN)/3_6_place_repair_timing.odb
 
-$(TOP_RUN)/3_6_place_repair_timing.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/place_repair.tcl flow/common/rebuffer_chains.tcl)
+$(TOP_RUN)/3_6_place_repair_timing.odb: $(TOP_RUN)/3_place.odb $(call sums,flow/mset_top/place_repair.tcl flow/common/repair_modes.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
 
 # Picture of the placed top
@@ -75,11 +75,11 @@ final-top: $(TOP_RUN)/6_final.odb
 gds-top:   $(TOP_RUN)/6_final.gds
 
 $(TOP_RUN)/4_cts.odb: $(TOP_RUN)/3_place.odb \
-    $(call sums,flow/mset_top/clock.tcl flow/common/early_clock.tcl flow/common/rebuffer_chains.tcl)
+    $(call sums,flow/mset_top/clock.tcl flow/common/early_clock.tcl flow/common/repair_modes.tcl)
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
 $(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb \
-    $(call sums,flow/mset_top/route.tcl flow/mset_top/global_route.tcl flow/common/rebuffer_chains.tcl \
+    $(call sums,flow/mset_top/route.tcl flow/mset_top/global_route.tcl flow/common/repair_modes.tcl \
       flow/common/release_clock_branch.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 

@@ -238,3 +238,124 @@ proc place_at_loads {patterns} {
   }
   utl::info FLW 535 "$moved registers moved to the centre of their loads"
 }
+
+# Registers moved onto the cell that drives their input. Global placement
+# left the correlators' product registers with the accumulators that they
+# feed, up to 1.45 mm from the multiplier cone whose last adder drives
+# them. That put the long wire on the multiplier's path, which takes most of
+# the cycle, instead of on the product's way into the adder, which has
+# slack.
+proc place_at_drivers {patterns} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![bands_match [$inst getName] $patterns]} continue
+    set d [$inst findITerm D]
+    if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+    set driver [[$d getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    $inst setLocation {*}[[$driver getInst] getLocation]
+    incr moved
+  }
+  utl::info FLW 536 "$moved registers moved onto their drivers"
+}
+
+# The correlators (both multiply-accumulators and the operand registers)
+# are fenced during global placement in one box below the middle of the
+# near macro row, whose post-line pins feed them. Left free, global
+# placement spread the first multiplier's cone over 1 mm of the loop band,
+# between the operand registers at the west and the accumulators near the
+# lag step at the east, and its product paths missed by 1.4 ns behind the
+# tree on their wires alone.
+set ::correlator_patterns {g_cmac* u_window_ctrl.w_op_*}
+set ::correlator_density  0.6
+set ::correlator_width    1000.0
+
+proc correlator_cone {flops} {
+  set seen [dict create]
+  set front {}
+  foreach flop $flops {
+    foreach iterm [$flop getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+          [[$iterm getMTerm] getName] ni {CLK SCD SCE RESET_B}} {
+        lappend front [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[llength [$net getITerms]] > $::bands_max_fanout} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[dict exists $seen [$inst getName]] || [bands_is_anchor $inst]} continue
+      dict set seen [$inst getName] $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $seen]
+}
+
+proc correlator_create {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[bands_match [$inst getName] $::correlator_patterns] && [$inst findITerm CLK] ne "NULL"} {
+      lappend flops $inst
+    }
+  }
+  set members {}
+  set area 0.0
+  foreach inst [concat $flops [correlator_cone $flops]] {
+    if {[$inst getGroup] ne "NULL"} continue
+    lappend members $inst
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+
+  # Below the middle of the near row, against its halo
+  set near_bottom {}
+  set row_west {}
+  set row_east {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [bands_match [$inst getName] $::bands_loop_patterns]} {
+      lappend near_bottom [[$inst getBBox] yMin]
+      lappend row_west [[$inst getBBox] xMin]
+      lappend row_east [[$inst getBBox] xMax]
+    }
+  }
+  set centre [expr {([tcl::mathfunc::min {*}$row_west] + [tcl::mathfunc::max {*}$row_east]) / 2}]
+  set width  [expr {round($::correlator_width * $dbu)}]
+  set height [expr {round($area / $::correlator_density / $::correlator_width * $dbu)}]
+  set y1 [expr {[tcl::mathfunc::min {*}$near_bottom] - round($::env(MACRO_HALO) * $dbu)}]
+  set x0 [expr {$centre - $width / 2}]
+
+  set region [odb::dbRegion_create $block correlators]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region $x0 [expr {$y1 - $height}] [expr {$x0 + $width}] $y1
+  set group [odb::dbGroup_create $region correlators]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 537 [format "correlators: %d cells (%.0f um2) fenced in %.0f x %.0f um" \
+    [llength $members] $area $::correlator_width [expr {double($height) / $dbu}]]
+}
+
+proc correlator_release {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion correlators]
+  if {$region eq "NULL"} {
+    utl::error FLW 538 "no correlators region to release"
+  }
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}

@@ -40,6 +40,13 @@ if {![info exists ::parked_sram_clocks]} {
 
 # The port budgets follow the tree, so the stock repair in the tree step is
 # skipped and the SDC is read again here, as sign-off reads it.
+# The SDC's ideal SRAM clock latency stays on the pins across read_sdc, and
+# a latency set on a pin replaces the tree's arrival there. Left in place
+# (up to tracker-r15 and top-r9) it timed every SRAM clock pin at -0.9 ns
+# against the tree's 1.5 ns or so, from the tree to the final database.
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+unset_clock_latency [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ *CLK"]
+
 set ::clock_tree_built 1
 read_sdc $::env(TRACKER_SDC)
 set_propagated_clock [all_clocks]
@@ -55,12 +62,16 @@ read_sdc $::env(TRACKER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing_helper
-
-source $::env(FLOW_COMMON)/rebuffer_chains.tcl
-repair_without_chains
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# The margin covers what placement parasitics still read short of the
+# routed extraction.
+source $::env(FLOW_COMMON)/repair_modes.tcl
+report_setup_held "before repair"
+repair_setup_held $::env(SETUP_SLACK_MARGIN)
+repair_hold_free
+report_rebuffer_runs "after repair"
 
 detailed_placement
 global_connect
 check_placement -verbose
+estimate_parasitics -placement
+report_setup_held "after repair"

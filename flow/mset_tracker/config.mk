@@ -41,10 +41,14 @@ export CORE_AREA = 10.08 11.34 1858.08 1243.20
 # The far macro row is flush with the north edge of the core and the near
 # row stands MIDDLE_BAND below it; the logic band takes the rest, at least
 # LOGIC_BAND. The middle band holds only the far row's read capture and the
-# wires to its pins (run record "Partition bands").
+# wires to its pins (run record "Partition bands"). The 228 nets between the
+# middle band and the loop band cross the near row in the gap between its
+# macros: 40 um gave about 100 usable vertical tracks on Metal2 and Metal4,
+# and global routing overflowed 75 gcells (tracker-r13); 120 um gives about
+# 300 and none (tracker-r14).
 export LOGIC_BAND  = 330
 export MIDDLE_BAND = 100
-export COLUMN_GAP  = 40
+export COLUMN_GAP  = 120
 export MACRO_HALO  = 10
 
 export PIN_PITCH   = 2.40
@@ -75,6 +79,9 @@ export IO_PLACER_V   = $(PIN_LAYER_V)
 export SCAN_CHAINS           = 4
 export SCAN_PORT_BUFFER      = sg13g2_buf_2
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/mset_tracker/global_place_pre.tcl
+
+# The correlators' fence during global placement (bands.tcl)
+export CORRELATOR_FENCE = 1
 # With the middle band fenced, the placer's congestion estimate counts the
 # far row's nets over the near row and inflated the cells by 80%, which
 # spread the multipliers and read -4.0 ns at placement against -1.1 ns
@@ -83,8 +90,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
-# Repair strings rebuffer chains on the operand nets: they are taken out and
-# the paths sized again (rebuffer_chains.tcl).
+# Placement repair: setup in functional mode, then hold in every mode.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/place_repair_pre.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/place_repair_post.tcl
 
 # -----------------------------------------------------------------------------
@@ -103,6 +110,11 @@ export MAX_ROUTING_LAYER = Metal5
 # clock pins before the tree and hangs them on an early branch after it.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+
+# Leaf clusters at most 50 um across. Along the middle band a cluster of
+# eight capture flops spread over one leaf net, and its far end read 182 ps
+# of clock slew at typical against 150 ps.
+export CTS_CLUSTER_DIAMETER   = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRACKER_SDC            = $(SDC_FILE)
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl

@@ -3,9 +3,14 @@
 # =============================================================================
 
 # The middle band's fence served global placement only. The operand
-# registers then go to their multipliers, and the scan chains are stitched in
-# the placement order.
+# registers then go to their multipliers and the product registers to the
+# multipliers' outputs, and the scan chains are stitched in the placement
+# order.
 source $::env(PROJECT_ROOT)/flow/mset_tracker/bands.tcl
 bands_release
+if {$::env(CORRELATOR_FENCE)} {
+  correlator_release
+}
 place_at_loads {u_window_ctrl.w_op_post* u_window_ctrl.w_op_pre*}
+place_at_drivers {g_cmac*.u_cmac.product_a[cd]_* g_cmac*.u_cmac.product_b[cd]_*}
 source $::env(FLOW_COMMON)/scan_stitch.tcl

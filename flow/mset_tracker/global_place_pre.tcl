@@ -4,3 +4,6 @@
 
 source $::env(PROJECT_ROOT)/flow/mset_tracker/bands.tcl
 bands_create
+if {$::env(CORRELATOR_FENCE)} {
+  correlator_create
+}

@@ -29,16 +29,18 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design_helper
+source $::env(FLOW_COMMON)/repair_modes.tcl
+report_setup_held "global route"
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
-repair_timing_helper
 global_route -start_incremental
-source $::env(FLOW_COMMON)/rebuffer_chains.tcl
-repair_without_chains -global_routing
+repair_setup_held $::env(GRT_SETUP_MARGIN)
+repair_hold_free
+report_rebuffer_runs "global route repair"
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion
@@ -50,8 +52,7 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+report_setup_held "after global route repair"
 report_tns
 
 write_guides $::env(RESULTS_DIR)/route.guide
