@@ -62,11 +62,68 @@ if {![info exists ::fences_released]} {
 # Early SRAM clock
 # -----------------------------------------------------------------------------
 
+# The SDC's ideal SRAM clock latency stays on the pins across read_sdc, and
+# a latency set on a pin replaces the tree's arrival there. Left in place
+# (up to tracker-r15 and top-r9) it timed every SRAM clock pin at -0.9 ns
+# against the tree's 1.5 ns or so, from the tree to the final database.
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+unset_clock_latency [get_pins -of_objects $sram_cells -filter "lib_pin_name =~ *CLK"]
+
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-build_sram_clock_branch clk
+build_sram_clock_branch clk 1
+
+# -----------------------------------------------------------------------------
+# Wide tree roots
+# -----------------------------------------------------------------------------
+
+# Below each of the input distribution's clock gates the tree builder hung
+# all 16 leaf buffers on the root buffer (top-r7), over the kit's fanout
+# limit of 8. The leaves of such a root are split, by place along x, between
+# copies of the root buffer that it then drives.
+proc split_wide_clock_roots {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net   [$output getNet]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set count [llength $loads]
+    if {$count <= $limit} continue
+    set groups [expr {int(ceil($count / double($limit)))}]
+    set size   [expr {int(ceil($count / double($groups)))}]
+    set loads  [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name    "[$inst getName]_split$group"
+      set branch  [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      set buffer  [odb::dbInst_create $block [$inst getMaster] $name]
+      set x 0
+      set y 0
+      foreach member $members {
+        lassign [[$member getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $member disconnect
+        $member connect $branch
+      }
+      $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+    }
+    incr split
+  }
+  utl::info FLW 650 "$split clock roots over a fanout of $limit split"
+}
+split_wide_clock_roots 8
 
 # -----------------------------------------------------------------------------
 # Repair after the tree
@@ -81,12 +138,15 @@ estimate_parasitics -placement
 
 # Detailed placement moved spine cells after the placement's repair, so
 # slew and capacitance are repaired again ahead of timing.
-repair_design_helper
-repair_timing_helper
-
-source $::env(FLOW_COMMON)/rebuffer_chains.tcl
-repair_without_chains
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_COMMON)/repair_modes.tcl
+report_setup_held "before repair"
+repair_electrical
+repair_setup_held $::env(SETUP_SLACK_MARGIN)
+repair_hold_free
+report_rebuffer_runs "after repair"
 
 detailed_placement
+global_connect
 check_placement -verbose
+estimate_parasitics -placement
+report_setup_held "after repair"

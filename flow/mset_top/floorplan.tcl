@@ -163,16 +163,32 @@ foreach inst $partitions x [list $west_x $east_x $west_x $east_x] \
 # Seed and strain SRAMs
 # -----------------------------------------------------------------------------
 
-# Both stand beside the central channel, which continues between them, and
-# both hang from the north row with their pins down, on whole rows. The
-# escape strip below them then runs the whole width of the spine on every
-# layer. With one SRAM on each row the open bands did not meet, and every
-# east-west wire had to change band inside the 50 um channel, where global
-# routing overflowed. The partitions' pins lie between 632 and 1,276 um of
-# their width, clear of both SRAMs.
+# Both hang from the north row with their pins down, on whole rows, so the
+# escape strip below them runs along the spine on every layer. The seed SRAM
+# stands beside the central channel. The strain SRAM stands east of the east
+# partitions' pins: beside the channel (top-r7) it left the spine there only
+# its 170 um strip and Metal5 over the SRAM for every net between the east
+# partitions and the units west of it, and global routing overflowed under
+# its east half (28 gcells on top-r7, 121 with eight-cut rail stacks).
+proc pin_span {insts} {
+  set xs {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      lappend xs [um [$box xMin]] [um [$box xMax]]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+set sram_gap 20.0
+lassign [pin_span [lrange $partitions 1 1]] east_pin_x0 east_pin_x1
 set seed_x   [grid_snap [expr {$channel_west - $sram_width}] $site_width floor]
-set strain_x [grid_snap $channel_east $site_width ceil]
+set strain_x [grid_snap [expr {$east_pin_x1 + $sram_gap}] $site_width ceil]
 set sram_y   [expr {$core_y0 + [grid_snap [expr {$spine_top - $sram_height - $core_y0}] $row_height floor]}]
+if {$strain_x + $sram_width > $east_x + $partition_width} {
+  utl::error FLW 608 [format "strain SRAM at %.1f um runs past the east partitions" $strain_x]
+}
 
 place_fixed $seed_sram   $seed_x   $sram_y R0
 place_fixed $strain_sram $strain_x $sram_y R0
@@ -256,20 +272,20 @@ set ahb_cdc     [instances_matching {u_ahb_regs/* u_cfg_cdc/* u_ahb_reset_sync/*
 set input_dist  [instances_matching {u_input_dist/*}]
 set bist        [instances_matching {u_mbist_ctrl/*}]
 
-# West of the SRAMs the input distribution and then the AHB registers and
-# CDC pack westward from the seed SRAM. East of them the BIST controller
-# packs eastward from the strain SRAM.
+# West of the seed SRAM the input distribution and then the AHB registers
+# and CDC pack westward from it. The BIST controller packs westward from the
+# strain SRAM.
 lassign [fence_span [expr {$seed_x - $fence_gap}] -1 $input_dist] dist_x0 dist_x1
 lassign [fence_span [expr {$dist_x0 - $fence_gap}] -1 $ahb_cdc] ahb_x0 ahb_x1
-lassign [fence_span [expr {$strain_x + $sram_width + $fence_gap}] 1 $bist] bist_x0 bist_x1
+lassign [fence_span [expr {$strain_x - $fence_gap}] -1 $bist] bist_x0 bist_x1
 
 # The through-bus stages stand at a third and two thirds of the die, which
-# makes the three segments of the bus alike, unless the units beside the
-# SRAMs push them outward.
+# makes the three segments of the bus alike, unless the AHB fence or the
+# BIST fence pushes them toward the centre.
 set stage1_width [fence_width $thru_stage1]
 set stage2_width [fence_width $thru_stage2]
 set stage1_x1 [grid_snap [expr {min($width / 3 + $stage1_width / 2, $ahb_x0 - $fence_gap)}] $site_width floor]
-set stage2_x0 [grid_snap [expr {max(2 * $width / 3 - $stage2_width / 2, $bist_x1 + $fence_gap)}] $site_width ceil]
+set stage2_x0 [grid_snap [expr {min(2 * $width / 3 - $stage2_width / 2, $bist_x0 - $fence_gap - $stage2_width)}] $site_width floor]
 
 make_fence thru_stage1 $thru_stage1 [expr {$stage1_x1 - $stage1_width}] $stage1_x1
 make_fence ahb_cdc     $ahb_cdc     $ahb_x0  $ahb_x1

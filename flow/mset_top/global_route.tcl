@@ -34,7 +34,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design_helper
+source $::env(FLOW_COMMON)/repair_modes.tcl
+report_setup_held "global route"
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
@@ -42,16 +44,10 @@ global_route -end_incremental -allow_congestion
 # Setup is repaired in functional mode. With scan_en free, 2,834 shift
 # paths into the scan inputs read as setup misses at the functional period
 # and took the repair's time; shift runs at 25 MHz. Hold is repaired with
-# the scan controls free, so that shift paths are covered. Rebuffer chains
-# were taken out behind the tree. Here remove_buffers reroutes every dirty
-# net through the congested spine on each call, and ran for over ten
-# minutes on 12 cells, so it is left out.
+# the scan controls free, so that shift paths are covered.
 estimate_parasitics -global_routing
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-repair_timing_helper -setup
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+repair_setup_held $::env(GRT_SETUP_MARGIN)
+report_rebuffer_runs "global route repair"
 
 # Hold buffers are placed on the placement's parasitics and routed at the
 # end of the window. On global-route parasitics each one rerouted the dirty
@@ -59,22 +55,22 @@ unset_case_analysis [get_ports test_mode]
 # endpoint after five minutes.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing_helper -hold
+repair_hold_free
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion
 
-# Antennas are left to the diodes at the partitions (route.tcl). With
-# antenna repair here, 203 violations took 157 jumpers and 76 diodes, and
-# the reroute of those nets through the spine's overflow had not ended
-# after 30 minutes. The routed top's antenna check lists what is left.
+# Antennas. On top-r7, antenna repair here rerouted 203 nets through the
+# spine's overflow for over 30 minutes. The input buffers now stand at their
+# pins (place.tcl), which leaves the spine's own long nets to the diodes.
+source $::env(FLOW_COMMON)/release_clock_branch.tcl
+repair_antennas -iterations 3
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+report_setup_held "after global route repair"
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

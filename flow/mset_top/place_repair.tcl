@@ -18,9 +18,10 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
-source $::env(FLOW_COMMON)/rebuffer_chains.tcl
-repair_without_chains
+source $::env(FLOW_COMMON)/repair_modes.tcl
+repair_setup_held $::env(SETUP_SLACK_MARGIN)
+scan_controls_held 1
+report_rebuffer_runs "placement repair"
 detailed_placement
 check_placement -verbose
 
