@@ -1,0 +1,6 @@
+# =============================================================================
+# abstract.tcl : abstract LEF of a final database
+# =============================================================================
+
+read_db $::env(HANDOFF_ODB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_OUT)
