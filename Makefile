@@ -162,6 +162,14 @@ $(TRACKER)/mset_tracker_routed.png: $(TRACKER_RUN)/6_final.odb $(call sums,flow/
 	  -rd defin=$(TRACKER_RUN)/6_final.def -rd png=$@ -rd width=1500 -rd height=1010 \
 	  -rd lefs="$(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)"
 
+# Routed length of the nets across the near macro row against their half
+# perimeter, on the routed partition
+.PHONY: detour-tracker
+detour-tracker: $(TRACKER_RUN)/6_final.odb
+	@mkdir -p $(BUILD)/check
+	DETOUR_ODB=$< DETOUR_OUT=$(BUILD)/check/band_detour.txt \
+	  openroad -no_init -exit flow/check/band_detour.tcl
+
 # Constraints and taps of the partition on its globally placed database.
 early-tracker: $(TRACKER_RUN)/3_3_place_gp.odb
 	signoff run signoff/mset_tracker.toml --early $< --out $(BUILD)/signoff/mset_tracker.early

@@ -88,3 +88,6 @@ The records below give the cause, the fix and the figures of each run.
    rc-calibration
    top-ir-causes
    repeatability
+   repair-modes
+   tracker-closure
+   top-closure

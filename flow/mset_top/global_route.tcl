@@ -65,6 +65,13 @@ global_route -end_incremental -allow_congestion
 # pins (place.tcl), which leaves the spine's own long nets to the diodes.
 source $::env(FLOW_COMMON)/release_clock_branch.tcl
 repair_antennas -iterations 3
+
+# Two of top-r9's diodes stood on sites whose layers are blocked
+# (DPL-0010), so the diodes are legalized and their nets routed again.
+global_route -start_incremental
+detailed_placement
+global_connect
+global_route -end_incremental -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

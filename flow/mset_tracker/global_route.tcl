@@ -51,7 +51,15 @@ repair_antennas -iterations 5
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-estimate_parasitics -global_routing
+# On tracker-r16 the router held no routes after antenna repair (EST-0005
+# at the next estimate), so the design is routed again from the final
+# placement before the guides are written.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  utl::warn FLW 680 "no global routes after antenna repair ($message): routing again"
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+}
 report_setup_held "after global route repair"
 report_tns
 

@@ -1,0 +1,94 @@
+==============================================================================
+Top closure runs: spine floorplan, antennas and clock roots
+==============================================================================
+
+.. sectnum::
+
+The top-r7 sign-off left the top with global-route overflow beside the
+strain SRAM, 211 antenna nets, six clock buffers at a fanout of 16 and
+-3.93 ns of setup. Runs top-r8 to top-r10 take these in turn. All of them
+use the flow of the record "Repair modes, rebuffer runs and scan order" and
+the fitted wire RC. top-r8 and top-r9 were built on tracker-r12's views.
+
+1. Overflow beside the strain SRAM
+==================================
+
+top-r7's 28 gcells over capacity, and top-r8's 121 with the eight-cut rail
+stacks of the record "Causes of the top's IR drop on top-r7", all lay in one
+column under the east half of the strain SRAM (x 2,300 to 2,500 um, y 1,200
+to 1,500 um), horizontal, on Metal3 and Metal5:
+
+.. code-block:: text
+
+   Metal3          844521        167862           19.88%             3 /  0 / 53
+   Metal5          848735         84621            9.97%             3 /  0 / 63
+   Total          3017225        351284           11.64%             6 /  2 / 121
+
+The SRAM stood beside the central channel and hung from the north row, so
+at that column the spine offered its 170 um escape strip on every layer and
+Metal5 alone over the macro. Every net between the east partitions (pins
+between x 2,722 and 3,366 um) and the units west of the SRAM (AHB
+registers, input distribution, seed buffer, through-bus stage 1) had to
+pass there. The congestion report lists the east partitions' status words,
+the strain buffer's entries and the repair buffers on those nets.
+
+The strain SRAM now stands east of the east partitions' pins (x 3,386 um),
+so the spine is open on every layer over the whole span of the pins.
+floorplan.tcl finds the pins' span from the placed partitions. On top-r9
+global routing ends with no overflow:
+
+.. code-block:: text
+
+   Total          3017660        357860           11.86%             0 /  0 /  0
+
+2. The strain buffer's fence
+============================
+
+Left free after the move, the strain buffer spread between the partitions'
+pins and its SRAM, and the one-cycle paths of its arbiter crossed that
+1.5 mm three times. Behind the tree top-r9 read -5.00 ns (TNS -268.2 ns)
+with the worst path from ``gen_port[0].entry_q[35]`` into ``filled_q[47]``
+through six strings of ``wire`` buffers. The strain buffer now has a fence
+that packs west from its SRAM (2,387 cells, x 3,086 to 3,376 um), and the
+BIST controller's fence packs west of it. The long wires then lie on the
+partitions' strain outputs, which are registered at both ends.
+
+===========================  ==========  ==========  ==========
+top-r9, behind the tree      WNS (ns)    TNS (ns)    Hold (ns)
+===========================  ==========  ==========  ==========
+strain buffer free           -5.004      -268.18     +0.030
+strain buffer fenced         -0.071      -0.07       +0.031
+===========================  ==========  ==========  ==========
+
+At global route the same run reads +0.248 ns before repair and +0.102 ns
+after it, with hold at -0.036 ns on global-route parasitics (repaired on
+the placement's).
+
+3. The early SRAM clock with the SRAMs apart
+============================================
+
+With the SRAMs 1.76 mm apart, the early branch fed from beside the clock
+port gave leads of 0.693 to 1.050 ns, and no trim of the common trunk fits
+both into 0.8 to 1.0 ns (FLW-0603). The branch now feeds both leaves from a
+buffer at their centre: 0.969 to 0.972 ns at the slow corner on top-r9.
+
+4. Antennas
+===========
+
+105 of top-r7's 211 antenna nets were inputs (61 of ``s_iq_tdata``, 15 of
+``hwdata``, 15 of ``scan_in``, 11 of ``haddr``) whose pin wire ran to a
+port buffer that global placement had left beside its loads, up to 1.4 mm
+away. After global placement, place.tcl moves every input's port buffer to
+its pin (252 buffers on top-r9), so the long wire hangs on the buffer's
+output. Antenna repair runs at global route again, now without overflow:
+51 violations, then 4, then none, with 10 diodes. Two diodes stood on sites
+whose layers are blocked (DPL-0010), so they are legalized and their nets
+routed again.
+
+5. Clock roots over the fanout limit
+====================================
+
+Below each of the input distribution's clock gates the tree builder hung
+all 16 leaf buffers on the root buffer. clock.tcl now splits the leaves of
+any tree buffer over a fanout of 8 between copies of it, by place along x
+(six roots on top-r9).

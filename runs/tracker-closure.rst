@@ -1,0 +1,97 @@
+==============================================================================
+Partition closure runs: near-row gap, correlators and the SRAM clock
+==============================================================================
+
+.. sectnum::
+
+tracker-r12 signed off at -1.32 ns of setup with slew to 4.01 ns and
+capacitance to 601 fF on the nets between the bands. Runs tracker-r13 to
+tracker-r16 use the flow of the record "Repair modes, rebuffer runs and scan
+order" with the fitted wire RC, and change one thing each. Timing is the
+flow's own report in functional mode at the slow corner (``FLW-0670``),
+behind the tree on placement parasitics unless stated.
+
+1. The near row's gap
+=====================
+
+The middle band (the far row's read capture, the writer and the BIST
+collar) and the loop band meet only through the gap between the near row's
+macros and round the row's ends, since the macros block Metal1 to Metal4
+and Metal5 runs east and west. 228 nets of at most 32 pins cross between
+the bands (``FLW-0534``). A 40 um gap holds 83 Metal2 and 83 Metal4 tracks,
+of which the global-route reserve (0.65 on Metal2, 0.15 on Metal4) leaves
+about 100. The gap could not carry them, and the rest went round the row's
+ends. On tracker-r12's routing the 262 nets with pins above and below the
+near row ran 222.9 mm against 158.4 mm of half perimeter (ratio 1.41,
+``flow/check/band_detour.tcl``), the longest ``cap_data[37]`` with 2,747 um
+for 1,173 um.
+
+At 120 um the gap holds about 300 usable tracks. The side strips shrink
+from 218.5 to 178.5 um.
+
+=====================  =========  ========  ===========  ==========
+Run                    Gap (um)   Overflow  Wirelength   Behind the
+                                  (gcells)  (mm, GRT)    tree (ns)
+=====================  =========  ========  ===========  ==========
+tracker-r13            40         75        4,505        -1.357
+tracker-r14            120        0         4,294        -1.121
+=====================  =========  ========  ===========  ==========
+
+2. The correlators' fence
+=========================
+
+With the gap widened the worst path ran from ``w_op_post[25]`` through the
+first correlator's multiplier into ``product_ad_high[21]`` (-1.37 ns), with
+1.2 to 1.5 ns of slew on two of its nets. The multiplier's cone spanned 1 mm
+of the loop band, between the operand registers and the accumulators. Both
+correlators and the operand registers (14,965 cells, 193,410 um2) are now
+fenced during global placement in 1,000 x 322 um below the middle of the
+near row, whose post-line pins feed them, and released after it.
+
+=====================  ============  ============  ==========
+Run                    Before repair After repair  TNS (ns)
+=====================  ============  ============  ==========
+tracker-r14            -2.927        -1.121        -10.92
+tracker-r15 (fence)    -1.243        -0.685        -1.33
+=====================  ============  ============  ==========
+
+3. The SRAM clock's ideal latency after the tree
+================================================
+
+The SDC gives the SRAM clock pins an ideal latency of -0.9 ns until the tree
+is built. The flow loads the placement's SDC before the tree, and read_sdc
+after it adds to the constraints without taking that latency away. A
+latency set on a pin replaces the propagated arrival there, so from the tree
+to the final database the flow timed every SRAM clock pin at -0.9 ns against
+the tree's 1.5 ns or so. The flow's own report on tracker-r15's tree showed
+it:
+
+.. code-block:: text
+
+   -0.900    7.433   clock network delay (ideal)
+             7.183 ^ u_post_hi.u_macro/B_CLK (RM_IHPSG13_2P_512x32_c2_bm_bist)
+             -0.863   slack (VIOLATED)
+
+Repair therefore saw the SRAM inputs 2.4 ns too late and the read paths
+2.4 ns too early, and 4_cts.sdc to 6_final.sdc carried the 16 latencies.
+Sign-off reads the constraints afresh and was not affected. clock.tcl at
+both levels now removes the latency from the SRAM clock pins before it
+reads the SDC again.
+
+=====================  ============  ============  ==========
+tracker-r15            Before repair After repair  TNS (ns)
+=====================  ============  ============  ==========
+ideal SRAM latency     -1.243        -0.685        -1.33
+tree's arrival         -1.001        -0.170        -0.28
+=====================  ============  ============  ==========
+
+tracker-r16 is the same flow built by make from a clean build folder; it
+read the same -1.001 and -0.170 ns behind the tree.
+
+4. Clock tree
+=============
+
+tracker-r12's four clock pins at 182.2 ps of slew at typical (limit 150 ps)
+stood at the end of one leaf net along the middle band, whose eight capture
+flops spread along the band. Leaf clusters are now at most 50 um across
+(``CTS_CLUSTER_DIAMETER``).
