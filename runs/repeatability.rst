@@ -126,6 +126,13 @@ the fix, runs e and g in those two environments give the same database,
 and so do fa and fb, whose work folder had another path length. The tree
 stage took 3.7 to 4.3 minutes on 2 threads.
 
+The flow of the record "Partition closure runs" then built the partition
+twice with the fix: tracker-r15 from ORFS's own targets with the floorplan
+settings given on the command line and the tree stage on 4 threads, and
+tracker-r16 by ``make`` from a clean build folder on 8 threads. Both tree
+databases (4_1_cts.odb) have the md5 sum ac65205a1dcb85275986a5a6a89d96b4,
+and their netlists and DEF match.
+
 Not checked
 ===========
 
@@ -133,6 +140,6 @@ Not checked
   about 6 minutes on 8 threads, with 12 to 14 minutes of processor time in
   pin access alone, and was not run twice.
 - Detailed routing, filling and the views on a fixed tree database.
-- A full rebuild with the fix, and the tree stage with the fix on 8 threads.
+- Global routing and the stages after it on tracker-r15 and tracker-r16.
 - Orders that depend on addresses outside the flow scripts, in OpenROAD
   itself.
