@@ -92,3 +92,35 @@ Below each of the input distribution's clock gates the tree builder hung
 all 16 leaf buffers on the root buffer. clock.tcl now splits the leaves of
 any tree buffer over a fanout of 8 between copies of it, by place along x
 (six roots on top-r9).
+
+6. top-r10: the first sign-off look
+===================================
+
+top-r10 is top-r9's flow built on tracker-r16's views. Detailed routing
+ended with no violation, and a sign-off run of the layout and timing checks
+alone (no DRC, LVS or simulation) read:
+
+===========================  =======================================================
+Check                        top-r10
+===========================  =======================================================
+setup, func and mbist        -0.089 ns slow (14 of 4,830 endpoints, TNS -0.61 ns),
+                             in the seed buffer's grant logic
+hold                         -0.043 ns slow, -0.052 ns typical, -0.083 ns fast
+                             (25 endpoints, partition outputs into the seed buffer)
+recovery, shift              -1.495 ns slow, ``hresetn`` into the AHB registers
+                             (86 endpoints)
+antenna                      38 nets (ratio up to 445, against 200)
+clock-pin slew at typical    217.2 ps on ``thru_out_valid`` (1 of 1,989 pins)
+capacitance                  67.9 fF on two SRAM data outputs (limit 64 fF)
+parasitics, power, IR        failed: the split clock roots took the same name for
+                             the new buffer and its net, which the netlist cannot
+                             hold
+===========================  =======================================================
+
+The fixes that followed, in top-r11: the split roots' nets are named apart
+from their buffers; setup is also repaired with ``test_mode`` at 1 (the
+reset synchronizers bypassed), where the AHB reset reaches every register
+within its 8.333 ns bound; hold at global route is repaired to 0.1 ns;
+antennas are repaired again after detailed routing; leaf clusters are at
+most 50 um across; repair buffers no wire shorter than 1,650 um for its
+length.

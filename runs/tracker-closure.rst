@@ -8,7 +8,7 @@ tracker-r12 signed off at -1.32 ns of setup with slew to 4.01 ns and
 capacitance to 601 fF on the nets between the bands. Runs tracker-r13 to
 tracker-r16 use the flow of the record "Repair modes, rebuffer runs and scan
 order" with the fitted wire RC, and change one thing each. Timing is the
-flow's own report in functional mode at the slow corner (``FLW-0670``),
+flow's own report in functional mode at the slow corner (``FLW-0675`` from tracker-r17 on, ``FLW-0670`` before),
 behind the tree on placement parasitics unless stated.
 
 1. The near row's gap
@@ -27,7 +27,9 @@ near row ran 222.9 mm against 158.4 mm of half perimeter (ratio 1.41,
 for 1,173 um.
 
 At 120 um the gap holds about 300 usable tracks. The side strips shrink
-from 218.5 to 178.5 um.
+from 218.5 to 178.5 um. On tracker-r16's routing the 275 crossing nets run
+188.9 mm against 159.6 mm of half perimeter (ratio 1.18), the longest
+``u_bist_collar.capture_expect[16]`` with 1,972 um for 1,124 um.
 
 =====================  =========  ========  ===========  ==========
 Run                    Gap (um)   Overflow  Wirelength   Behind the

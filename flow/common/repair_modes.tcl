@@ -36,9 +36,24 @@ proc repair_setup_held {margin} {
   scan_controls_held 0
 }
 
-proc repair_hold_free {} {
+# Setup with test_mode at 1 and scan_en at 0, as in the capture cycles of
+# scan test: the reset synchronizers are bypassed, so the reset ports reach
+# every register's reset pin within their bound. Left to the functional
+# repair alone, top-r10 missed that bound by 1.50 ns in shift mode on the
+# AHB reset's buffer tree.
+proc repair_setup_test_mode {margin} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+  repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$::env(REPAIR_SETUP_ARGS) -verbose
   scan_controls_held 0
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+}
+
+proc repair_hold_free {{margin ""}} {
+  if {$margin eq ""} {
+    set margin $::env(HOLD_MARGIN)
+  }
+  scan_controls_held 0
+  repair_timing -hold -hold_margin $margin -verbose
 }
 
 # Electrical repair with the margins of the flow's settings and a bound on
@@ -51,10 +66,10 @@ proc repair_electrical {} {
 # Setup figure in functional mode, for the log
 proc report_setup_held {label} {
   scan_controls_held 1
-  utl::info FLW 670 [format "%s: setup %.3f ns, TNS %.2f ns in functional mode" $label \
+  utl::info FLW 675 [format "%s: setup %.3f ns, TNS %.2f ns in functional mode" $label \
     [expr {1e9 * [sta::worst_slack_cmd max]}] [expr {1e9 * [sta::total_negative_slack_cmd max]}]]
   scan_controls_held 0
-  utl::info FLW 671 [format "%s: hold %.3f ns with the scan controls free" $label \
+  utl::info FLW 676 [format "%s: hold %.3f ns with the scan controls free" $label \
     [expr {1e9 * [sta::worst_slack_cmd min]}]]
 }
 
@@ -86,5 +101,5 @@ proc report_rebuffer_runs {label} {
     }
     set longest [expr {max($longest, $run)}]
   }
-  utl::info FLW 672 "$label: $chained rebuffer cells in runs, longest run $longest"
+  utl::info FLW 677 "$label: $chained rebuffer cells in runs, longest run $longest"
 }

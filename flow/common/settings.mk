@@ -77,8 +77,11 @@ export GRT_SETUP_MARGIN   = 0.1
 export TNS_END_PERCENT    = 100
 
 # The stock placement stages drop HOLD_SLACK_MARGIN, so repair_modes.tcl
-# reads it under a name of its own.
-export HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+# reads it under a name of its own. At global route the partition repairs
+# hold to 0.1 ns: on tracker-r16 sign-off read 0.1 ns less than the flow
+# at the fast corner (-0.073 ns on 32 scan inputs).
+export HOLD_MARGIN     = $(HOLD_SLACK_MARGIN)
+export GRT_HOLD_MARGIN = 0.1
 
 # Setup repair without its rebuffer move. In this OpenROAD release the move
 # strings buffers on a net that it cannot close, 41 buf_1 in a row on the
@@ -89,11 +92,13 @@ export HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export REPAIR_SETUP_ARGS = -sequence unbuffer,sizeup,swap,clone,split
 
 # Slew and capacitance are repaired 20% inside the limits, since sign-off's
-# extraction reads more capacitance than the estimate, and no net runs
-# longer than 800 um unbuffered.
+# extraction reads more capacitance than the estimate. Repair buffers no
+# wire under 1,650 um for its length: below that the kit's buffers add delay
+# (RSZ-0065), and at 800 um tracker-r17's global-route repair put 472
+# buffers into 425 nets and took the estimate from -0.39 to -2.41 ns.
 export SLEW_MARGIN     = 20
 export CAP_MARGIN      = 20
-export MAX_WIRE_LENGTH = 800
+export MAX_WIRE_LENGTH = 1650
 
 # Scan hops longer than this from a flop with functional loads get a buffer
 # of their own (scan_stitch.tcl).

@@ -102,7 +102,7 @@ proc split_wide_clock_roots {limit} {
     for {set group 0} {$group < $groups} {incr group} {
       set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
       set name    "[$inst getName]_split$group"
-      set branch  [odb::dbNet_create $block $name]
+      set branch  [odb::dbNet_create $block ${name}_net]
       $branch setSigType CLOCK
       set buffer  [odb::dbInst_create $block [$inst getMaster] $name]
       set x 0
@@ -142,6 +142,7 @@ source $::env(FLOW_COMMON)/repair_modes.tcl
 report_setup_held "before repair"
 repair_electrical
 repair_setup_held $::env(SETUP_SLACK_MARGIN)
+repair_setup_test_mode $::env(SETUP_SLACK_MARGIN)
 repair_hold_free
 report_rebuffer_runs "after repair"
 

@@ -112,7 +112,7 @@ export CTS_BUF_DISTANCE       = 100
 # after the first 30. CTS_ARGS replaces the settings above, so they are
 # repeated.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
-                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -apply_ndr none
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter 50 -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(SDC_FILE)
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock.tcl
@@ -144,10 +144,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # remains to the sign-off's DRC and to a later repair.
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# Antennas are repaired at global route. A repair after detailed routing
-# restarts the router for up to the same number of iterations, which took
-# top-r5b from 2 violations back to 14,250.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Antennas are repaired at global route and again after detailed routing.
+# On top-r10 the global route's repair ended with none, and sign-off still
+# found 38 nets over on the routed wires (ratio up to 445). The repair after
+# detailed routing restarts the router; with the spine's overflow gone it
+# no longer starts from thousands of violations (top-r5b: 2 to 14,250).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
 # -----------------------------------------------------------------------------
 # Finishing

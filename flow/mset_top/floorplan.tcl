@@ -271,13 +271,20 @@ set thru_stage2 [instances_matching {u_through_bus/thru_out* u_through_bus/u_sta
 set ahb_cdc     [instances_matching {u_ahb_regs/* u_cfg_cdc/* u_ahb_reset_sync/* u_core_reset_hclk_sync/*}]
 set input_dist  [instances_matching {u_input_dist/*}]
 set bist        [instances_matching {u_mbist_ctrl/*}]
+set strain      [lmap inst [instances_matching {u_strain_buffer/*}] {
+  expr {[[$inst getMaster] isBlock] ? [continue] : $inst}
+}]
 
 # West of the seed SRAM the input distribution and then the AHB registers
-# and CDC pack westward from it. The BIST controller packs westward from the
-# strain SRAM.
+# and CDC pack westward from it. The strain buffer and then the BIST
+# controller pack westward from the strain SRAM. Left free, the strain
+# buffer spread between the partitions' pins and its SRAM, and its
+# arbiter's one-cycle paths crossed that 1.5 mm three times (-5.0 ns behind
+# the tree, top-r9).
 lassign [fence_span [expr {$seed_x - $fence_gap}] -1 $input_dist] dist_x0 dist_x1
 lassign [fence_span [expr {$dist_x0 - $fence_gap}] -1 $ahb_cdc] ahb_x0 ahb_x1
-lassign [fence_span [expr {$strain_x - $fence_gap}] -1 $bist] bist_x0 bist_x1
+lassign [fence_span [expr {$strain_x - $fence_gap}] -1 $strain] strain_x0 strain_x1
+lassign [fence_span [expr {$strain_x0 - $fence_gap}] -1 $bist] bist_x0 bist_x1
 
 # The through-bus stages stand at a third and two thirds of the die, which
 # makes the three segments of the bus alike, unless the AHB fence or the
@@ -291,6 +298,7 @@ make_fence thru_stage1 $thru_stage1 [expr {$stage1_x1 - $stage1_width}] $stage1_
 make_fence ahb_cdc     $ahb_cdc     $ahb_x0  $ahb_x1
 make_fence input_dist  $input_dist  $dist_x0 $dist_x1
 make_fence bist        $bist        $bist_x0 $bist_x1
+make_fence strain      $strain      $strain_x0 $strain_x1
 make_fence thru_stage2 $thru_stage2 $stage2_x0 [expr {$stage2_x0 + $stage2_width}]
 
 # -----------------------------------------------------------------------------

@@ -47,6 +47,7 @@ global_route -end_incremental -allow_congestion
 # the scan controls free, so that shift paths are covered.
 estimate_parasitics -global_routing
 repair_setup_held $::env(GRT_SETUP_MARGIN)
+repair_setup_test_mode $::env(GRT_SETUP_MARGIN)
 report_rebuffer_runs "global route repair"
 
 # Hold buffers are placed on the placement's parasitics and routed at the
@@ -55,7 +56,7 @@ report_rebuffer_runs "global route repair"
 # endpoint after five minutes.
 global_route -start_incremental
 estimate_parasitics -placement
-repair_hold_free
+repair_hold_free $::env(GRT_HOLD_MARGIN)
 detailed_placement
 global_connect
 global_route -end_incremental -allow_congestion

@@ -9,6 +9,14 @@ export DESIGN_NICKNAME = mset_tracker
 
 include $(PROJECT_ROOT)/flow/common/settings.mk
 
+# Hold is repaired to 0.1 ns behind the tree, and not at global route
+# (global_route.tcl). On tracker-r16, repaired to 0.03 ns, sign-off read
+# -0.073 ns at the fast corner on 32 scan inputs.
+export HOLD_MARGIN = 0.1
+
+# Repair on the global route's parasitics (global_route.tcl)
+export TRACKER_GRT_REPAIR = 1
+
 # -----------------------------------------------------------------------------
 # Sources
 # -----------------------------------------------------------------------------

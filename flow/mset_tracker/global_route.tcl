@@ -29,37 +29,35 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Hold is repaired behind the tree only. On tracker-r18 the 260 hold
+# buffers put in here, and the routes of their nets, took the estimate from
+# -0.10 to -2.75 ns on the second correlator's products.
 source $::env(FLOW_COMMON)/repair_modes.tcl
 report_setup_held "global route"
-repair_electrical
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
+if {$::env(TRACKER_GRT_REPAIR)} {
+  repair_electrical
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_setup_held $::env(GRT_SETUP_MARGIN)
-repair_hold_free
-report_rebuffer_runs "global route repair"
-detailed_placement
-global_connect
-global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_setup_held $::env(GRT_SETUP_MARGIN)
+  report_rebuffer_runs "global route repair"
+  detailed_placement
+  global_connect
+  global_route -end_incremental -allow_congestion
+}
 
-# Antennas, as in the stock step
-source $::env(FLOW_COMMON)/release_clock_branch.tcl
-repair_antennas -iterations 5
+# Antennas are left to the repair after detailed routing. On tracker-r16,
+# antenna repair here (190 diodes) left the router without routes
+# (EST-0005) and the design was routed again from scratch; sign-off then
+# read -2.86 ns on the second correlator's products, which the flow had
+# read at -0.17 ns behind the tree.
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
-# On tracker-r16 the router held no routes after antenna repair (EST-0005
-# at the next estimate), so the design is routed again from the final
-# placement before the guides are written.
-if {[catch {estimate_parasitics -global_routing} message]} {
-  utl::warn FLW 680 "no global routes after antenna repair ($message): routing again"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 report_setup_held "after global route repair"
 report_tns
 
