@@ -52,6 +52,18 @@ tracker-r12-repair        tracker   GDS      -1.32     -20.1    -0.013    0     
 tracker-r12-eco           tracker   stopped  n/a       n/a      n/a       n/a   423,847 it0 routed repair, DRT from scratch
 top-r7-ndr                top       grt      n/a       n/a      n/a       80    not run     root rule on the tree, stopped
 top-r7                    top       GDS      -3.93     -175.8   -0.037    28    0 router    sign-off, see record
+top-r8                    top       tree     -1.49     -43.7    +0.032    121   not run     rebuffer rows, repair trials
+tracker-r13               tracker   grt      -1.36     -17.4    +0.031    75    not run     scan order, repair modes, gap 40
+tracker-r14               tracker   grt      -1.12     -10.9    +0.030    0     not run     gap 120, stopped (latency)
+tracker-r15               tracker   grt      -0.17     -0.28    +0.033    0     not run     correlators fenced, latency fixed
+top-r9                    top       GDS      -0.07     -0.07    +0.031    0     0 router    strain SRAM east, fenced; DRC run
+tracker-r16               tracker   GDS      -3.90     -25.9    -0.073    0     0           sign-off, see record
+top-r10                   top       GDS      -0.089    -0.61    -0.083    0     0 router    sign-off look, r16 views
+tracker-r17               tracker   grt      -3.07     -100.0   +0.101    0     not run     repair at GRT, 800 um, stopped
+tracker-r18               tracker   grt      -2.75     -56.2    +0.101    0     not run     repair at GRT, 1,650 um, stopped
+tracker-r19               tracker   grt      -3.53     -41.0    +0.019    0     not run     repair at GRT without hold
+tracker-r19b              tracker   GDS      -1.116    -5.41    +0.048    0     0           48,574 logic, sign-off
+top-r11                   top       GDS      -1.270    -2.98    -0.037    0     0 router    sign-off without DRC
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -65,6 +77,12 @@ on the detailed placement); the flow's own report, which leaves
 them free, read -0.27 ns and -0.21 ns. The top-r2 WNS leaves out the scan
 inputs into the partitions (-1.25 ns, test-only paths timed through the
 partition's view); its hold figure is before the clock tree.
+
+From tracker-r13 and top-r8 on, WNS, TNS and hold are the flow's own
+figures behind the tree on placement parasitics, except for tracker-r17 to
+r19, which give the estimate after the global-route repair, and for the
+runs marked sign-off, which give sign-off's figures at the slow corner (hold:
+the worst of every corner).
 
 Records
 =======

@@ -3,32 +3,32 @@ mset_top,bench_line_cycles,8737
 mset_top,bench_power_from_ns,26841
 mset_top,bench_power_to_ns,293398
 mset_top,bench_window_cycles,138
-mset_top,cell_area_um2,242622
+mset_top,cell_area_um2,259893
 mset_top,core_area_um2,1.1755e+07
 mset_top,die_area_um2,1.21882e+07
 mset_top,excepted_endpoints,2350
 mset_top,exceptions,13
-mset_top,hold_slack_ns,-0.036737
+mset_top,hold_slack_ns,-0.03722
 mset_top,max_delays_ns,8.333
 mset_top,period_ns,8.333
-mset_top,power_mw,352.731
-mset_top,setup_slack_ns,-3.92527
+mset_top,power_mw,36.4268
+mset_top,setup_slack_ns,-1.27031
 mset_top,synth_cells,5981
 mset_top,timed_endpoints,17500
-mset_top,wire_length_um,2.53257e+06
+mset_top,wire_length_um,2.6085e+06
 mset_tracker,bench_line_cycles,8737
 mset_tracker,bench_power_from_ns,26841
 mset_tracker,bench_power_to_ns,293398
 mset_tracker,bench_window_cycles,138
-mset_tracker,cell_area_um2,880124
+mset_tracker,cell_area_um2,870829
 mset_tracker,core_area_um2,2.27027e+06
 mset_tracker,die_area_um2,2.34368e+06
 mset_tracker,excepted_endpoints,0
 mset_tracker,exceptions,7
-mset_tracker,hold_slack_ns,-0.073107
+mset_tracker,hold_slack_ns,0.048042
 mset_tracker,period_ns,8.333
-mset_tracker,power_mw,75.2347
-mset_tracker,setup_slack_ns,-3.90238
+mset_tracker,power_mw,74.6553
+mset_tracker,setup_slack_ns,-1.11585
 mset_tracker,synth_cells,99536
 mset_tracker,timed_endpoints,28616
-mset_tracker,wire_length_um,3.05549e+06
+mset_tracker,wire_length_um,2.92676e+06

@@ -97,3 +97,61 @@ tracker-r12's four clock pins at 182.2 ps of slew at typical (limit 150 ps)
 stood at the end of one leaf net along the middle band, whose eight capture
 flops spread along the band. Leaf clusters are now at most 50 um across
 (``CTS_CLUSTER_DIAMETER``).
+
+5. Repair at global route
+=========================
+
+tracker-r16 signed off at -3.90 ns, where its tree stage had read -0.17 ns.
+The worst paths ran from the BIST collar's ``capture_select`` into
+``bist_fail[3]`` through a ``nor4_1`` driving 244 fF (6.2 ns of slew), and
+through the second correlator's multiplier into its products (-2.86 ns).
+The global-route stage had repaired slew, capacitance, setup and hold on
+the global route's parasitics, repaired antennas (190 diodes), found no
+routes left afterwards (EST-0005) and routed the design again from
+scratch. Runs from the same tree database isolate the repair:
+
+=====================  =====================================  ============  ============
+Run                    Global-route stage                     Before (ns)   After (ns)
+=====================  =====================================  ============  ============
+tracker-r17            slew, cap (800 um), setup, hold 0.1    -0.388        -3.069
+tracker-r18            slew, cap (1,650 um), setup, hold 0.1  -0.388        -2.753
+tracker-r19            slew, cap (1,650 um), setup            -0.811        -3.527
+tracker-r19b           none                                   -0.811        -0.811
+=====================  =====================================  ============  ============
+
+tracker-r19 and r19b start from a tree built with hold repaired to 0.1 ns
+(-0.532 ns behind the tree, against -0.170 ns at 0.03 ns). On tracker-r18
+the setup repair ended at -0.196 ns to its 0.1 ns margin, and the reroute of
+the changed nets after it, in the fenced correlators' neighbourhood, left
+-2.753 ns. The partition therefore routes the tree's state as it is
+(``TRACKER_GRT_REPAIR = 0``), and hold is repaired to 0.1 ns behind the
+tree only.
+
+6. tracker-r19b at sign-off
+===========================
+
+tracker-r19b was routed from the tree database built with hold repaired to
+0.1 ns, without repair at global route: detailed routing ended with no
+violation, and the repair after it found no antenna violation. Its full
+sign-off run (``--record``) read SIGNOFF OPEN, 26 checks passing, DRC, LVS,
+antenna, routing, IR drop (0.069%, 0.83 mV), power (74.7 mW), gate-level
+simulation and mutants among them.
+
+=====================  ===================  ===================  ===================
+Figure                 tracker-r12          tracker-r16          tracker-r19b
+=====================  ===================  ===================  ===================
+setup, slow            -1.318 ns, 53 ends   -3.902 ns, 32 ends   -1.116 ns, 12 ends
+setup TNS              -20.1 ns             -25.9 ns             -5.41 ns
+hold, worst corner     -0.013 ns (fast)     -0.073 ns (fast)     +0.048 ns
+slew over limit        79 pins              28 pins (slow)       151 pins (slow)
+capacitance over       33 pins              7 pins               5 pins
+clock-pin slew, typ.   182.2 ps, 4 pins     240.3 ps, 4 pins     204.8 ps, 8 pins
+=====================  ===================  ===================  ===================
+
+The slew misses of tracker-r19b lie on the SRAMs' address and BIST inputs,
+whose limits (0.595 ns at the slow corner) the flow's repair met behind the
+tree and no repair revisited after routing. The setup misses lie in the
+second correlator's products, as on tracker-r16 but 1.7 ns smaller. The
+crossing nets' detour (``band_detour.tcl``) rose to a ratio of 1.55 (302
+nets, 311.0 mm for 200.0 mm); the fence moved the correlators' operand
+registers, and the crossing set changed with them.

@@ -144,12 +144,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # remains to the sign-off's DRC and to a later repair.
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# Antennas are repaired at global route and again after detailed routing.
-# On top-r10 the global route's repair ended with none, and sign-off still
-# found 38 nets over on the routed wires (ratio up to 445). The repair after
-# detailed routing restarts the router; with the spine's overflow gone it
-# no longer starts from thousands of violations (top-r5b: 2 to 14,250).
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+# Antennas are repaired at global route only. A repair after detailed
+# routing restarts the router: on top-r11 its first round left 22 to 25
+# violations after 20 iterations and its second began at 46, so it was
+# stopped (top-r5b: 2 to 14,250). top-r10 ended with 38 antenna nets.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # -----------------------------------------------------------------------------
 # Finishing

@@ -14,8 +14,11 @@ include $(PROJECT_ROOT)/flow/common/settings.mk
 # -0.073 ns at the fast corner on 32 scan inputs.
 export HOLD_MARGIN = 0.1
 
-# Repair on the global route's parasitics (global_route.tcl)
-export TRACKER_GRT_REPAIR = 1
+# No repair on the global route's parasitics (global_route.tcl). From the
+# same tree database tracker-r19 read -0.81 ns at global route before repair
+# and -3.53 ns after slew, capacitance and setup repair and the reroute of
+# the changed nets; tracker-r18, with hold repair as well, -2.75 ns.
+export TRACKER_GRT_REPAIR = 0
 
 # -----------------------------------------------------------------------------
 # Sources
