@@ -11,7 +11,7 @@ mset_top,exceptions,13
 mset_top,hold_slack_ns,-0.03722
 mset_top,max_delays_ns,8.333
 mset_top,period_ns,8.333
-mset_top,power_mw,36.4268
+mset_top,power_mw,335.048
 mset_top,setup_slack_ns,-1.27031
 mset_top,synth_cells,5981
 mset_top,timed_endpoints,17500

@@ -53,7 +53,9 @@ every mode.
 | Top antennas | clean | 46 nets over the ratio (top-r7: 211) | sign-off `antenna`, open |
 | Top routing | 0 violations | detailed routing 0 violations | flow log, sign-off `routing` |
 | Top DRC | clean | not run on top-r11; top-r9 (same top flow on tracker-r12's layout) see `runs/top-closure.rst` | open |
-| Top IR drop at the virus power | 1.35% share | see `runs/signoff.csv` | sign-off `ir` |
+| Top IR drop at the virus power | 1.35% share | VDD 1.20% (14.4 mV), VSS 1.11% (13.4 mV); passes, the run failed `ir` only on its stale pending row | sign-off `ir` |
+| Top power, virus | | 335.0 mW, partitions included | sign-off `power` |
+| Top LVS, macros, grid, routing | clean | pass | sign-off `lvs`, `macros`, `grid`, `routing` |
 | SRAM clock lead over the flops | 0.8 to 1.0 ns slow | partition 0.89 to 0.94 ns, top 0.97 ns (tree stage logs) | `FLW-0602` |
 | Scan chains | flush through every chain | partition 4 chains, top 20 chains, final netlists, pass | `tb/scan/flush.sh` |
 | No control output unknown after reset | four-state simulation | final netlists of both levels pass | `tb/xcheck/run.sh` |
@@ -87,9 +89,10 @@ Open, each with its figure in `signoff/pending`:
   whole design and is not run.
 - Top setup (-1.27 ns), hold (-0.037 ns), two slew pins, one clock pin, 46
   antenna nets; the repair after detailed routing did not converge.
-- Top DRC of the final top, the top's IR drop on a routed top with the
-  eight-cut stacks, flat timing across the hierarchy (see its row in
-  `signoff/pending`).
+- Top DRC of the final top (not run: it takes about 3.3 hours; on top-r9
+  the run lost one of its decks to the out-of-memory killer while other
+  runs shared the machine), and flat timing across the hierarchy (see its
+  row in `signoff/pending`).
 - The hand-off views (`make handoff`) and the IR maps were built on the
   earlier databases only.
 
