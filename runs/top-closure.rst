@@ -124,3 +124,47 @@ within its 8.333 ns bound; hold at global route is repaired to 0.1 ns;
 antennas are repaired again after detailed routing; leaf clusters are at
 most 50 um across; repair buffers no wire shorter than 1,650 um for its
 length.
+
+7. top-r11 at sign-off
+======================
+
+top-r11 carries the fixes of section 6 and was built on tracker-r16's views.
+Its first repair after detailed routing took the routing from none to 22
+to 25 violations over 20 iterations, and its second round began at 46, so
+it was stopped and the top routes without it: detailed routing then ended
+with no violation. The routed top was read back onto tracker-r19b's
+abstract (6,132 grid vias kept, none taken out). Sign-off ran every check
+but DRC, coverage and mutants (coverage and mutants ran in CI on the same
+RTL); a first run started before the partition's own run had ended, so its
+power, IR drop, LVS and levels checks lacked the partition and it was run
+again.
+
+===========================  ===================  ===================
+Figure                       top-r7               top-r11
+===========================  ===================  ===================
+setup, slow                  -3.93 ns, 174 ends   -1.270 ns, 9 ends
+setup TNS                    -175.8 ns            -2.98 ns
+hold, worst corner           -0.037 ns (fast)     -0.037 ns (fast)
+slew over limit              407 pins             2 pins
+capacitance over             325 pins             1 pin
+clock buffers over fanout 8  6                    0
+clock-pin slew, typical      passes               237.1 ps, 1 pin
+antenna nets                 211                  46
+global-route overflow        28 gcells            0
+IR drop VDD / VSS            1.12% / 1.38%        1.20% / 1.11%
+power, virus                 352.7 mW             335.0 mW
+LVS, routing                 pass                 pass
+===========================  ===================  ===================
+
+The IR drop meets the 1.35% share with the eight-cut stacks, VDD by 0.15
+points; the run counts ``ir`` as failed only because its pending row,
+written before the run, no longer had a miss under it. The setup misses
+run from the input distribution's beat count into ``core_idle``; the hold
+misses from a partition's BIST fail flag into the CDC snapshot.
+
+The DRC of top-r9 (the same top flow on tracker-r12's layout, with a copy
+of the sign-off configuration that names top-r9's files) ran for 8,812 s:
+the kit's deck and one more group passed, and one group's KLayout process
+was killed by the out-of-memory killer while the partition's sign-off and
+two flows shared the machine, so the run ended in ERROR. The final top's
+DRC is not run.
