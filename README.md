@@ -56,6 +56,8 @@ every mode.
 | Top IR drop at the virus power | 1.35% share | VDD 1.20% (14.4 mV), VSS 1.11% (13.4 mV); passes, the run failed `ir` only on its stale pending row | sign-off `ir` |
 | Top power, virus | | 335.0 mW, partitions included | sign-off `power` |
 | Top LVS, macros, grid, routing | clean | pass | sign-off `lvs`, `macros`, `grid`, `routing` |
+| IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail, top's drop at the pins added | worst u_tracker1 VDD 19.23 mV (1.60%), VSS 18.22 mV; top's own worst VDD 17.65 mV, VSS 16.61 mV; pass | `flow/check/ir_instances.sh` |
+| Flat timing across the hierarchy | 0 ns | top-r11 with tracker-r19b: setup -1.270 ns slow, +2.54 ns fast; hold -0.351 ns slow, -0.149 ns fast on `s_iq_tdata` into the input distribution; fail | `flow/check/flat_timing.sh`, open |
 | SRAM clock lead over the flops | 0.8 to 1.0 ns slow | partition 0.89 to 0.94 ns, top 0.97 ns (tree stage logs) | `FLW-0602` |
 | Scan chains | flush through every chain | partition 4 chains, top 20 chains, final netlists, pass | `tb/scan/flush.sh` |
 | No control output unknown after reset | four-state simulation | final netlists of both levels pass | `tb/xcheck/run.sh` |
