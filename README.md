@@ -22,12 +22,12 @@ by 0.037 ns on 3 endpoints at the top.
 
 ## Targets and results
 
-Partition figures come from the full sign-off run of tracker-r19b (flow of
-commit `e4de0a3` from the tree database of tracker-r16, whose stages 1 to 4
-the same flow rebuilt bit for bit; `runs/tracker-closure.rst`). Top figures
-come from the sign-off run of top-r11 (the flow of `e4de0a3` with the
-detailed routing of the next commit, built on tracker-r16's views and read
-back onto tracker-r19b's abstract; `runs/top-closure.rst`). The project's
+Partition figures come from the full sign-off run of tracker-r19b: the
+flow of commit `45e7943` from tracker-r16's placement, which that flow
+rebuilds bit for bit (`runs/tracker-closure.rst`). Top figures come from the
+sign-off run of top-r11: the flow of `45e7943`, built on tracker-r16's
+views and read back onto tracker-r19b's abstract (`runs/top-closure.rst`).
+The figures below stand at commit `5cf46e3` and later. The project's
 checks ran on the same databases. Timing is at the slow corner (1.08 V,
 125 C) with 5% OCV, the stated uncertainties and extracted parasitics, in
 every mode.
