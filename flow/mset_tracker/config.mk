@@ -150,3 +150,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Fillers only. Decap cells placed after detailed routing break Metal1
 # spacing on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Repair on the routed database (eco.tcl, TRACKER_ECO=1), with the typical
+# corner loaded too, at which sign-off limits the clock pins' slew to 150 ps.
+# The tree's buffer splits a leaf whose sinks read over the target.
+export ECO_CLOCK_BUFFER      = sg13g2_buf_16
+export ECO_CLOCK_SLEW_TARGET = 0.135
+export ECO_SETUP_MARGIN      = 0.1
+export ECO_HOLD_MARGIN       = 0.05

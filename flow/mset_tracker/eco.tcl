@@ -2,52 +2,157 @@
 # eco.tcl : tracker partition repair on the routed database
 # =============================================================================
 
-# Sizing and buffering with extracted parasitics on the routed partition.
-# Global-route parasitics read the partition's products and CORDIC stages
-# over a nanosecond worse than the tree's estimate, so repair waits for
-# extraction. Only the nets whose pins changed or moved are routed again.
+# Repair with extracted parasitics on the routed partition, then detailed
+# routing again. The stage reads 5_3_fillcell.odb and writes 5_4_eco.odb,
+# which the finishing stages take as the routed result.
+#
+# Order of the round: extraction at each corner (as sign-off extracts),
+# clock leaves whose sinks' slew is over the limit split, electrical repair
+# (the SRAM input limits), setup with the scan controls held, hold with them
+# free, legalisation of the new and resized cells only, global route of the
+# changed nets, detailed route.
+#
+# Detailed routing in a new session does not keep the wires that it reads:
+# on tracker-r12 it routed every net again on top of them (423,847
+# violations in the first iteration). Every signal wire is therefore taken
+# out and the router starts from the global-route guides, which are kept for
+# the nets that did not change.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(PROJECT_ROOT)/flow/common/repair_modes.tcl
 
 set block [ord::get_db_block]
-
-# -----------------------------------------------------------------------------
-# Constraints and parasitics
-# -----------------------------------------------------------------------------
+set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc $::env(TRACKER_SDC)
 set_propagated_clock [all_clocks]
 
-# The kit's extraction rules are nominal. Timing at the slow corner takes
-# their capacitance 12% higher and at the fast corner 12% lower, as
-# sign-off does; with the nominal values alone repair read -0.80 ns where
-# sign-off read -1.32 ns.
+# -----------------------------------------------------------------------------
+# Extraction at each loaded corner
+# -----------------------------------------------------------------------------
+
+# The kit's rules are nominal: capacitance 12% higher at the slow corner and
+# 12% lower at the fast one, a cut of Via1 to Via4 20 ohm, as in views.tcl
+# (run record "Wire RC calibrated to sign-off's extraction").
+foreach layer {Via1 Via2 Via3 Via4} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
+}
 define_process_corner -ext_model_index 0 X
 proc extract_corners {stem} {
-  foreach {corner factor} {slow 1.12 fast 0.88} {
+  set factors {slow 1.12 typ 1.0 fast 0.88}
+  foreach corner $::env(CORNERS) {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set factor [dict get $factors $corner]
     adjust_rc -cc_factor $factor -gndc_factor $factor
     write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
 }
 
-extract_corners 5_4_eco_before
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
 # -----------------------------------------------------------------------------
-# Repair
+# Clock-pin slew
 # -----------------------------------------------------------------------------
 
-# Pins and places of every signal net, to find afterwards the nets whose
-# wires no longer fit.
+# Worst slew of a pin at one corner, in ns
+proc pin_slew {pin corner} {
+  set keys(-corner) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set value [$vertex slew_scenes_string $rf $scenes max 0 4]
+      if {[string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Register and macro clock pins whose slew at the limit's corner is over the
+# target, worst first
+proc slow_clock_sinks {corner target} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew $pin $corner]
+    if {$slew > $target} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+
+proc report_clock_sinks {label corner target} {
+  set over [slow_clock_sinks $corner $target]
+  utl::info FLW 660 [format "%s: %d clock pins over %.0f ps at %s" $label [llength $over] \
+    [expr {1000 * $target}] $corner]
+  foreach entry [lrange $over 0 19] {
+    lassign $entry name slew
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    utl::info FLW 661 [format "  %s %.1f ps, net %s, driver %s (%s)" $name [expr {1000 * $slew}] \
+      [get_full_name $net] [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]]
+  }
+  return $over
+}
+
+# A leaf net with a sink over the target gets a second buffer of the tree's
+# cell at the centre of its farther half of sinks (by distance from the
+# driver), which then drives that half.
+proc split_clock_leaves {over} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach entry $over {
+    set pin [get_pins [lindex $entry 0]]
+    set name [get_full_name [get_nets -of_objects $pin]]
+    if {[lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getIoType] ne "INPUT"} continue
+      if {$iterm eq $driver} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    }
+    if {[llength $sinks] < 2} continue
+    set sinks [lsort -integer -decreasing -index 1 $sinks]
+    set far [lrange $sinks 0 [expr {([llength $sinks] + 1) / 2 - 1}]]
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach sink $far {
+      lassign $sink iterm d x y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $far]
+    set loc [list [expr {$sx / $n / double([$block getDbUnitsPerMicron])}] \
+      [expr {$sy / $n / double([$block getDbUnitsPerMicron])}]]
+    incr count
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $name -load_pins [get_pins $pins] \
+      -location $loc -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+    utl::info FLW 662 "split clock net $name: $n of [llength $sinks] sinks to eco_clkbuf_$count at $loc"
+  }
+  return $count
+}
+
+# -----------------------------------------------------------------------------
+# Pins of every signal net, to find the nets that changed
+# -----------------------------------------------------------------------------
+
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -55,91 +160,127 @@ proc net_pins {block} {
     set entries {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $entries]
   }
   return $pins
 }
 
+proc report_state {label} {
+  report_setup_held $label
+  utl::info FLW 663 [format "%s: %d max slew and %d max capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# -----------------------------------------------------------------------------
+# Before
+# -----------------------------------------------------------------------------
+
+extract_corners 5_4_eco_before
+report_state "routed, before repair"
+set clock_target $::env(ECO_CLOCK_SLEW_TARGET)
+set over [report_clock_sinks "routed, before repair" typ $clock_target]
+
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+set before [net_pins $block]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
 remove_fillers
 source $::env(PROJECT_ROOT)/flow/mset_tracker/route.tcl
 global_route -start_incremental
-set before [net_pins $block]
 
-# Setup in functional mode, hold with the scan controls free, as at
-# global route
-repair_design_helper
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-repair_timing_helper -setup
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_timing_helper -hold
+set split [split_clock_leaves $over]
+utl::info FLW 664 "$split clock leaf nets split"
+
+repair_electrical
+repair_setup_held $::env(ECO_SETUP_MARGIN)
+repair_hold_free $::env(ECO_HOLD_MARGIN)
+
+# Legalise the new and resized cells only: the others stay where they were
+# routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name]} continue
+  if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 global_connect
 
 set after [net_pins $block]
-set touched 0
+set changed 0
 dict for {name entries} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
-  set wire [[$block findNet $name] getWire]
+  incr changed
+}
+utl::info FLW 665 "$changed nets changed"
+
+# Every signal wire out; guides stay for the nets that did not change.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-utl::info FLW 650 "$touched nets to route again"
-
-# The detailed router writes a pin's stub as a path that ends on an
-# extended point, and reading such a wire back it joins that point to the
-# next path and stops (DRT-1010, non-orthogonal wire), on nets that were
-# not touched. Those nets are routed again too.
-set stubbed 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set extended 0
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      set extended 1
-      break
-    }
-  }
-  if {$extended} {
-    odb::dbWire_destroy $wire
-    incr stubbed
+    incr destroyed
   }
 }
-utl::info FLW 651 "$stubbed nets with stub paths to route again"
+utl::info FLW 666 "$destroyed signal wires taken out"
 global_route -end_incremental
+
+report_state "repaired, global-route guides"
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+source $::env(PROJECT_ROOT)/flow/common/release_clock_branch.tcl
+set_propagated_clock [all_clocks]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
-if {[check_antennas]} {
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 # -----------------------------------------------------------------------------
-# Result
+# After
 # -----------------------------------------------------------------------------
 
 extract_corners 5_4_eco_after
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_state "after routing"
+report_clock_sinks "after routing" typ $clock_target
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
