@@ -105,46 +105,57 @@ proc report_clock_sinks {label corner target} {
 # driver), which then drives that half.
 proc split_clock_leaves {over} {
   set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set nets {}
   foreach entry $over {
-    set pin [get_pins [lindex $entry 0]]
-    set name [get_full_name [get_nets -of_objects $pin]]
+    set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]]]]
     if {[lsearch -exact $nets $name] < 0} {
       lappend nets $name
     }
   }
   set count 0
   foreach name $nets {
-    set net [$block findNet $name]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] ok dx dy
+    set net [get_nets $name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
     set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getIoType] ne "INPUT"} continue
-      if {$iterm eq $driver} continue
+    set blocks 0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr blocks
+        continue
+      }
       lassign [$iterm getAvgXY] ok x y
-      lappend sinks [list $iterm [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+      lappend sinks [list $pin [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
     }
-    if {[llength $sinks] < 2} continue
+    # Macros and partitions keep the tree's balance: their nets are not split.
+    if {$blocks || [llength $sinks] < 2} {
+      utl::info FLW 667 "clock net $name not split ($blocks macro sinks, [llength $sinks] others)"
+      continue
+    }
     set sinks [lsort -integer -decreasing -index 1 $sinks]
     set far [lrange $sinks 0 [expr {([llength $sinks] + 1) / 2 - 1}]]
     set pins {}
     set sx 0
     set sy 0
     foreach sink $far {
-      lassign $sink iterm d x y
-      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lassign $sink pin d x y
+      lappend pins $pin
       incr sx $x
       incr sy $y
     }
     set n [llength $far]
-    set loc [list [expr {$sx / $n / double([$block getDbUnitsPerMicron])}] \
-      [expr {$sy / $n / double([$block getDbUnitsPerMicron])}]]
+    set loc [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
     incr count
-    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $name -load_pins [get_pins $pins] \
-      -location $loc -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
-    utl::info FLW 662 "split clock net $name: $n of [llength $sinks] sinks to eco_clkbuf_$count at $loc"
+    set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $name -load_pins $pins \
+      -location $loc -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {$inst eq "NULL" || $inst eq ""} {
+      utl::error FLW 668 "no clock buffer was inserted on $name"
+    }
+    utl::info FLW 662 "split clock net $name: $n of [llength $sinks] sinks to [$inst getName] at $loc"
   }
   return $count
 }
