@@ -103,16 +103,18 @@ $(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb $(call sums,flow/com
 	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell
 
 # Repair with extracted parasitics on the routed database, which the
-# finishing stages then take as the routed result. On tracker-r12 its
-# repair read sign-off's -1.32 ns and left -0.91 ns, but its detailed
-# routing began at 423,847 violations and still had 420,791 in the next
-# iteration, so it runs only with TRACKER_ECO=1 and the routed database
-# goes to finishing as it is.
-TRACKER_ECO ?= 0
+# finishing stages then take as the routed result (eco.tcl): the clock
+# leaves over the clock-pin slew target split, electrical, setup and hold
+# repair, and every net routed again from its guide. The typical corner is
+# loaded for the clock-pin slew limit. TRACKER_ECO=0 takes the routed
+# database to finishing as it is.
+TRACKER_ECO ?= 1
 
 ifeq ($(TRACKER_ECO),1)
-$(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb $(call sums,flow/mset_tracker/eco.tcl)
-	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb \
+    $(call sums,flow/mset_tracker/eco.tcl flow/common/repair_modes.tcl)
+	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  CORNERS="slow fast typ"
 	cp $(TRACKER_RUN)/5_4_eco.odb $@
 	cp $(TRACKER_RUN)/5_4_eco.sdc $(TRACKER_RUN)/5_route.sdc
 else

@@ -40,6 +40,8 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib \
                               $(TRACKER_VIEWS)/mset_tracker_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib \
                               $(TRACKER_VIEWS)/mset_tracker_fast.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_VIEWS)/lib/$(SRAM)_typ_1p20V_25C.lib \
+                              $(TRACKER_VIEWS)/mset_tracker_typ.lib
 export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
 
 # -----------------------------------------------------------------------------
@@ -157,3 +159,13 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Fillers only. Decap cells placed after detailed routing break Metal1
 # spacing on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Repair on the routed database (eco.tcl), with the typical corner loaded
+# too, at which sign-off limits the clock pins' slew to 150 ps. Antenna
+# repair on the global routes takes a ratio margin of 40%: top-r11's routed
+# nets stood up to 1.66 times the ratio after a repair without one.
+export ECO_CLOCK_BUFFER      = sg13g2_buf_16
+export ECO_CLOCK_SLEW_TARGET = 0.135
+export ECO_SETUP_MARGIN      = 0.1
+export ECO_HOLD_MARGIN       = 0.1
+export ECO_ANTENNA_MARGIN    = 40

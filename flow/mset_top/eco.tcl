@@ -1,51 +1,119 @@
 # =============================================================================
-# eco.tcl : one timing repair round on the routed top level
+# eco.tcl : top level repair on the routed database
 # =============================================================================
 
-# Runs in the top's flow settings (make run RUN_SCRIPT=...) on the database
-# ECO_STEM.odb of the results folder, with sign-off's parasitics of each
-# corner from ECO_SPEF_DIR, and writes ECO_OUT.odb.
+# Repair with extracted parasitics on the routed top, then routing again.
+# The stage reads 5_3_fillcell.odb, which still holds the global-route
+# guides, and writes 5_4_eco.odb; the partition abstract is then read back
+# and the grid vias checked as after the stock routing (mset_top.mk).
+#
+# Order of the round: extraction at each corner, clock leaves whose sinks'
+# slew is over the target split, electrical repair, setup in functional and
+# in capture mode, hold with the scan controls free, legalisation of the new
+# and resized cells only, antenna repair on the global routes with a margin
+# (the routed top-r11 had 46 nets over the ratio, the worst 1.66 times it),
+# detailed routing of every net from its guide, and one antenna round on the
+# detailed routes if any is left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(ECO_STEM).odb $::env(ECO_STEM).sdc
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(FLOW_COMMON)/repair_modes.tcl
+source $::env(FLOW_COMMON)/eco_procs.tcl
 
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+extract_corners 5_4_eco_before
+report_state "routed, before repair"
+set clock_target $::env(ECO_CLOCK_SLEW_TARGET)
+set over [report_clock_sinks "routed, before repair" typ $clock_target]
+
+if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout}
+  exit
 }
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
+set before [net_pins $block]
+set locations [cell_locations]
+
 remove_fillers
+set_global_routing_layer_adjustment Metal2-TopMetal1 0.05
+set_routing_layers -signal Metal2-TopMetal1
 global_route -start_incremental
 
-# Cells that were placed stay where they are: only new and resized cells move
-set block  [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend before $inst
-  }
-}
+set split [split_clock_leaves $over]
+utl::info FLW 664 "$split clock leaf nets split"
 
-repair_timing_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+repair_electrical
+repair_setup_held $::env(ECO_SETUP_MARGIN)
+repair_setup_test_mode $::env(ECO_SETUP_MARGIN)
+repair_hold_free $::env(ECO_HOLD_MARGIN)
+report_rebuffer_runs "routed repair"
 
-foreach inst $before {
-  $inst setPlacementStatus LOCKED
+legalise_changed $locations
+check_placement -verbose
+global_connect
+
+set after [net_pins $block]
+set changed 0
+dict for {name entries} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+  incr changed
 }
-detailed_placement
-foreach inst $before {
-  $inst setPlacementStatus PLACED
-}
+utl::info FLW 665 "$changed nets changed"
+
+destroy_signal_wires
+global_route -end_incremental -allow_congestion
+report_state "repaired, global-route guides"
+
+# Antennas on the global routes, with a margin for the detailed routes
+source $::env(FLOW_COMMON)/release_clock_branch.tcl
+set locations [cell_locations]
+repair_antennas -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+global_route -start_incremental
+legalise_changed $locations
+global_connect
+global_route -end_incremental -allow_congestion
 
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 
-global_route -end_incremental
-detailed_route
+set_propagated_clock [all_clocks]
+set route_args [route_arguments 5_4_eco]
+detailed_route {*}$route_args
+if {[check_antennas]} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
+check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT).odb
+# -----------------------------------------------------------------------------
+# After
+# -----------------------------------------------------------------------------
+
+extract_corners 5_4_eco_after
+report_state "after routing"
+report_clock_sinks "after routing" typ $clock_target
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -90,18 +90,30 @@ $(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb \
 # miss the partition abstract's supply pins are then taken out
 # (partition_vias.tcl).
 TOP_ROUTE_FIX ?= 0
+
+# Repair with extracted parasitics on the routed top (eco.tcl), before the
+# partition abstract is read back. TOP_ECO=0 leaves it out.
+TOP_ECO ?= 1
 TOP_DRC_REPORT = $(TOP)/reports/ihp-sg13g2/mset_top/base/5_route_drc.rpt
 
 $(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb \
     $(call sums,flow/mset_top/route_fix.tcl flow/mset_top/partition_abstract.tcl flow/mset_top/supplies.tcl \
-      flow/mset_top/partition_vias.tcl)
+      flow/mset_top/partition_vias.tcl flow/mset_top/eco.tcl flow/common/eco_procs.tcl)
 	$(TOP_ORFS) do-5_2_route
 	cp $(TOP_RUN)/5_2_route.odb $(TOP_RUN)/5_2_route_stopped.odb
 	if [ "$(TOP_ROUTE_FIX)" = 1 ] && grep -q "violation type" $(TOP_DRC_REPORT); then \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/route_fix.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_fix ROUTE_FIX_ITERATIONS=20; \
 	fi
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_3_fillcell
+	if [ "$(TOP_ECO)" = 1 ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    CORNERS="slow fast typ" && \
+	  cp $(TOP_RUN)/5_4_eco.odb $(TOP_RUN)/5_route.odb && \
+	  cp $(TOP_RUN)/5_4_eco.sdc $(TOP_RUN)/5_route.sdc; \
+	else \
+	  $(TOP_ORFS) do-5_route do-5_route.sdc; \
+	fi
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/partition_abstract.tcl RUN_LOG_NAME_STEM=5_4_abstract_write ABSTRACT_STEP=write
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/partition_abstract.tcl RUN_LOG_NAME_STEM=5_4_abstract_read ABSTRACT_STEP=read
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/partition_vias.tcl RUN_LOG_NAME_STEM=5_4_partition_vias

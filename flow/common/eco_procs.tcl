@@ -1,0 +1,226 @@
+# =============================================================================
+# eco_procs.tcl : procedures of the routed repair stages
+# =============================================================================
+
+# Sourced by the top's eco.tcl. Extraction as in views.tcl: the kit's rules
+# are nominal, so capacitance is taken 12% higher at the slow corner and 12%
+# lower at the fast one, and a cut of Via1 to Via4 has 20 ohm (run record
+# "Wire RC calibrated to sign-off's extraction").
+
+foreach layer {Via1 Via2 Via3 Via4} {
+  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
+}
+define_process_corner -ext_model_index 0 X
+proc extract_corners {stem} {
+  set factors {slow 1.12 typ 1.0 fast 0.88}
+  foreach corner $::env(CORNERS) {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set factor [dict get $factors $corner]
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Clock-pin slew
+# -----------------------------------------------------------------------------
+
+# Worst slew of a pin at one corner, in ns
+proc pin_slew {pin corner} {
+  set keys(-corner) $corner
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach rf {rise fall} {
+      set value [$vertex slew_scenes_string $rf $scenes max 0 4]
+      if {[string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+  }
+  return $worst
+}
+
+# Register and macro clock pins whose slew at the limit's corner is over the
+# target, worst first
+proc slow_clock_sinks {corner target} {
+  set over {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew $pin $corner]
+    if {$slew > $target} {
+      lappend over [list [get_full_name $pin] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $over]
+}
+
+proc report_clock_sinks {label corner target} {
+  set over [slow_clock_sinks $corner $target]
+  utl::info FLW 660 [format "%s: %d clock pins over %.0f ps at %s" $label [llength $over] \
+    [expr {1000 * $target}] $corner]
+  foreach entry [lrange $over 0 19] {
+    lassign $entry name slew
+    set net [get_nets -of_objects [get_pins $name]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    utl::info FLW 661 [format "  %s %.1f ps, net %s, driver %s (%s)" $name [expr {1000 * $slew}] \
+      [get_full_name $net] [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]]
+  }
+  return $over
+}
+
+# A leaf net with a sink over the target gets a second buffer of the tree's
+# cell at the centre of its farther half of sinks (by distance from the
+# driver), which then drives that half.
+proc split_clock_leaves {over} {
+  set ::eco_register_clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set ::eco_register_clock_pins [get_full_name $pin] 1
+  }
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set nets {}
+  foreach entry $over {
+    set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]]]]
+    if {[lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+  set count 0
+  foreach name $nets {
+    set net [get_nets $name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
+    set sinks {}
+    set others 0
+    set blocks 0
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr blocks
+        continue
+      }
+      if {![dict exists $::eco_register_clock_pins [get_full_name $pin]]} {
+        incr others
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $pin [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
+    }
+    # Macros and partitions keep the tree's balance: their nets are not
+    # split. On a net that also drives the tree's next buffers or gates,
+    # those stay on it and every register moves to the new buffer;
+    # otherwise the farther half of the registers moves.
+    if {$blocks || [llength $sinks] == 0 || ($others == 0 && [llength $sinks] < 2)} {
+      utl::info FLW 667 "clock net $name not split ($blocks macro sinks, [llength $sinks] registers)"
+      continue
+    }
+    set sinks [lsort -integer -decreasing -index 1 $sinks]
+    if {$others} {
+      set far $sinks
+    } else {
+      set far [lrange $sinks 0 [expr {([llength $sinks] + 1) / 2 - 1}]]
+    }
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach sink $far {
+      lassign $sink pin d x y
+      lappend pins $pin
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $far]
+    set loc [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
+    incr count
+    set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $name -load_pins $pins \
+      -location $loc -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {$inst eq "NULL" || $inst eq ""} {
+      utl::error FLW 668 "no clock buffer was inserted on $name"
+    }
+    utl::info FLW 662 "split clock net $name: $n of [llength $sinks] sinks to [$inst getName] at $loc"
+  }
+  return $count
+}
+
+# -----------------------------------------------------------------------------
+# Pins of every signal net, to find the nets that changed
+# -----------------------------------------------------------------------------
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+
+proc report_state {label} {
+  report_setup_held $label
+  utl::info FLW 663 [format "%s: %d max slew and %d max capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+
+# Cells placed before the repair keep their place: only new and resized
+# cells are legalised.
+proc legalise_changed {locations} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations $name]} continue
+    if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc cell_locations {} {
+  set locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $locations
+}
+
+# Every signal wire out: the detailed router in a new session routes every
+# net with a guide again, on top of any wire it reads.
+proc destroy_signal_wires {} {
+  set destroyed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  utl::info FLW 666 "$destroyed signal wires taken out"
+}
+
+# The stock step's detailed routing arguments
+proc route_arguments {stem} {
+  set args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/${stem}_maze.log -verbose 1 -drc_report_iter_step 5]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  return $args
+}
