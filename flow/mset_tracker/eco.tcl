@@ -257,7 +257,7 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 666 "$destroyed signal wires taken out"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 report_state "repaired, global-route guides"
 
