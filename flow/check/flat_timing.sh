@@ -71,7 +71,7 @@ for corner in $corners; do
   for mode in $modes; do
     report=$out/$mode.$corner.rpt
     env FT_CORNER=$corner FT_CORNER_NAME=$corner_name FT_MODE=$mode FT_CLOCKS=$clocks \
-      FT_INSTANCES="u_tracker0 u_tracker1 u_tracker2 u_tracker3" \
+      FT_INSTANCES="u_tracker0 u_tracker1 u_tracker2 u_tracker3" FT_OUT="$out" \
       FT_CELL_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib" \
       FT_TOP_NETLIST="$top_netlist" FT_TRACKER_NETLIST="$tracker_netlist" \
       FT_TOP_SPEF="$top_corner_spef" FT_TRACKER_SPEF="$tracker_corner_spef" \

@@ -149,7 +149,79 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $::env(FT_CORNER_NA
   set ::$name $value
 }
 set ::clock_tree_built [expr {$::env(FT_CLOCKS) eq "propagated"}]
-read_sdc constraints/mset_top.$mode.sdc
+
+# The port budgets refer to the register nearest the mean clock arrival
+# (at_mean_arrival of the sign-off's SDC library). At the top's sign-off the
+# partitions are black boxes, so that mean is over the top's own registers.
+# Read flat, the partitions' registers would take the mean to theirs (the
+# reference moved from a top register to one inside u_tracker1, 0.9 ns
+# earlier, and every boundary budget with it: hold -0.351 ns on s_iq_tdata
+# where the top's sign-off passes). The SDC is therefore read with the
+# reference taken over the registers outside the partition instances.
+proc in_partition {name} {
+  foreach inst $::instances {
+    if {[string match "$inst/*" $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc top_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set times {}
+  set top_pins {}
+  dict for {pin corners} $pins {
+    if {[in_partition [sta::get_full_name $pin]]} continue
+    lappend top_pins $pin
+    dict for {corner_key time} $corners {
+      dict lappend times $corner_key $time
+    }
+  }
+  if {![llength $top_pins]} {
+    fail "no register of the top is clocked by $name"
+  }
+  set top_means [dict map {corner_key values} $times {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+  set ranked {}
+  foreach pin $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set off 0
+    dict for {corner_key time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner_key]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    fail "$name reaches every top register inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  puts "FLAT NOTE: $name budgets refer to $label (top registers' mean arrival)"
+  return [list -clock $name -reference_pin $pin]
+}
+
+set sdc_dir $::env(FT_OUT)/sdc_$mode.$corner
+file mkdir $sdc_dir
+foreach file [list constraints/mset_top.$mode.sdc constraints/mset_top.common.sdc] {
+  set in [open $file]
+  set text [read $in]
+  close $in
+  set count [regsub -all {\[at_mean_arrival ([a-z]+)\]} $text {[top_mean_arrival \1]} text]
+  set count [expr {$count + [regsub -all {source constraints/mset_top.common.sdc} $text \
+    "source $sdc_dir/mset_top.common.sdc" text]}]
+  if {$count == 0} {
+    fail "$file: no reference to rewrite"
+  }
+  set out [open $sdc_dir/[file tail $file] w]
+  puts -nonewline $out $text
+  close $out
+}
+read_sdc $sdc_dir/mset_top.$mode.sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 } else {
