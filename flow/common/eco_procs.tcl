@@ -224,3 +224,64 @@ proc route_arguments {stem} {
   }
   return $args
 }
+
+# Repair of slew and capacitance judges a net by its own wire estimate, from
+# the pins' places. The far row's address and BIST nets detour round the
+# near row (tracker-r19b: u_pre_lo A_ADDR[2], a buf_2 driving 276 fF of
+# routed wire for 360 um between its pins, 1.27 ns at the pin against
+# 0.595 ns), so the estimate passes them and repair left 102 of 155 slew
+# misses. Here each net that the extracted parasitics find over a limit
+# gets a stronger driver: a buffer or inverter is sized up, and any other
+# driver gets a buffer beside it for all its loads.
+proc electrical_violators {} {
+  set file $::env(RESULTS_DIR)/5_4_eco_electrical.rpt
+  sta::redirect_file_begin $file
+  report_check_types -max_slew -max_capacitance -violators -digits 4
+  sta::redirect_file_end
+  set pins {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+      if {[lsearch -exact $pins $name] < 0} {
+        lappend pins $name
+      }
+    }
+  }
+  close $in
+  return $pins
+}
+
+proc strengthen_drivers {names} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set done {}
+  set sized 0
+  set buffered 0
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq "" || [sta::is_clock $driver]} continue
+    set net_name [get_full_name $net]
+    if {[lsearch -exact $done $net_name] >= 0} continue
+    lappend done $net_name
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    set next {1 4 2 8 4 16 8 16}
+    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $cell -> kind size] && $size < 16} {
+      set bigger sg13g2_${kind}_[dict get $next $size]
+      replace_cell $inst $bigger
+      incr sized
+      utl::info FLW 680 "$net_name: [get_full_name $inst] $cell -> $bigger"
+    } else {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
+      incr buffered
+      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_drvbuf_$buffered -net_name eco_drvnet_$buffered
+      utl::info FLW 681 "$net_name: buffer after [get_full_name $inst] ($cell)"
+    }
+  }
+  utl::info FLW 682 "[llength $names] pins over a limit: $sized drivers sized up, $buffered nets buffered"
+}

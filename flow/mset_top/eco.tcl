@@ -56,6 +56,7 @@ utl::info FLW 664 "$split clock leaf nets split"
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+strengthen_drivers [electrical_violators]
 repair_electrical
 repair_setup_held $::env(ECO_SETUP_MARGIN)
 repair_setup_test_mode $::env(ECO_SETUP_MARGIN)
