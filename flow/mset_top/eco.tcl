@@ -82,7 +82,7 @@ report_state "repaired, global-route guides"
 # Antennas on the global routes, with a margin for the detailed routes
 source $::env(FLOW_COMMON)/release_clock_branch.tcl
 set locations [cell_locations]
-repair_antennas -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN)
+repair_antennas -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
 global_route -start_incremental
 legalise_changed $locations
 global_connect
@@ -95,8 +95,9 @@ global_route -end_incremental -allow_congestion
 set_propagated_clock [all_clocks]
 set route_args [route_arguments 5_4_eco]
 detailed_route {*}$route_args
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 if {[check_antennas]} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log

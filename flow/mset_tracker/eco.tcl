@@ -336,9 +336,14 @@ set_propagated_clock [all_clocks]
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_4_eco_maze.log -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+
+# The diodes' global routes go through the port edge's few gcells over
+# capacity, which the detailed router refuses (DRT-0352) unless antenna
+# repair, like global routing, allows them.
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route {*}$route_args
   incr rounds
 }
