@@ -172,24 +172,24 @@ proc report_state {label} {
 }
 
 
-# Cells placed before the repair keep their place: only new and resized
-# cells are legalised.
+# Legalisation; the largest moves are logged.
 proc legalise_changed {locations} {
   set block [ord::get_db_block]
-  set locked {}
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  detailed_placement
+  set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $locations $name]} continue
-    if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    lassign [lindex [dict get $locations $name] 0] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set d [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    if {$d > 0} {
+      lappend moved [list $name $d]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  set moved [lsort -real -decreasing -index 1 $moved]
+  utl::info FLW 684 "[llength $moved] cells moved in legalisation, the largest [lrange $moved 0 4]"
 }
 
 proc cell_locations {} {
@@ -200,19 +200,58 @@ proc cell_locations {} {
   return $locations
 }
 
-# Every signal wire out: the detailed router in a new session routes every
-# net with a guide again, on top of any wire it reads.
-proc destroy_signal_wires {} {
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+# Wires of the nets that changed go (before global_route -end_incremental);
+# the nets that did not change keep their wires and lose their guides
+# (after it), so that the router takes only the changed nets. A router
+# started in a new session routes every net that has a guide, on top of any
+# wire it reads; routed again from a new session's guides, the partition's
+# product nets detoured (the partition's eco.tcl). A net whose wire holds a
+# pin stub ending on an extended point stops the router when read back
+# (DRT-1010), so it is routed again too.
+proc has_extension {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      return 1
     }
   }
-  utl::info FLW 666 "$destroyed signal wires taken out"
+  return 0
+}
+
+proc destroy_changed_wires {before after} {
+  set reroute [dict create]
+  set stubbed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set wire [$net getWire]
+    set same [expr {[dict exists $before $name] && [dict exists $after $name]
+                    && [dict get $before $name] eq [dict get $after $name]}]
+    if {$same && $wire ne "NULL" && [has_extension $wire]} {
+      set same 0
+      incr stubbed
+    }
+    if {!$same} {
+      dict set reroute $name 1
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  utl::info FLW 666 "[dict size $reroute] nets to route again ($stubbed of them for stub paths)"
+  return $reroute
+}
+
+proc clear_kept_guides {reroute} {
+  set kept 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $reroute [$net getName]] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    incr kept
+  }
+  utl::info FLW 667 "$kept nets keep their wires"
 }
 
 # The stock step's detailed routing arguments

@@ -161,11 +161,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Repair on the routed database (eco.tcl), with the typical corner loaded
-# too, at which sign-off limits the clock pins' slew to 150 ps. Antenna
-# repair on the global routes takes a ratio margin of 40%: top-r11's routed
-# nets stood up to 1.66 times the ratio after a repair without one.
+# too, at which sign-off limits the clock pins' slew to 150 ps. A hold
+# margin of 0.1 ns put 131 delay cells on top-r11, many of them in the row
+# under the strain SRAM's pins, where the router then left 5 violations on
+# one SRAM input; 0.05 ns put 27.
 export ECO_CLOCK_BUFFER      = sg13g2_buf_16
 export ECO_CLOCK_SLEW_TARGET = 0.135
 export ECO_SETUP_MARGIN      = 0.1
-export ECO_HOLD_MARGIN       = 0.1
-export ECO_ANTENNA_MARGIN    = 40
+export ECO_HOLD_MARGIN       = 0.05

@@ -7,12 +7,12 @@
 # guides, and writes 5_4_eco.odb; the partition abstract is then read back
 # and the grid vias checked as after the stock routing (mset_top.mk).
 #
-# Order of the round: extraction at each corner, clock leaves whose sinks'
-# slew is over the target split, electrical repair, setup in functional and
-# in capture mode, hold with the scan controls free, legalisation of the new
-# and resized cells only, antenna repair on the global routes with a margin
-# (the routed top-r11 had 46 nets over the ratio, the worst 1.66 times it),
-# detailed routing of every net from its guide, and one antenna round on the
+# Order of the round: extraction at each corner, diodes for the nets whose
+# loaded detailed routes break the antenna rule, clock registers over the
+# slew target moved to a buffer of their own, drivers over a slew or
+# capacitance limit sized up, electrical repair, setup in functional and in
+# capture mode, hold with the scan controls free, legalisation, global and
+# detailed routing of the changed nets only, and one antenna round on the
 # detailed routes if any is left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -46,6 +46,15 @@ set before [net_pins $block]
 set locations [cell_locations]
 
 remove_fillers
+
+# Diodes for the nets whose detailed routes, as loaded, break the antenna
+# rule. Their guides stay, so the routes that follow take much the same
+# layers; a repair after detailed routing had restarted the router at
+# 2,886 violations and stalled at 53 (top-r11, first attempt of this stage).
+source $::env(FLOW_COMMON)/release_clock_branch.tcl
+utl::info FLW 683 "[check_antennas] antenna nets on the loaded routes"
+repair_antennas -iterations 1 -allow_congestion
+
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.05
 set_routing_layers -signal Metal2-TopMetal1
 global_route -start_incremental
@@ -75,18 +84,15 @@ dict for {name entries} $after {
 }
 utl::info FLW 665 "$changed nets changed"
 
-destroy_signal_wires
+set reroute [destroy_changed_wires $before $after]
 global_route -end_incremental -allow_congestion
+clear_kept_guides $reroute
 report_state "repaired, global-route guides"
 
-# Antennas on the global routes, with a margin for the detailed routes
-source $::env(FLOW_COMMON)/release_clock_branch.tcl
-set locations [cell_locations]
-repair_antennas -iterations 3 -ratio_margin $::env(ECO_ANTENNA_MARGIN) -allow_congestion
-global_route -start_incremental
-legalise_changed $locations
-global_connect
-global_route -end_incremental -allow_congestion
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  exit
+}
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -285,22 +285,21 @@ repair_electrical
 repair_setup_held $::env(ECO_SETUP_MARGIN)
 repair_hold_free $::env(ECO_HOLD_MARGIN)
 
-# Legalise the new and resized cells only: the others stay where they were
-# routed.
-set locked {}
+# Legalisation; the largest moves are logged.
+detailed_placement
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $locations $name]} continue
-  if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  lassign [lindex [dict get $locations $name] 0] x0 y0
+  lassign [$inst getLocation] x1 y1
+  set d [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$d > 0} {
+    lappend moved [list $name $d]
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+set moved [lsort -real -decreasing -index 1 $moved]
+utl::info FLW 684 "[llength $moved] cells moved in legalisation, the largest [lrange $moved 0 4]"
 check_placement -verbose
 global_connect
 
@@ -312,18 +311,62 @@ dict for {name entries} $after {
 }
 utl::info FLW 665 "$changed nets changed"
 
-# Every signal wire out; guides stay for the nets that did not change.
-set destroyed 0
+# Wires of the nets that changed go, and global routing gives them guides.
+# A router started in a new session routes every net that has a guide, on
+# top of any wire it reads (tracker-r12: 423,847 violations), and a global
+# route started in a new session gave guides that the router followed
+# elsewhere: with every wire taken out and every net routed from them (fifth
+# attempt), the product path's nets, whose cells had moved 26 um at most,
+# detoured to 117 and 282 fF and read -2.71 ns. So the
+# nets that did not change keep their wires and lose their guides, and the
+# router takes only the changed nets.
+#
+# The router writes a pin's stub as a path that ends on an extended point,
+# and reading such a wire back it stops (DRT-1010, non-orthogonal wire):
+# those nets are routed again too.
+proc has_extension {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op == $odb::dbWireDecoder_POINT_EXT} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set reroute [dict create]
+set stubbed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  set same [expr {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]}]
+  if {$same && $wire ne "NULL" && [has_extension $wire]} {
+    set same 0
+    incr stubbed
+  }
+  if {!$same} {
+    dict set reroute $name 1
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-utl::info FLW 666 "$destroyed signal wires taken out"
+utl::info FLW 666 "[dict size $reroute] nets to route again ($stubbed of them for stub paths)"
 global_route -end_incremental -allow_congestion
+
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[dict exists $reroute [$net getName]]} continue
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  $net clearGuides
+  incr kept
+}
+utl::info FLW 667 "$kept nets keep their wires"
 
 report_state "repaired, global-route guides"
 
