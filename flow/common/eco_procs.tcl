@@ -172,11 +172,26 @@ proc report_state {label} {
 }
 
 
-# Legalisation; the largest moves are logged.
+# Legalisation of the new and resized cells only; the others stay where
+# they were routed (with every cell free, legalisation moved 962 of the
+# partition's cells, up to 96 um). The largest moves are logged.
 proc legalise_changed {locations} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $locations $name]} continue
+    if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set moved {}
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -275,6 +275,14 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 source $::env(PROJECT_ROOT)/flow/mset_tracker/route.tcl
+# The changed nets are routed through a design whose other nets already
+# hold their tracks. With the first routing's reserve (Metal2 0.65, Metal3
+# 0.50) the changed product nets of the fifth attempt took guides round the
+# correlators' crowded gcells and detoured to 117 and 282 fF after detailed
+# routing (-2.71 ns). The reserve is lowered here for the few changed nets.
+foreach {layers adjustment} $::env(ECO_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 global_route -start_incremental
 
 set split [split_clock_leaves $over]
@@ -285,8 +293,23 @@ repair_electrical
 repair_setup_held $::env(ECO_SETUP_MARGIN)
 repair_hold_free $::env(ECO_HOLD_MARGIN)
 
-# Legalisation; the largest moves are logged.
+# Legalisation of the new and resized cells only; the others stay where
+# they were routed (with every cell free, legalisation moved 962 cells, up
+# to 96 um). The largest moves are logged.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name]} continue
+  if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -311,62 +334,45 @@ dict for {name entries} $after {
 }
 utl::info FLW 665 "$changed nets changed"
 
-# Wires of the nets that changed go, and global routing gives them guides.
-# A router started in a new session routes every net that has a guide, on
-# top of any wire it reads (tracker-r12: 423,847 violations), and a global
-# route started in a new session gave guides that the router followed
-# elsewhere: with every wire taken out and every net routed from them (fifth
-# attempt), the product path's nets, whose cells had moved 26 um at most,
-# detoured to 117 and 282 fF and read -2.71 ns. So the
-# nets that did not change keep their wires and lose their guides, and the
-# router takes only the changed nets.
-#
-# The router writes a pin's stub as a path that ends on an extended point,
-# and reading such a wire back it stops (DRT-1010, non-orthogonal wire):
-# those nets are routed again too.
-proc has_extension {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set reroute [dict create]
-set stubbed 0
+# Every signal wire goes and the router starts from the guides, which stay
+# as they were for the nets that did not change. A router started in a new
+# session routes every net that has a guide on top of any wire it reads
+# (tracker-r12: 423,847 violations); with the unchanged nets' guides
+# cleared and their wires kept, it still began at 223,775 (sixth attempt).
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
   set wire [$net getWire]
-  set same [expr {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]}]
-  if {$same && $wire ne "NULL" && [has_extension $wire]} {
-    set same 0
-    incr stubbed
-  }
-  if {!$same} {
-    dict set reroute $name 1
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-utl::info FLW 666 "[dict size $reroute] nets to route again ($stubbed of them for stub paths)"
+utl::info FLW 666 "$destroyed signal wires taken out"
 global_route -end_incremental -allow_congestion
 
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[dict exists $reroute [$net getName]]} continue
-  if {[$net getWire] eq "NULL"} {
-    continue
+# Guides of the changed nets against their pins' half perimeter, for the log
+proc guide_length {net} {
+  set length 0
+  foreach guide [$net getGuides] {
+    if {[$guide getViaLayer] ne "NULL"} continue
+    set box [$guide getBox]
+    incr length [expr {max([$box dx], [$box dy])}]
   }
-  $net clearGuides
-  incr kept
+  return $length
 }
-utl::info FLW 667 "$kept nets keep their wires"
+set detours {}
+dict for {name entries} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+  set net [$block findNet $name]
+  set box [$net getTermBBox]
+  set hpwl [expr {[$box dx] + [$box dy]}]
+  set length [guide_length $net]
+  if {$length > 200 * $dbu && $length > 2 * $hpwl} {
+    lappend detours [list $name [expr {$length / $dbu}] [expr {$hpwl / $dbu}]]
+  }
+}
+utl::info FLW 668 "[llength $detours] changed nets with guides over twice their half perimeter and 200 um: [lrange [lsort -real -decreasing -index 1 $detours] 0 9]"
 
 report_state "repaired, global-route guides"
 
