@@ -215,58 +215,23 @@ proc cell_locations {} {
   return $locations
 }
 
-# Wires of the nets that changed go (before global_route -end_incremental);
-# the nets that did not change keep their wires and lose their guides
-# (after it), so that the router takes only the changed nets. A router
-# started in a new session routes every net that has a guide, on top of any
-# wire it reads; routed again from a new session's guides, the partition's
-# product nets detoured (the partition's eco.tcl). A net whose wire holds a
-# pin stub ending on an extended point stops the router when read back
-# (DRT-1010), so it is routed again too.
-proc has_extension {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$op == $odb::dbWireDecoder_POINT_EXT} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc destroy_changed_wires {before after} {
-  set reroute [dict create]
-  set stubbed 0
+# Every signal wire out, before global_route -end_incremental; the router
+# then routes every net from its guide, which stays as it was for the nets
+# that did not change. A router started in a new session routes every net
+# that has a guide on top of any wire it reads, and with the unchanged nets'
+# guides cleared and their wires kept it began the partition at 223,775
+# violations.
+proc destroy_signal_wires {} {
+  set destroyed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
     set wire [$net getWire]
-    set same [expr {[dict exists $before $name] && [dict exists $after $name]
-                    && [dict get $before $name] eq [dict get $after $name]}]
-    if {$same && $wire ne "NULL" && [has_extension $wire]} {
-      set same 0
-      incr stubbed
-    }
-    if {!$same} {
-      dict set reroute $name 1
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
     }
   }
-  utl::info FLW 666 "[dict size $reroute] nets to route again ($stubbed of them for stub paths)"
-  return $reroute
-}
-
-proc clear_kept_guides {reroute} {
-  set kept 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $reroute [$net getName]] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    incr kept
-  }
-  utl::info FLW 667 "$kept nets keep their wires"
+  utl::info FLW 666 "$destroyed signal wires taken out"
 }
 
 # The stock step's detailed routing arguments

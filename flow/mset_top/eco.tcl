@@ -84,9 +84,8 @@ dict for {name entries} $after {
 }
 utl::info FLW 665 "$changed nets changed"
 
-set reroute [destroy_changed_wires $before $after]
+destroy_signal_wires
 global_route -end_incremental -allow_congestion
-clear_kept_guides $reroute
 report_state "repaired, global-route guides"
 
 if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE)} {
