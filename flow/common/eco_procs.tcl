@@ -111,19 +111,17 @@ proc split_clock_leaves {over} {
       lappend sinks [list $pin [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
     }
     # Macros and partitions keep the tree's balance: their nets are not
-    # split. On a net that also drives the tree's next buffers or gates,
-    # those stay on it and every register moves to the new buffer;
-    # otherwise the farther half of the registers moves.
-    if {$blocks || [llength $sinks] == 0 || ($others == 0 && [llength $sinks] < 2)} {
+    # split. Every register of the net moves to the new buffer at their
+    # centre, and the tree's next buffers or gates stay on the net. The
+    # leaves over the target hold a cluster of registers at the end of a
+    # long wire; moving only the farther half to a buffer at its centre
+    # left the wire to the buffer on the net, and the nearer half's slew
+    # rose from 197 to 304 ps (routed repair, seventh attempt).
+    if {$blocks || [llength $sinks] == 0} {
       utl::info FLW 667 "clock net $name not split ($blocks macro sinks, [llength $sinks] registers)"
       continue
     }
-    set sinks [lsort -integer -decreasing -index 1 $sinks]
-    if {$others} {
-      set far $sinks
-    } else {
-      set far [lrange $sinks 0 [expr {([llength $sinks] + 1) / 2 - 1}]]
-    }
+    set far $sinks
     set pins {}
     set sx 0
     set sy 0

@@ -169,3 +169,4 @@ export ECO_CLOCK_BUFFER      = sg13g2_buf_16
 export ECO_CLOCK_SLEW_TARGET = 0.135
 export ECO_SETUP_MARGIN      = 0.1
 export ECO_HOLD_MARGIN       = 0.05
+export ECO_ANTENNA_ROUNDS    = 0

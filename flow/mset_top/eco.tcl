@@ -101,9 +101,16 @@ set_propagated_clock [all_clocks]
 set route_args [route_arguments 5_4_eco]
 detailed_route {*}$route_args
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
-if {[check_antennas]} {
+
+# Antenna rounds after detailed routing (ECO_ANTENNA_ROUNDS). On top-r12 a
+# round put 37 diodes in and the router then stalled at 18 violations after
+# 20 iterations (top-r11: 22 to 46), so the top takes none and its diodes
+# come from the loaded routes' check above.
+set rounds 0
+while {$rounds < $::env(ECO_ANTENNA_ROUNDS) && [check_antennas]} {
   repair_antennas -allow_congestion
   detailed_route {*}$route_args
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {

@@ -1,0 +1,34 @@
+# =============================================================================
+# eco_close.tcl : finish the top's routed repair from its first routing
+# =============================================================================
+
+# The stage's own antenna round after detailed routing (eco.tcl) put 37
+# diodes in and the router then stalled at 18 violations on top-r12, as on
+# top-r11 (22 to 46). This takes the database that eco.tcl saved after its
+# first, clean detailed routing (5_4_eco_routed.odb), fills it and writes
+# it as the stage's result, with its timing in the log; the antenna nets
+# that remain stay open.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_routed.odb 5_1_grt.sdc
+source $::env(FLOW_COMMON)/repair_modes.tcl
+source $::env(FLOW_COMMON)/eco_procs.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_corners 5_4_eco_after
+report_state "after routing"
+report_clock_sinks "after routing" typ $::env(ECO_CLOCK_SLEW_TARGET)
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

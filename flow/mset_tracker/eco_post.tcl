@@ -1,0 +1,111 @@
+# =============================================================================
+# eco_post.tcl : repair after detailed routing, in the router's own session
+# =============================================================================
+
+# The routed repair stage (eco.tcl) routes every net again, and the router
+# takes other paths in the correlators' crowded gcells than the first
+# routing did: after it, the product path's xnor2_1 drove 105 fF and the
+# partition read -1.648 ns. Repair therefore runs once more on the
+# extraction of that routing. A router started in a new session routes every
+# net with a guide again, so this stage first routes the loaded database
+# from its guides (the same guides, placement and thread count give the
+# same wires), then repairs, and routes only the changed nets in the same
+# session, where the router keeps the other wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+source $::env(FLOW_COMMON)/repair_modes.tcl
+source $::env(FLOW_COMMON)/eco_procs.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc $::env(TRACKER_SDC)
+set_propagated_clock [all_clocks]
+
+remove_fillers
+source $::env(PROJECT_ROOT)/flow/mset_tracker/route.tcl
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+source $::env(PROJECT_ROOT)/flow/common/release_clock_branch.tcl
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_post_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/5_5_eco_post_maze.log -verbose 1 -drc_report_iter_step 5]
+detailed_route {*}$route_args
+
+extract_corners 5_5_eco_post_before
+report_state "routed again"
+
+# -----------------------------------------------------------------------------
+# Repair on the extraction, changed nets routed in this session
+# -----------------------------------------------------------------------------
+
+set before [net_pins $block]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+set over [report_clock_sinks "routed again" typ $::env(ECO_CLOCK_SLEW_TARGET)]
+utl::info FLW 664 "[split_clock_leaves $over] clock leaf nets split"
+strengthen_drivers [electrical_violators]
+repair_setup_held $::env(ECO_SETUP_MARGIN)
+repair_hold_free $::env(ECO_HOLD_MARGIN)
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $locations $name]} continue
+  if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set after [net_pins $block]
+set changed 0
+dict for {name entries} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 690 "$changed nets changed, routed again in this session"
+global_route -end_incremental -allow_congestion
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -allow_congestion
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_post_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_corners 5_5_eco_post_after
+report_state "after the repair in the router's session"
+report_clock_sinks "after the repair in the router's session" typ $::env(ECO_CLOCK_SLEW_TARGET)
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_post.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_5_eco_post.sdc
