@@ -106,9 +106,12 @@ $(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb $(call sums,flow/com
 # finishing stages then take as the routed result (eco.tcl): the clock
 # leaves over the clock-pin slew target split, electrical, setup and hold
 # repair, and every net routed again from its guide. The typical corner is
-# loaded for the clock-pin slew limit. TRACKER_ECO=0 takes the routed
-# database to finishing as it is.
-TRACKER_ECO ?= 1
+# loaded for the clock-pin slew limit. Routed again, the correlators' nets
+# took other paths than in the first routing and the partition read
+# -1.648 ns against tracker-r19b's -1.116 ns (run record "Repair on the
+# routed databases"), so the stage runs only with TRACKER_ECO=1 and the
+# routed database goes to finishing as it is.
+TRACKER_ECO ?= 0
 
 ifeq ($(TRACKER_ECO),1)
 $(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb \

@@ -16,7 +16,12 @@
 # detailed routes if any is left.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The constraints are read once, from the project's SDC: read over the
+# flow's written SDC, the port delays' reference pins were set twice, and
+# the timer crashed in seeding those delays (two runs of top-r12).
+set none [open $::env(RESULTS_DIR)/5_4_eco_none.sdc w]
+close $none
+load_design 5_3_fillcell.odb 5_4_eco_none.sdc
 source $::env(FLOW_COMMON)/repair_modes.tcl
 source $::env(FLOW_COMMON)/eco_procs.tcl
 

@@ -123,3 +123,12 @@ $(TOP_RUN)/6_final.odb: $(TOP_RUN)/5_route.odb
 
 $(TOP_RUN)/6_final.gds: $(TOP_RUN)/6_final.odb $(TOP_TRACKER)/6_final.gds
 	$(TOP_ORFS) do-gds
+
+# Picture of the routed top from its merged GDS, the partitions' routing
+# included (doc/images/mset_top_routed.png)
+.PHONY: image-top-routed
+image-top-routed: $(TOP)/mset_top_routed.png
+
+$(TOP)/mset_top_routed.png: $(TOP_RUN)/6_final.gds $(call sums,flow/common/gds_image.py)
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/common/gds_image.py \
+	  -rd gds=$(TOP_RUN)/6_final.gds -rd png=$@ -rd width=1400 -rd height=1000

@@ -19,7 +19,12 @@
 # the nets that did not change.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+# The constraints are read once, from the project's SDC: read over the
+# flow's written SDC, the port delays' reference pins were set twice, and
+# the timer crashed in seeding those delays (two runs of the top's stage).
+set none [open $::env(RESULTS_DIR)/5_4_eco_none.sdc w]
+close $none
+load_design 5_3_fillcell.odb 5_4_eco_none.sdc
 source $::env(PROJECT_ROOT)/flow/common/repair_modes.tcl
 
 set block [ord::get_db_block]
