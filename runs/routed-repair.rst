@@ -71,4 +71,50 @@ Attempt     Result                                                          Chan
             detailed routing
 4           detailed routing 0 violations in 13 minutes; antenna check 41   antenna repair with ``-allow_congestion``; the
             nets, and the router refused the diodes' guides (DRT-0352)      routed database saved before antenna repair
+5           routed, 0 violations, antennas 41 -> 3 -> 0 nets in two          the changed nets' global route with a lower
+            rounds; after routing setup -2.710 ns (TNS -9.69 ns), 60 slew   reserve
+            and 8 capacitance pins, 6 clock pins over 135 ps: the product
+            path's resized nand2_2 (moved 26 um) drove 282 fF and an
+            xnor2_1 117 fF, their new guides round the correlators'
+            crowded gcells
+6           unchanged nets kept their wires and lost their guides: the      every wire out again, as in attempt 5; only new
+            router began at 223,775 violations (stopped); with every cell   and resized cells legalised, as before
+            free, legalisation had moved 962 cells, up to 96 um
+7           lower reserve for the changed nets (Metal2 0.30, Metal3 0.20,   repair once more on the extraction of this
+            Metal4-5 0.05; no changed net's guide over twice its half       routing, in the router's own session
+            perimeter); routed, 0 violations, antennas 36 -> 2 -> 0; after  (``eco_post.tcl``)
+            routing setup -1.648 ns (TNS -9.02 ns), hold +0.017 ns, 47
+            slew and 9 capacitance pins, 7 clock pins over 135 ps (304 ps
+            on the nearer half of a split leaf): the product path's
+            xnor2_1 now drove 105 fF of routed wire
 =========== =============================================================== ==================================================
+
+Attempt 8 (``eco_post.tcl``) routed attempt 7's database again from its
+guides in a new session, which gave the same state (-1.658 ns, 43 slew and 8
+capacitance pins), then repaired in that session: three clock leaves moved
+whole to a buffer at their registers' centre, 26 drivers sized up and one
+buffered, setup sizing to -0.518 ns on the timer's estimate, 16 hold
+buffers; 265 changed nets were routed again in the same session (the
+router kept the other wires: 3,743 violations in the first iteration, 0
+after the last), antennas 11 -> 0. After routing: setup -1.882 ns (TNS
+-11.88 ns), hold +0.025 ns, 12 slew and 1 capacitance pins, no clock pin
+over 135 ps. The changed nets' new routes through the correlators took the
+sizing's gain back and more.
+
+Three well-founded attempts on the partition's setup after routing (repair
+with every net routed again, with the changed nets' reserve lowered, and in
+the router's own session) all left it worse than the unrepaired
+tracker-r19b. What limits it is the routing of the correlators' products
+through their crowded gcells: any net routed again there takes a longer
+path than the first routing found. Closing it needs room in the
+correlators (a lower fence density or a wider band), which means a new
+placement and routing of the partition; that was not run.
+
+The clock split of attempts 1 to 7 moved the farther half of a leaf's
+registers to a buffer at their centre. That left the long wire to the new
+buffer on the leaf net, and the nearer half's slew rose (197 to 304 ps).
+The split now moves every register of the leaf to the new buffer.
+
+The partition's routed repair stays off in ``make`` (``TRACKER_ECO=0``):
+tracker-r19b, routed once and not repaired, remains the partition of both
+sign-offs.
