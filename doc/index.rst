@@ -14,7 +14,9 @@ each line. Its documents are numbered as chapters and read in this order:
 5. `Mayenne-SET integration notes <integration.html>`_
 6. `Mayenne-SET design review <design_review.html>`_
 7. `Mayenne-SET verification <verification.html>`_
+8. `Mayenne-SET release 1.0 <release.html>`_
 
 Chapters 1 to 4 form the specification. Chapter 5 is for chip integration,
-chapter 6 keeps the review of the plan, and chapter 7 maps the testbench's
-runs to the requirements that they test.
+chapter 6 keeps the review of the plan, chapter 7 maps the testbench's
+runs to the requirements that they test, and chapter 8 records the release
+runs and what stays open.

@@ -64,6 +64,10 @@ tracker-r18               tracker   grt      -2.75     -56.2    +0.101    0     
 tracker-r19               tracker   grt      -3.53     -41.0    +0.019    0     not run     repair at GRT without hold
 tracker-r19b              tracker   GDS      -1.116    -5.41    +0.048    0     0           48,574 logic, sign-off
 top-r11                   top       GDS      -1.270    -2.98    -0.037    0     0 router    sign-off without DRC
+tracker-r20-5             tracker   ECO      -2.710    -9.69    +0.034    n/a   0 router    routed repair, every net again
+tracker-r20-7             tracker   ECO      -1.648    -9.02    +0.017    n/a   0 router    lower reserve for changed nets
+tracker-r20-8             tracker   ECO      -1.882    -11.88   +0.025    n/a   0 router    repair in the router's session
+top-r12                   top       GDS      +0.009    0        +0.0085   n/a   0 router    routed repair, sign-off
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -109,3 +113,4 @@ The records below give the cause, the fix and the figures of each run.
    repair-modes
    tracker-closure
    top-closure
+   routed-repair

@@ -58,7 +58,11 @@ Attempts on tracker-r19b's routed database
 ==========================================
 
 Each attempt ran ``flow/mset_tracker/eco.tcl`` on tracker-r19b's
-``5_3_fillcell.odb`` with CORNERS = slow fast typ, 8 threads.
+``5_3_fillcell.odb`` with CORNERS = slow fast typ, 8 threads; attempt N is
+run tracker-r20-N of the run table. Figures after routing are the stage's
+own extraction (the kit's rules, capacitance x1.12 at the slow corner, as
+sign-off extracts); before repair it read tracker-r19b at -1.116 ns, TNS
+-5.41 ns, as sign-off did.
 
 =========== =============================================================== ==================================================
 Attempt     Result                                                          Change that followed
