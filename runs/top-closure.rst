@@ -168,3 +168,50 @@ the kit's deck and one more group passed, and one group's KLayout process
 was killed by the out-of-memory killer while the partition's sign-off and
 two flows shared the machine, so the run ended in ERROR. The final top's
 DRC is not run.
+
+8. top-r12: repair on the routed top
+====================================
+
+top-r11's routed database (``5_3_fillcell.odb``) went through the routed
+repair stage (``flow/mset_top/eco.tcl``, with tracker-r19b's views;
+``runs/routed-repair.rst``). The stage extracted the top as sign-off does
+and read it as sign-off had: -1.270 ns, TNS -2.98 ns, hold -0.040 ns, 2
+slew and 1 capacitance pins, 46 antenna nets on the loaded routes. It then
+
+- put 79 diodes on those 46 nets from the loaded routes' own check;
+- moved ``u_through_bus/thru_out_valid``'s register (254 ps at typical) to
+  a ``buf_16`` of its own; the partitions' clock pins (up to 409 ps at
+  typical on ``u_tracker2/clk``, which sign-off does not count among clock
+  pins) were left to the tree;
+- buffered the three nets over a limit in the extraction, among them
+  ``_409_`` (a ``nor3_1`` driving 145 fF of spine wire, 2.80 ns slew,
+  which made the input distribution's beat count into ``core_idle`` the
+  worst path), and the stock repair put 25 buffers in 50 nets;
+- sized 6 cells for setup and put 27 hold buffers in at a 0.05 ns margin
+  (at 0.1 ns, 131, many of them in the row under the strain SRAM's pins,
+  where the router then left 5 violations on one SRAM input);
+- routed every net again from its guide: 0 violations after 8 iterations,
+  26 antenna nets.
+
+An antenna round after that routing put 37 diodes in and the router
+stalled at 18 violations; it was stopped, and the routed database saved
+before it was taken (``ECO_ANTENNA_ROUNDS = 0`` now). The first sign-off of
+top-r12 found 9,920 minimum-area markers on Metal2 to Metal4: the database
+had been written after an extraction, which drops the router's patches.
+The stage now writes it first; that run was stopped, and the database
+written again before the run below.
+
+===========================  ===================  ===================
+Figure                       top-r11              top-r12
+===========================  ===================  ===================
+setup, slow                  -1.270 ns, 9 ends    +0.009 ns
+hold, fast                   -0.037 ns, 3 ends    +0.0085 ns
+slew over limit              2 pins               0
+capacitance over             1 pin (302.9 fF)     1 pin (65.8 of 64 fF)
+clock-pin slew, typical      237.1 ps, 1 pin      met
+antenna nets                 46                   26
+routing                      pass                 pass
+IR drop VDD                  1.20%                1.20% (14.4 mV)
+power, virus                 335.0 mW             335.0 mW
+DRC                          not run              TOP_DRC_CELL
+===========================  ===================  ===================

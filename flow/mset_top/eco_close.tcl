@@ -31,9 +31,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before the extraction, which drops the router's
+# patches: top-r12's first sign-off found 9,920 minimum-area markers on a
+# database written after it.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 extract_corners 5_4_eco_after
 report_state "after routing"
 report_clock_sinks "after routing" typ $::env(ECO_CLOCK_SLEW_TARGET)
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

@@ -414,9 +414,12 @@ check_placement -verbose
 # After
 # -----------------------------------------------------------------------------
 
+# The database is written before the extraction, which drops the router's
+# patches: top-r12's first sign-off found 9,920 minimum-area markers on a
+# database written after it.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
 extract_corners 5_4_eco_after
 report_state "after routing"
 report_clock_sinks "after routing" typ $clock_target
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

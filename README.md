@@ -58,10 +58,10 @@ extracted parasitics, in every mode.
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail, top's drop at the pins added | IR_ROW | `flow/check/ir_instances.sh` |
 | Flat timing across the hierarchy | 0 ns | FLAT_ROW | `flow/check/flat_timing.sh` |
 | SRAM clock lead over the flops | 0.8 to 1.0 ns slow | partition 0.89 to 0.94 ns, top 0.97 ns (tree stage logs) | `FLW-0602` |
-| Scan chains | flush through every chain | SCAN_ROW | `tb/scan/flush.sh` |
-| No control output unknown after reset | four-state simulation | XCHECK_ROW | `tb/xcheck/run.sh` |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | TM2_ROW | `flow/check/tm2_spacing.py` |
-| Outlines | partition 1.5:1, top 1.4:1, channels 50 um | OUTLINE_ROW | `flow/check/outline_check.sh` |
+| Scan chains | flush through every chain | top-r12 with tracker-r19b inside: 20 top chains (3,241 shift cycles) pass; partition 4 chains pass on tracker-r19b | `tb/scan/flush.sh` |
+| No control output unknown after reset | four-state simulation | top-r12 and tracker-r19b netlists: 10,400 values known over 200 cycles after reset, pass | `tb/xcheck/run.sh` |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | top-r12 GDS: 102 wide shapes, 0 violations | `flow/check/tm2_spacing.py` |
+| Outlines | partition 1.5:1, top 1.4:1, channels 50 um | top-r12 10 of 10 pass (channels 49.92 um); partition 3 of 3 on tracker-r19b | `flow/check/outline_check.sh` |
 | Floorplan and scan targets | plan | 10 of 10 pass on tracker-r19b's routed database | `flow/check/floorplan_check.tcl` |
 | `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,737 and 138 | bench `test=virus` |
 | Bench runs | all pass | 12 of 12 on RTL and netlists | sign-off `bench`, `gatesim` |
