@@ -268,7 +268,8 @@ proc place_at_drivers {patterns} {
 # lag step at the east, and its product paths missed by 1.4 ns behind the
 # tree on their wires alone.
 set ::correlator_patterns {g_cmac* u_window_ctrl.w_op_*}
-set ::correlator_density  0.6
+# Cell density inside the fence (CORRELATOR_DENSITY, default 0.6)
+set ::correlator_density  [expr {[info exists ::env(CORRELATOR_DENSITY)] ? $::env(CORRELATOR_DENSITY) : 0.6}]
 set ::correlator_width    1000.0
 
 proc correlator_cone {flops} {
