@@ -213,5 +213,5 @@ antenna nets                 46                   26
 routing                      pass                 pass
 IR drop VDD                  1.20%                1.20% (14.4 mV)
 power, virus                 335.0 mW             335.0 mW
-DRC                          not run              TOP_DRC_CELL
+DRC                          not run              not ended at this commit
 ===========================  ===================  ===================

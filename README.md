@@ -19,14 +19,14 @@ partition's full sign-off is OPEN and its release run FAILs on the same
 three items: setup -1.116 ns on 12 endpoints, SRAM input slew and
 capacitance, and clock-pin slew. The top meets setup and hold in every mode
 and corner (+0.009 ns setup, +0.0085 ns hold), and is open on 26 antenna
-nets, one SRAM output 1.8 fF over its load limit, its DRC (TOP_DRC) and the
-partition's verdict. The RTL is frozen at commit `5bd6c92`.
+nets, one SRAM output 1.8 fF over its load limit, its DRC (top-r12's sign-off had not reached its
+verdict at this commit; top-r11's DRC passed) and the partition's verdict. The RTL is frozen at commit `5bd6c92`.
 
 ## Targets and results
 
 Partition figures come from the full sign-off run of tracker-r19b (flow of
 commit `45e7943`, `runs/tracker-closure.rst`), whose release run gave the
-same figures. Top figures come from the full sign-off run of top-r12 (TOP_RUN_NOTE):
+same figures. Top figures come from the full sign-off run of top-r12:
 top-r11's routed database taken through the routed repair stage
 (`flow/mset_top/eco.tcl`, commit `8fbbc69` with the database written before
 extraction, `runs/routed-repair.rst`) and read back onto tracker-r19b's
@@ -51,7 +51,7 @@ extracted parasitics, in every mode.
 | Top clock-pin slew | 150 ps at typical | met | sign-off `clocks` |
 | Top antennas | clean | 26 nets over the ratio (top-r11 46, top-r7 211), worst ratio 356 | sign-off `antenna`, open |
 | Top routing | 0 violations | pass | sign-off `routing` |
-| Top DRC | clean | TOP_DRC_ROW | sign-off `drc` |
+| Top DRC | clean | top-r12: not ended at this commit; top-r11 (same floorplan and grid): pass, 3 of 3 in 9,743 s, DRC-only run on a copy of the configuration naming its files | sign-off `drc` |
 | Top IR drop at the virus power | 1.35% share | VDD 1.20% (14.4 mV) | sign-off `ir` |
 | Top power, virus | | 335.0 mW, partitions included | sign-off `power` |
 | Top LVS, macros, grid, bench, gate-level simulation | clean, all pass | pass | sign-off |
@@ -91,7 +91,8 @@ Open, each with its figure in `signoff/pending` and in `doc/release.rst`:
 - Top antennas (26 nets): a repair round after detailed routing stalls the
   router (18 violations on top-r12).
 - One top SRAM output 1.8 fF over its load limit.
-- TOP_DRC_OPEN
+- Top-r12's DRC and verdict: its sign-off run had not ended at this commit
+  (top-r11's DRC passed).
 - The top's release run (not run: it repeats the 3.3-hour DRC after the
   recorded run), and the top's `levels` check, which needs the partition
   to pass.
