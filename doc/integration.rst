@@ -15,8 +15,8 @@ and registers are specified in *Mayenne-SET interface*, and the floorplan in
 *Mayenne-SET specification*.
 
 Every figure below names the run that it comes from. Runs are named as in
-the run log (tracker-r12 is the partition and top-r7 the top that were last
-signed off). A figure marked *plan* is a planned value that no run has
+the run log (tracker-r19b is the partition and top-r12 the top of the
+final databases; figures from earlier runs name them). A figure marked *plan* is a planned value that no run has
 measured.
 
 Line order of the frame DMA
@@ -157,16 +157,16 @@ below.
 =============================================== ======================== =====================
 Figure                                          Value                    Run
 =============================================== ======================== =====================
-Power of the whole design, virus, typical       352.7 mW                 top-r7 sign-off
-Power of one partition, virus, typical          79.6 mW                  tracker-r12 sign-off
-Top drop at the virus power                     VDD 1.12%, VSS 1.38%     top-r7 sign-off
-Partition drop at the virus power               VDD 0.06%, VSS 0.08%     tracker-r12 sign-off
-Each partition instance in its placement,       VDD 15.2 to 16.6 mV,     top-r7 with
-taps to cells, 1.25 times the virus power       VSS 19.2 to 19.8 mV      tracker-r12
+Power of the whole design, virus, typical       335.0 mW                 top-r12 sign-off
+Power of one partition, virus, typical          74.7 mW                  tracker-r19b sign-off
+Top drop at the virus power                     VDD 1.20%, VSS 1.11%     top-r12 sign-off
+Partition drop at the virus power               VDD 0.063%, VSS 0.069%   tracker-r19b sign-off
+Each partition instance in its placement,       VDD 18.24 to 19.24 mV,   top-r12 with
+taps to cells, 1.25 times the virus power       VSS 17.89 to 18.22 mV    tracker-r19b
 =============================================== ======================== =====================
 
-The VSS drop of the top exceeds its share (5.11). Every partition instance
-still meets the 24 mV of the whole.
+Both levels' drops are within their shares (1.35% and 0.25%), and every
+partition instance meets the 24 mV of the whole.
 
 Clocks, modes and resets
 ========================
@@ -348,35 +348,23 @@ records, each with its figure and run.
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-Partition setup, slow corner, func and mbist    -1.32 ns, 53 endpoints                tracker-r12
-Partition hold, fast corner                     -0.013 ns on 4 ``bist_data`` inputs   tracker-r12
-Partition slew and capacitance, slow corner     slew to 4.01 ns, capacitance to       tracker-r12
-                                                601 fF
-Partition clock-pin slew, typical               182.2 ps on 4 of 4,236 pins           tracker-r12
-Top setup, slow corner, func and mbist          -3.93 ns, 174 endpoints               top-r7
-Top hold, fast corner                           -0.037 ns, 16 endpoints into the      top-r7
-                                                seed buffer's scan inputs
-Top slew and capacitance, slow corner           slew to 3.72 ns on 407 pins,          top-r7
-                                                capacitance to 499 fF, fanout 16 on
-                                                6 clock buffers
-Top antennas                                    211 nets over the ratio, worst on     top-r7
-                                                the AHB-Lite address inputs
-Top IR drop, VSS                                1.38% against the 1.35% share         top-r7
-Top DRC, Slt.c.TM2                              2 TopMetal2 straps wider than 30 um;  top-r7
-                                                now laid as two straps, not yet
-                                                routed
-Flat timing across the hierarchy                setup -3.93 ns slow; hold -0.153 ns   top-r7 with
-                                                slow from ``s_iq_tdata`` and          tracker-r12
-                                                -0.083 ns fast from ``scan_in[16]``
-Repeatability of the flow after placement       a clean build gave another routed     clean build at
-                                                partition netlist (-0.46 ns at        ``2798ed4``
-                                                global route)
+Partition setup, slow corner, func and mbist    -1.116 ns, 12 endpoints, TNS -5.41 ns tracker-r19b
+Partition slew and capacitance                  SRAM input slew over the limit on     tracker-r19b
+                                                151 pins slow (1.271 ns against
+                                                0.595 ns), capacitance to 333 fF
+Partition clock-pin slew, typical               204.8 ps on 8 of 4,236 pins           tracker-r19b
+Top capacitance, slow corner                    one SRAM output, 65.8 fF against      top-r12
+                                                64 fF
+Top antennas                                    26 nets over the ratio, worst 356 on  top-r12
+                                                a clock net of the seed buffer
+Flat timing across the hierarchy                FLAT_INTEG                            top-r12 with
+                                                                                      tracker-r19b
 =============================================== ===================================== ================
 
-The flat hold misses sit on input ports, so the chip's minimum input delay
-on ``s_iq_tdata`` and ``scan_in`` decides whether they matter at the chip
-level. Until sign-off passes, figures that rest on the abstract or on the
-typical-only macro power are estimates.
+The top meets setup and hold in every mode and at every corner on
+top-r12 (+0.009 ns setup, +0.0085 ns hold at the fast corner). Until
+sign-off passes, figures that rest on the abstract or on the typical-only
+macro power are estimates.
 
 Hand-off views
 ==============
@@ -392,9 +380,9 @@ routed database (OpenROAD)     yes                      yes
 GDS                            yes                      with the partitions and
                                                         macros merged
 LEF abstract                   used by the top          for the chip
-Liberty timing model           slow, typical and fast   slow and fast
+Liberty timing model           slow, typical and fast   slow, typical and fast
 netlist (Verilog)              yes                      yes
-SPEF                           slow and fast            slow and fast
+SPEF                           slow, typical and fast   slow, typical and fast
 SDC                            func, mbist, shift       func, mbist, shift
 IR map, virus at 1.25 times    each instance in its     whole die
                                placement

@@ -55,7 +55,7 @@ extracted parasitics, in every mode.
 | Top IR drop at the virus power | 1.35% share | VDD 1.20% (14.4 mV) | sign-off `ir` |
 | Top power, virus | | 335.0 mW, partitions included | sign-off `power` |
 | Top LVS, macros, grid, bench, gate-level simulation | clean, all pass | pass | sign-off |
-| IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail, top's drop at the pins added | IR_ROW | `flow/check/ir_instances.sh` |
+| IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail, top's drop at the pins added | top-r12 with tracker-r19b: worst u_tracker1 VDD 19.24 mV (1.60%: 16.91 mV of top at its pins, 2.32 mV of its own), VSS 18.22 mV; top's own worst VDD 17.65 mV, VSS 16.61 mV; pass; maps and worst cells in `doc/images/ir/` | `flow/check/ir_instances.sh` |
 | Flat timing across the hierarchy | 0 ns | FLAT_ROW | `flow/check/flat_timing.sh` |
 | SRAM clock lead over the flops | 0.8 to 1.0 ns slow | partition 0.89 to 0.94 ns, top 0.97 ns (tree stage logs) | `FLW-0602` |
 | Scan chains | flush through every chain | top-r12 with tracker-r19b inside: 20 top chains (3,241 shift cycles) pass; partition 4 chains pass on tracker-r19b | `tb/scan/flush.sh` |
