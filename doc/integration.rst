@@ -359,6 +359,9 @@ Top antennas                                    26 nets over the ratio, worst 35
                                                 a clock net of the seed buffer
 Flat timing across the hierarchy                FLAT_INTEG                            top-r12 with
                                                                                       tracker-r19b
+Rebuild from a clean checkout                   not run on this revision's flow; a    clean build at
+                                                clean build at ``2798ed4`` gave       ``2798ed4``
+                                                another routed partition netlist
 =============================================== ===================================== ================
 
 The top meets setup and hold in every mode and at every corner on
