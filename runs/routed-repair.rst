@@ -112,7 +112,11 @@ tracker-r19b. What limits it is the routing of the correlators' products
 through their crowded gcells: any net routed again there takes a longer
 path than the first routing found. Closing it needs room in the
 correlators (a lower fence density or a wider band), which means a new
-placement and routing of the partition; that was not run.
+placement and routing of the partition. One such placement was started
+(tracker-r21, the correlators' fence at a density of 0.45 instead of 0.6,
+``CORRELATOR_DENSITY``, from tracker-r19b's floorplan): the stock repair
+inside global placement stopped on RSZ-2008 ("wire step options empty") on
+an operand register's output, and the run went no further.
 
 The clock split of attempts 1 to 7 moved the farther half of a leaf's
 registers to a buffer at their centre. That left the long wire to the new
