@@ -357,8 +357,11 @@ Top capacitance, slow corner                    one SRAM output, 65.8 fF against
                                                 64 fF
 Top antennas                                    26 nets over the ratio, worst 356 on  top-r12
                                                 a clock net of the seed buffer
-Flat timing across the hierarchy                FLAT_INTEG                            top-r12 with
-                                                                                      tracker-r19b
+Flat timing across the hierarchy                setup -1.117 ns slow (the partition's top-r12 with
+                                                own paths); hold -0.010 ns fast on    tracker-r19b
+                                                one endpoint, a partition's
+                                                ``strain_valid`` into the strain
+                                                buffer
 Rebuild from a clean checkout                   not run on this revision's flow; a    clean build at
                                                 clean build at ``2798ed4`` gave       ``2798ed4``
                                                 another routed partition netlist

@@ -56,7 +56,7 @@ extracted parasitics, in every mode.
 | Top power, virus | | 335.0 mW, partitions included | sign-off `power` |
 | Top LVS, macros, grid, bench, gate-level simulation | clean, all pass | pass | sign-off |
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail, top's drop at the pins added | top-r12 with tracker-r19b: worst u_tracker1 VDD 19.24 mV (1.60%: 16.91 mV of top at its pins, 2.32 mV of its own), VSS 18.22 mV; top's own worst VDD 17.65 mV, VSS 16.61 mV; pass; maps and worst cells in `doc/images/ir/` | `flow/check/ir_instances.sh` |
-| Flat timing across the hierarchy | 0 ns | FLAT_ROW | `flow/check/flat_timing.sh` |
+| Flat timing across the hierarchy | 0 ns | top-r12 with tracker-r19b: setup -1.117 ns slow in func and mbist (the partition's own product paths, TNS -21.9 ns over four instances), +0.662 ns in shift, +2.49 ns fast; hold +0.131 ns slow, -0.010 ns fast on one endpoint (u_tracker1 strain_valid into the strain buffer's write wait), every mode; fail (the port reference now taken over the top's own registers, as at the top's sign-off) | `flow/check/flat_timing.sh` |
 | SRAM clock lead over the flops | 0.8 to 1.0 ns slow | partition 0.89 to 0.94 ns, top 0.97 ns (tree stage logs) | `FLW-0602` |
 | Scan chains | flush through every chain | top-r12 with tracker-r19b inside: 20 top chains (3,241 shift cycles) pass; partition 4 chains pass on tracker-r19b | `tb/scan/flush.sh` |
 | No control output unknown after reset | four-state simulation | top-r12 and tracker-r19b netlists: 10,400 values known over 200 cycles after reset, pass | `tb/xcheck/run.sh` |
