@@ -25,7 +25,7 @@ Level           Recorded run (``--record``) Release run (``--release``)  Verdict
 ``mset_tracker`` tracker-r19b, OPEN         tracker-r19b, 27 checks      FAIL: slack, clocks, electrical
                                             pass, record 18 of 18
                                             figures equal
-``mset_top``    top-r12, see below          not run                      not released
+``mset_top``    top-r12, TOPVERDICT          not run                      not released
 =============== =========================== ============================ ================================
 
 The partition's release run read the same figures as its recorded run and
@@ -72,11 +72,26 @@ Top antennas
 
 Top capacitance
    One SRAM output, ``u_seed_buffer/u_sram/u_macro/A_DOUT[26]``, drives
-   65.8 fF against 64 fF at the slow corner on top-r12 (stopped run; see
-   the top's record).
+   65.8 fF against 64 fF at the slow corner on top-r12. The routed repair
+   buffers such outputs when its own extraction finds them over; on top-r12
+   it read this one under the limit before routing, and routing again put
+   it over. Only one repair round was run on the top.
 
 Levels
    The top's ``levels`` check needs the partition's run to pass.
 
 Flat timing across the hierarchy
-   See the pending row ``flat-timing``.
+   top-r12 with tracker-r19b: setup -1.117 ns at the slow corner, the
+   partition's own product paths (above); hold -0.010 ns at the fast corner
+   on one endpoint, a partition's ``strain_valid`` into the strain buffer.
+   The port budgets now refer to the top's own registers, as at the top's
+   sign-off, which removed the earlier -0.351 ns on ``s_iq_tdata``.
+
+Next step
+=========
+
+The partition's product paths pass every estimate before routing and miss
+after it. Repair behind the tree with a setup margin that covers the
+routed detours through the correlators (now 0.3 ns), or a placement with room in the correlators, followed by a
+new routing and sign-off of the partition and of the top, is the next
+closure run.
