@@ -65,7 +65,7 @@ Outline, orientation and keep-outs
 ==================================
 
 The design is one hard block. Its outline and placement facts are listed
-below, from the final database of top-r7. Coordinates are in um from the
+below, from the final database of top-r12. Coordinates are in um from the
 south-west corner of the die.
 
 =============================== ============================================
@@ -81,7 +81,7 @@ Partitions, south row           ``u_tracker2`` at (171.84, 39.90) and
 Partition outline               1,868.16 x 1,254.54
 Central channel                 x 2,040.00 to 2,089.92 (49.92 wide)
 Spine                           y 1,294.44 to 1,656.06
-Seed and strain SRAMs           (1,623.36, 1,462.86) and (2,089.92, 1,462.86),
+Seed and strain SRAMs           (1,623.36, 1,462.86) and (3,386.40, 1,462.86),
                                 416.64 x 191.34, pins facing south
 =============================== ============================================
 
@@ -101,7 +101,8 @@ Every signal pin is a 0.2 x 0.8 um shape on the die edge. Pins on the south
 and north edges alternate between Metal2 and Metal4 at a pitch of 0.48 um,
 and pins on the west and east edges between Metal3 and Metal5 at 0.42 um. The
 groups below give the span of each along its edge, from the final database
-of top-r7.
+of top-r7; top-r12's signal pins are the same (names, layers and places
+compared in the two DEFs).
 
 =============================================== ====== ================ ===================
 Pins                                            Edge   Layers           Span (um)
@@ -266,13 +267,13 @@ carries scan data.
 
 The two stages stand in the spine at about a third and two thirds of the
 die width, which gives the bus three segments inside the design. Their
-positions in the final database of top-r7 are given below.
+positions in the final database of top-r12 are given below.
 
 ======================= ============================= ==================
 Segment                 From, to                      Length along x
 ======================= ============================= ==================
-west pins to stage 1    x 0 to x 1,169 to 1,224       about 1.2 mm
-stage 1 to stage 2      to x 2,727 to 2,747           about 1.5 mm
+west pins to stage 1    x 0 to x 1,170 to 1,232       about 1.2 mm
+stage 1 to stage 2      to x 2,725 to 2,789           about 1.5 mm
 stage 2 to east pins    to x 4,130.88                 about 1.4 mm
 ======================= ============================= ==================
 
@@ -287,7 +288,7 @@ Scan chains and test mode
 The design has 20 scan chains, numbered as in *Mayenne-SET interface*, 4.6.
 Each chain holds flops of one level and one clock only. Every chain enters on
 the west edge and leaves on the east edge. The lengths below come from the
-scan flush of the final netlists of tracker-r12 and top-r7, which passed
+scan flush of the final netlists of tracker-r19b and top-r12, which passed
 through every chain.
 
 ========== ================ ======== ==================
@@ -297,8 +298,8 @@ Chains     Level            Clock    Flops per chain
 4 to 7     ``u_tracker1``   ``clk``  1,059
 8 to 11    ``u_tracker2``   ``clk``  1,059
 12 to 15   ``u_tracker3``   ``clk``  1,059
-16 and 17  ``mset_top``     ``clk``  591
-18         ``mset_top``     ``clk``  590
+16 and 18  ``mset_top``     ``clk``  591
+17         ``mset_top``     ``clk``  590
 19         ``mset_top``     ``hclk`` 217
 ========== ================ ======== ==================
 
@@ -318,7 +319,7 @@ sequence. BIST_FAIL then gives one flag for each macro. A request while
 CTRL.ENABLE is 1 or the core is busy is refused with BIST_REFUSED. The
 bench runs ``bist``, ``ahb`` and ``frames`` plant faults in the macro models
 and check that BIST_FAIL holds exactly them, and sign-off ran every bench run
-on the final netlist of top-r7.
+on the final netlist of top-r12 (``gatesim``, 24 of 24).
 
 Sign-off corners
 ================
