@@ -134,6 +134,9 @@ Verilator, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make check-floorplan` | floorplan and scan targets on the placed partition |
 | `make detour-tracker` | routed length of the nets across the near macro row |
 | `make handoff` | hand-off views, manifest and read-back checks |
+| `make ir-maps-doc` | IR maps of the final databases at 1.25 times the virus power, into `doc/images/ir/` |
+| `make image-top-routed` | picture of the routed top from its merged GDS |
+| `make gds-tracker TRACKER_ECO=1` | the partition with the routed repair stage (off by default; see `runs/routed-repair.rst`) |
 | `tb/scan/flush.sh LEVEL NETLIST [PARTITION_NETLIST]` | scan flush through every chain |
 | `tb/xcheck/run.sh [TOP_NETLIST PARTITION_NETLIST]` | four-state simulation after reset |
 | `flow/check/func_timing.sh ODB SDC [CTS] [OUT]` | functional-mode slack of a flow database by unit, scan controls held |
