@@ -118,6 +118,16 @@ placement and routing of the partition. One such placement was started
 inside global placement stopped on RSZ-2008 ("wire step options empty") on
 an operand register's output, and the run went no further.
 
+A larger setup margin behind the tree was tried as well (tracker-r22:
+tracker-r19b's placement, ``SETUP_SLACK_MARGIN`` 1.0 ns instead of 0.3 ns,
+the flow otherwise as tracker-r19b's). Behind the tree it read -1.001 ns
+and repair sized 675 cells up to -0.516 ns; global route read -0.787 ns;
+detailed routing ended at 0 violations. The routed database, extracted by
+the routed repair stage's report (as sign-off extracts), read -1.252 ns
+(TNS -5.68 ns), hold -0.031 ns, 168 slew and 6 capacitance pins and 13
+clock pins over 135 ps: no better than tracker-r19b. The routed detours,
+not the sizing before routing, decide these paths.
+
 The clock split of attempts 1 to 7 moved the farther half of a leaf's
 registers to a buffer at their centre. That left the long wire to the new
 buffer on the leaf net, and the nearer half's slew rose (197 to 304 ps).
