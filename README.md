@@ -28,9 +28,12 @@ Partition figures come from the full sign-off run of tracker-r19b (flow of
 commit `45e7943`, `runs/tracker-closure.rst`), whose release run gave the
 same figures. Top figures come from the full sign-off run of top-r12:
 top-r11's routed database taken through the routed repair stage
-(`flow/mset_top/eco.tcl`, commit `8fbbc69` with the database written before
-extraction, `runs/routed-repair.rst`) and read back onto tracker-r19b's
-abstract. The project's checks ran on the same databases. Timing is at the
+(`flow/mset_top/eco.tcl` of commit `8fbbc69`, with tracker-r19b's views; its
+antenna round after routing was stopped, and the routed database that it had
+saved before that round was filled and extracted by
+`flow/mset_top/eco_close.tcl` of commit `cda2dac`, which writes the database
+before the extraction), then read back onto tracker-r19b's abstract
+(`runs/top-closure.rst`, section 8). The project's checks ran on the same databases. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV, the stated uncertainties and
 extracted parasitics, in every mode.
 
