@@ -34,225 +34,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TRACKER_SDC)
 set_propagated_clock [all_clocks]
 
-# -----------------------------------------------------------------------------
-# Extraction at each loaded corner
-# -----------------------------------------------------------------------------
-
-# The kit's rules are nominal: capacitance 12% higher at the slow corner and
-# 12% lower at the fast one, a cut of Via1 to Via4 20 ohm, as in views.tcl
-# (run record "Wire RC calibrated to sign-off's extraction").
-foreach layer {Via1 Via2 Via3 Via4} {
-  [[ord::get_db_tech] findLayer $layer] setResistance 20.0
-}
-define_process_corner -ext_model_index 0 X
-proc extract_corners {stem} {
-  set factors {slow 1.12 typ 1.0 fast 0.88}
-  foreach corner $::env(CORNERS) {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set factor [dict get $factors $corner]
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
-  }
-}
-
-# -----------------------------------------------------------------------------
-# Clock-pin slew
-# -----------------------------------------------------------------------------
-
-# Worst slew of a pin at one corner, in ns
-proc pin_slew {pin corner} {
-  set keys(-corner) $corner
-  set scenes [sta::parse_scenes_or_all keys]
-  set worst 0.0
-  foreach vertex [$pin vertices] {
-    foreach rf {rise fall} {
-      set value [$vertex slew_scenes_string $rf $scenes max 0 4]
-      if {[string is double -strict $value]} {
-        set worst [expr {max($worst, $value)}]
-      }
-    }
-  }
-  return $worst
-}
-
-# Register and macro clock pins whose slew at the limit's corner is over the
-# target, worst first
-proc slow_clock_sinks {corner target} {
-  set over {}
-  foreach pin [all_registers -clock_pins] {
-    set slew [pin_slew $pin $corner]
-    if {$slew > $target} {
-      lappend over [list [get_full_name $pin] $slew]
-    }
-  }
-  return [lsort -real -decreasing -index 1 $over]
-}
-
-proc report_clock_sinks {label corner target} {
-  set over [slow_clock_sinks $corner $target]
-  utl::info FLW 660 [format "%s: %d clock pins over %.0f ps at %s" $label [llength $over] \
-    [expr {1000 * $target}] $corner]
-  foreach entry [lrange $over 0 19] {
-    lassign $entry name slew
-    set net [get_nets -of_objects [get_pins $name]]
-    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-    utl::info FLW 661 [format "  %s %.1f ps, net %s, driver %s (%s)" $name [expr {1000 * $slew}] \
-      [get_full_name $net] [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]]
-  }
-  return $over
-}
-
-# A leaf net with a sink over the target gets a second buffer of the tree's
-# cell at the centre of its farther half of sinks (by distance from the
-# driver), which then drives that half.
-proc split_clock_leaves {over} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set nets {}
-  foreach entry $over {
-    set name [get_full_name [get_nets -of_objects [get_pins [lindex $entry 0]]]]
-    if {[lsearch -exact $nets $name] < 0} {
-      lappend nets $name
-    }
-  }
-  set count 0
-  foreach name $nets {
-    set net [get_nets $name]
-    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
-    if {$driver eq ""} continue
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok dx dy
-    set sinks {}
-    set blocks 0
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        incr blocks
-        continue
-      }
-      lassign [$iterm getAvgXY] ok x y
-      lappend sinks [list $pin [expr {abs($x - $dx) + abs($y - $dy)}] $x $y]
-    }
-    # Macros and partitions keep the tree's balance: their nets are not split.
-    if {$blocks || [llength $sinks] < 2} {
-      utl::info FLW 667 "clock net $name not split ($blocks macro sinks, [llength $sinks] others)"
-      continue
-    }
-    set sinks [lsort -integer -decreasing -index 1 $sinks]
-    set far [lrange $sinks 0 [expr {([llength $sinks] + 1) / 2 - 1}]]
-    set pins {}
-    set sx 0
-    set sy 0
-    foreach sink $far {
-      lassign $sink pin d x y
-      lappend pins $pin
-      incr sx $x
-      incr sy $y
-    }
-    set n [llength $far]
-    set loc [list [expr {$sx / $n / $dbu}] [expr {$sy / $n / $dbu}]]
-    incr count
-    set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $name -load_pins $pins \
-      -location $loc -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count]
-    set inst [sta::sta_to_db_inst $buffer]
-    if {$inst eq "NULL" || $inst eq ""} {
-      utl::error FLW 668 "no clock buffer was inserted on $name"
-    }
-    utl::info FLW 662 "split clock net $name: $n of [llength $sinks] sinks to [$inst getName] at $loc"
-  }
-  return $count
-}
-
-# -----------------------------------------------------------------------------
-# Drivers of the nets over their slew or capacitance limit
-# -----------------------------------------------------------------------------
-
-# Repair of slew and capacitance judges a net by its own wire estimate, from
-# the pins' places. The far row's address and BIST nets detour round the
-# near row (tracker-r19b: u_pre_lo A_ADDR[2], a buf_2 driving 276 fF of
-# routed wire for 360 um between its pins, 1.27 ns at the pin against
-# 0.595 ns), so the estimate passes them and repair left 102 of 155 slew
-# misses. Here each net that the extracted parasitics find over a limit
-# gets a stronger driver: a buffer or inverter is sized up, and any other
-# driver gets a buffer beside it for all its loads.
-proc electrical_violators {} {
-  set file $::env(RESULTS_DIR)/5_4_eco_electrical.rpt
-  sta::redirect_file_begin $file
-  report_check_types -max_slew -max_capacitance -violators -digits 4
-  sta::redirect_file_end
-  set pins {}
-  set in [open $file]
-  while {[gets $in line] >= 0} {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
-      if {[lsearch -exact $pins $name] < 0} {
-        lappend pins $name
-      }
-    }
-  }
-  close $in
-  return $pins
-}
-
-proc strengthen_drivers {names} {
-  set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-  set done {}
-  set sized 0
-  set buffered 0
-  foreach name $names {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} continue
-    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
-    if {$driver eq "" || [sta::is_clock $driver]} continue
-    set net_name [get_full_name $net]
-    if {[lsearch -exact $done $net_name] >= 0} continue
-    lappend done $net_name
-    set inst [get_cells -of_objects $driver]
-    set cell [get_property $inst ref_name]
-    set next {1 4 2 8 4 16 8 16}
-    if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $cell -> kind size] && $size < 16} {
-      set bigger sg13g2_${kind}_[dict get $next $size]
-      replace_cell $inst $bigger
-      incr sized
-      utl::info FLW 680 "$net_name: [get_full_name $inst] $cell -> $bigger"
-    } else {
-      lassign [[sta::sta_to_db_pin $driver] getAvgXY] ok x y
-      incr buffered
-      insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-        -buffer_name eco_drvbuf_$buffered -net_name eco_drvnet_$buffered
-      utl::info FLW 681 "$net_name: buffer after [get_full_name $inst] ($cell)"
-    }
-  }
-  utl::info FLW 682 "[llength $names] pins over a limit: $sized drivers sized up, $buffered nets buffered"
-}
-
-# -----------------------------------------------------------------------------
-# Pins of every signal net, to find the nets that changed
-# -----------------------------------------------------------------------------
-
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set entries {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend entries "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $entries]
-  }
-  return $pins
-}
-
-proc report_state {label} {
-  report_setup_held $label
-  utl::info FLW 663 [format "%s: %d max slew and %d max capacitance violations" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
+# Extraction at each corner as sign-off extracts, clock-pin slew, the
+# drivers of nets over a limit, and the nets' pins: flow/common/eco_procs.tcl
+source $::env(FLOW_COMMON)/eco_procs.tcl
 
 # -----------------------------------------------------------------------------
 # Before
@@ -273,10 +57,7 @@ if {[info exists ::env(ECO_REPORT_ONLY)] && $::env(ECO_REPORT_ONLY)} {
 # -----------------------------------------------------------------------------
 
 set before [net_pins $block]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set locations [cell_locations]
 
 remove_fillers
 source $::env(PROJECT_ROOT)/flow/mset_tracker/route.tcl
@@ -298,36 +79,7 @@ repair_electrical
 repair_setup_held $::env(ECO_SETUP_MARGIN)
 repair_hold_free $::env(ECO_HOLD_MARGIN)
 
-# Legalisation of the new and resized cells only; the others stay where
-# they were routed (with every cell free, legalisation moved 962 cells, up
-# to 96 um). The largest moves are logged.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $locations $name]} continue
-  if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $locations $name]} continue
-  lassign [lindex [dict get $locations $name] 0] x0 y0
-  lassign [$inst getLocation] x1 y1
-  set d [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-  if {$d > 0} {
-    lappend moved [list $name $d]
-  }
-}
-set moved [lsort -real -decreasing -index 1 $moved]
-utl::info FLW 684 "[llength $moved] cells moved in legalisation, the largest [lrange $moved 0 4]"
+legalise_changed $locations
 check_placement -verbose
 global_connect
 
@@ -344,16 +96,7 @@ utl::info FLW 665 "$changed nets changed"
 # session routes every net that has a guide on top of any wire it reads
 # (tracker-r12: 423,847 violations); with the unchanged nets' guides
 # cleared and their wires kept, it still began at 223,775 (sixth attempt).
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::info FLW 666 "$destroyed signal wires taken out"
+destroy_signal_wires
 global_route -end_incremental -allow_congestion
 
 # Guides of the changed nets against their pins' half perimeter, for the log

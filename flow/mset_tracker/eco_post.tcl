@@ -51,10 +51,7 @@ report_state "routed again"
 # -----------------------------------------------------------------------------
 
 set before [net_pins $block]
-set locations [dict create]
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set locations [cell_locations]
 
 global_route -start_incremental
 set over [report_clock_sinks "routed again" typ $::env(ECO_CLOCK_SLEW_TARGET)]
@@ -63,20 +60,7 @@ strengthen_drivers [electrical_violators]
 repair_setup_held $::env(ECO_SETUP_MARGIN)
 repair_hold_free $::env(ECO_HOLD_MARGIN)
 
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $locations $name]} continue
-  if {[lindex [dict get $locations $name] 1] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalise_changed $locations
 check_placement -verbose
 global_connect
 
