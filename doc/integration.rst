@@ -188,13 +188,13 @@ shift    40 ns            40 ns            ``scan_en`` 1, ``test_mode`` 1
 Sign-off times the clocks with 0.25 ns of setup uncertainty on ``clk``,
 0.30 ns on ``hclk`` and 0.05 ns of hold uncertainty on both. The mean clock
 arrival at the port registers, which the chip's clock tree must balance
-against, is given below for top-r7 in the functional mode.
+against, is given below for top-r12 in the functional mode.
 
 ============ ======== ======== ======== ======================================
 Clock        Slow     Typical  Fast     Port register skew, slow
 ============ ======== ======== ======== ======================================
-``clk``      3.81 ns  2.42 ns  1.66 ns  0.24 ns over 561 port registers
-``hclk``     1.68 ns  1.07 ns  0.73 ns  0.11 ns over 92 port registers
+``clk``      4.45 ns  2.82 ns  1.94 ns  0.17 ns over 564 port registers
+``hclk``     1.59 ns  1.02 ns  0.70 ns  0.06 ns over 91 port registers
 ============ ======== ======== ======== ======================================
 
 Both resets are active low, assert asynchronously and are released through

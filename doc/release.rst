@@ -19,14 +19,16 @@ Release runs
 and every figure must equal the one recorded by the level's last run with
 ``--record`` (``runs/signoff.csv``). The two cannot be given in one run.
 
-=============== =========================== ============================ ================================
-Level           Recorded run (``--record``) Release run (``--release``)  Verdict
-=============== =========================== ============================ ================================
-``mset_tracker`` tracker-r19b, OPEN         tracker-r19b, 27 checks      FAIL: slack, clocks, electrical
-                                            pass, record 18 of 18
-                                            figures equal
-``mset_top``    top-r12, TOPVERDICT          not run                      not released
-=============== =========================== ============================ ================================
+================== ============================ ============================ =================================
+Level              Recorded run (``--record``)  Release run (``--release``)  Verdict
+================== ============================ ============================ =================================
+``mset_tracker``   tracker-r19b: OPEN on slack, tracker-r19b: 27 checks      FAIL on slack, clocks, electrical
+                   clocks, electrical           pass, 18 of 18 figures
+                                                equal the record
+``mset_top``       top-r12: OPEN on antenna,    not run                      not released
+                   electrical, levels; 27
+                   checks pass
+================== ============================ ============================ =================================
 
 The partition's release run read the same figures as its recorded run and
 failed on the three items that its recorded run had left open (pending).

@@ -67,7 +67,7 @@ top-r11                   top       GDS      -1.270    -2.98    -0.037    0     
 tracker-r20-5             tracker   ECO      -2.710    -9.69    +0.034    n/a   0 router    routed repair, every net again
 tracker-r20-7             tracker   ECO      -1.648    -9.02    +0.017    n/a   0 router    lower reserve for changed nets
 tracker-r20-8             tracker   ECO      -1.882    -11.88   +0.025    n/a   0 router    repair in the router's session
-top-r12                   top       GDS      +0.009    0        +0.0085   n/a   0 router    routed repair, sign-off
+top-r12                   top       GDS      +0.009    0        +0.0085   n/a   pass        routed repair, sign-off OPEN
 tracker-r22               tracker   routed   -1.252    -5.68    -0.031    0     0 router    1.0 ns setup margin behind tree
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 

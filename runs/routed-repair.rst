@@ -64,34 +64,33 @@ own extraction (the kit's rules, capacitance x1.12 at the slow corner, as
 sign-off extracts); before repair it read tracker-r19b at -1.116 ns, TNS
 -5.41 ns, as sign-off did.
 
-=========== =============================================================== ==================================================
-Attempt     Result                                                          Change that followed
-=========== =============================================================== ==================================================
-1           the clock split matched no pin (escaped brackets in database     leaf sinks found through the timer
+=========== ================================================================== ====================================================
+Attempt     Result                                                             Change that followed
+=========== ================================================================== ====================================================
+1           the clock split matched no pin (escaped brackets in database       leaf sinks found through the timer
             names), so no buffer went in; stopped at detailed routing
-2           global route of the changed nets stopped on the port edge's     ``-allow_congestion`` as in the flow's global
-            few gcells over capacity (GRT-0232)                             route
-3           repair left 102 of 155 slew misses (see above); stopped at      drivers sized up from the extraction
+2           global route of the changed nets stopped on the port edge's few    ``-allow_congestion`` as in the flow's global route
+            gcells over capacity (GRT-0232)
+3           repair left 102 of 155 slew misses (see above); stopped at         drivers sized up from the extraction
             detailed routing
-4           detailed routing 0 violations in 13 minutes; antenna check 41   antenna repair with ``-allow_congestion``; the
-            nets, and the router refused the diodes' guides (DRT-0352)      routed database saved before antenna repair
-5           routed, 0 violations, antennas 41 -> 3 -> 0 nets in two          the changed nets' global route with a lower
-            rounds; after routing setup -2.710 ns (TNS -9.69 ns), 60 slew   reserve
-            and 8 capacitance pins, 6 clock pins over 135 ps: the product
-            path's resized nand2_2 (moved 26 um) drove 282 fF and an
-            xnor2_1 117 fF, their new guides round the correlators'
-            crowded gcells
-6           unchanged nets kept their wires and lost their guides: the      every wire out again, as in attempt 5; only new
-            router began at 223,775 violations (stopped); with every cell   and resized cells legalised, as before
-            free, legalisation had moved 962 cells, up to 96 um
-7           lower reserve for the changed nets (Metal2 0.30, Metal3 0.20,   repair once more on the extraction of this
-            Metal4-5 0.05; no changed net's guide over twice its half       routing, in the router's own session
-            perimeter); routed, 0 violations, antennas 36 -> 2 -> 0; after  (``eco_post.tcl``)
-            routing setup -1.648 ns (TNS -9.02 ns), hold +0.017 ns, 47
-            slew and 9 capacitance pins, 7 clock pins over 135 ps (304 ps
-            on the nearer half of a split leaf): the product path's
-            xnor2_1 now drove 105 fF of routed wire
-=========== =============================================================== ==================================================
+4           detailed routing 0 violations in 13 minutes; antenna check 41      antenna repair with ``-allow_congestion``; the
+            nets, and the router refused the diodes' guides (DRT-0352)         routed database saved before antenna repair
+5           routed, 0 violations, antennas 41 -> 3 -> 0 nets in two rounds;    the changed nets' global route with a lower reserve
+            after routing setup -2.710 ns (TNS -9.69 ns), 60 slew and 8
+            capacitance pins, 6 clock pins over 135 ps: the product path's
+            resized nand2_2 (moved 26 um) drove 282 fF and an xnor2_1 117 fF,
+            their new guides round the correlators' crowded gcells
+6           unchanged nets kept their wires and lost their guides: the router  every wire out again, as in attempt 5; only new and
+            began at 223,775 violations (stopped); with every cell free,       resized cells legalised, as before
+            legalisation had moved 962 cells, up to 96 um
+7           lower reserve for the changed nets (Metal2 0.30, Metal3 0.20,      repair once more on the extraction of this routing,
+            Metal4-5 0.05; no changed net's guide over twice its half          in the router's own session (``eco_post.tcl``)
+            perimeter); routed, 0 violations, antennas 36 -> 2 -> 0; after
+            routing setup -1.648 ns (TNS -9.02 ns), hold +0.017 ns, 47 slew
+            and 9 capacitance pins, 7 clock pins over 135 ps (304 ps on the
+            nearer half of a split leaf): the product path's xnor2_1 now drove
+            105 fF of routed wire
+=========== ================================================================== ====================================================
 
 Attempt 8 (``eco_post.tcl``) routed attempt 7's database again from its
 guides in a new session, which gave the same state (-1.658 ns, 43 slew and 8

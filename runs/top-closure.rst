@@ -213,5 +213,12 @@ antenna nets                 46                   26
 routing                      pass                 pass
 IR drop VDD                  1.20%                1.20% (14.4 mV)
 power, virus                 335.0 mW             335.0 mW
-DRC                          not run              not ended at this commit
+DRC                          not run (top-r9)     pass, 3 of 3, 9,525 s
 ===========================  ===================  ===================
+
+The full sign-off of top-r12 (``--record``) is OPEN: 27 checks pass, DRC
+and LVS among them; antenna (26 nets), electrical (the one SRAM output)
+and ``levels`` (the partition's run is OPEN) stay open. top-r11's DRC, run
+alone on a copy of the configuration that names top-r11's files, had also
+passed (3 of 3, 9,743 s), which confirms the TopMetal2 split straps against
+Slt.c.TM2.

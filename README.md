@@ -17,10 +17,11 @@ The design is **not signed off** and release 1.0 is not released
 and top-r12 (the top, tracker-r19b's views and layout inside it). The
 partition's full sign-off is OPEN and its release run FAILs on the same
 three items: setup -1.116 ns on 12 endpoints, SRAM input slew and
-capacitance, and clock-pin slew. The top meets setup and hold in every mode
-and corner (+0.009 ns setup, +0.0085 ns hold), and is open on 26 antenna
-nets, one SRAM output 1.8 fF over its load limit, its DRC (top-r12's sign-off had not reached its
-verdict at this commit; top-r11's DRC passed) and the partition's verdict. The RTL is frozen at commit `5bd6c92`.
+capacitance, and clock-pin slew. The top's full sign-off is OPEN with 27
+checks passed, DRC and LVS among them: it meets setup and hold in every
+mode and corner (+0.009 ns setup, +0.0085 ns hold), and is open on 26
+antenna nets, one SRAM output 1.8 fF over its load limit and the
+partition's verdict (`levels`). The RTL is frozen at commit `5bd6c92`.
 
 ## Targets and results
 
@@ -54,8 +55,8 @@ extracted parasitics, in every mode.
 | Top clock-pin slew | 150 ps at typical | met | sign-off `clocks` |
 | Top antennas | clean | 26 nets over the ratio (top-r11 46, top-r7 211), worst ratio 356 | sign-off `antenna`, open |
 | Top routing | 0 violations | pass | sign-off `routing` |
-| Top DRC | clean | top-r12: not ended at this commit; top-r11 (same floorplan and grid): pass, 3 of 3 in 9,743 s, DRC-only run on a copy of the configuration naming its files | sign-off `drc` |
-| Top IR drop at the virus power | 1.35% share | VDD 1.20% (14.4 mV) | sign-off `ir` |
+| Top DRC | clean | top-r12: pass, 3 of 3 in 9,525 s (top-r11: pass, 9,743 s) | sign-off `drc` |
+| Top IR drop at the virus power | 1.35% share | VDD 1.20% (14.4 mV), VSS 1.11% (13.4 mV) | sign-off `ir` |
 | Top power, virus | | 335.0 mW, partitions included | sign-off `power` |
 | Top LVS, macros, grid, bench, gate-level simulation | clean, all pass | pass | sign-off |
 | IR drop per partition instance, 1.25 x virus | 2% (24 mV) per rail, top's drop at the pins added | top-r12 with tracker-r19b: worst u_tracker1 VDD 19.24 mV (1.60%: 16.91 mV of top at its pins, 2.32 mV of its own), VSS 18.22 mV; top's own worst VDD 17.65 mV, VSS 16.61 mV; pass; maps and worst cells in `doc/images/ir/` | `flow/check/ir_instances.sh` |
@@ -71,7 +72,7 @@ extracted parasitics, in every mode.
 
 ## What is closed and what is open
 
-Closed in this revision: the top's setup, hold, slew and clock-pin slew
+Closed in this revision: the top's setup, hold, slew, clock-pin slew and DRC
 (repair on the routed top with extracted parasitics, diodes from the loaded
 routes' antenna check, and only the database written before extraction,
 `runs/routed-repair.rst`); flat timing's port reference, now the top's own
@@ -94,8 +95,6 @@ Open, each with its figure in `signoff/pending` and in `doc/release.rst`:
 - Top antennas (26 nets): a repair round after detailed routing stalls the
   router (18 violations on top-r12).
 - One top SRAM output 1.8 fF over its load limit.
-- Top-r12's DRC and verdict: its sign-off run had not ended at this commit
-  (top-r11's DRC passed).
 - The top's release run (not run: it repeats the 3.3-hour DRC after the
   recorded run), and the top's `levels` check, which needs the partition
   to pass.
