@@ -36,6 +36,14 @@ The top's release run was not run: it repeats the top's DRC, about 3.3
 hours, after a recorded run of the same length, and the top cannot pass
 while its partition's run does not (check ``levels``).
 
+Hand-off
+========
+
+The hand-off views of tracker-r19b and top-r12 (``make handoff``) were
+built from the final databases and read back by the tools that consume
+them: 21 of 21 checks pass. Their manifest is in ``doc/handoff/``, and the
+IR maps at 1.25 times the virus power in ``doc/images/ir/``.
+
 Open items
 ==========
 

@@ -76,7 +76,10 @@ Closed in this revision: the top's setup, hold, slew, clock-pin slew and DRC
 (repair on the routed top with extracted parasitics, diodes from the loaded
 routes' antenna check, and only the database written before extraction,
 `runs/routed-repair.rst`); flat timing's port reference, now the top's own
-registers as at the top's sign-off; and, from earlier revisions, the wire
+registers as at the top's sign-off; the hand-off views of the final
+databases (`make handoff`: 21 of 21 read-back checks pass, manifest in
+`doc/handoff/`) and their IR maps (`doc/images/ir/`); and, from earlier
+revisions, the wire
 RC fitted to sign-off's extraction, repair in sign-off's modes, scan chains
 ordered by placement, the near row's gap and the correlators' fence,
 global routing without overflow at both levels, the top's clock roots
