@@ -79,8 +79,7 @@ routes' antenna check, and only the database written before extraction,
 registers as at the top's sign-off; the hand-off views of the final
 databases (`make handoff`: 21 of 21 read-back checks pass, manifest in
 `doc/handoff/`) and their IR maps (`doc/images/ir/`); and, from earlier
-revisions, the wire
-RC fitted to sign-off's extraction, repair in sign-off's modes, scan chains
+revisions, the wire RC fitted to sign-off's extraction, repair in sign-off's modes, scan chains
 ordered by placement, the near row's gap and the correlators' fence,
 global routing without overflow at both levels, the top's clock roots
 within fanout 8, repeatable tree stages, the interface and integration
@@ -93,8 +92,11 @@ Open, each with its figure in `signoff/pending` and in `doc/release.rst`:
   changed nets' reserve lowered, repair in the router's own session)
   cleared the slew and clock-pin misses in their own extraction but left
   setup at -2.71, -1.65 and -1.88 ns: any correlator net routed again takes
-  a longer path through the crowded gcells. It needs a new placement with
-  room in the correlators; not run.
+  a longer path through the crowded gcells. A 1.0 ns setup margin behind
+  the tree read -1.252 ns after routing (tracker-r22), and a placement with
+  the correlators' fence at a density of 0.45 stopped in the flow's own
+  repair (RSZ-2008, tracker-r21). It needs a placement with room in the
+  correlators that routes through.
 - Top antennas (26 nets): a repair round after detailed routing stalls the
   router (18 violations on top-r12).
 - One top SRAM output 1.8 fF over its load limit.
