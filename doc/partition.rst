@@ -158,6 +158,33 @@ The macros are ``u_pre_lo``, ``u_pre_hi``, ``u_post_lo`` and ``u_post_hi``
 (``sram_2p_512x32``), holding pre samples 0 to 511, pre 512 to 1023, post
 0 to 511 and post 512 to 1023. Port A writes, port B reads.
 
+Correlator datapath
+-------------------
+
+Each ``cmac`` takes its operands from its own copy of the operand registers
+and has three register stages, each behind a clock gate of its own:
+
+1. Products. Each of the four real products (a c, b d, b c and a d of the
+   pre sample a + jb and the post sample c + jd) is formed as four
+   16 x 4 products on the nibbles of the post component, the top nibble
+   signed and the others unsigned: 16 products of 21 bits.
+2. Pair sums, in carry-save form. The in-phase sum (a c + b d) and the
+   quadrature sum (b c - a d) each reduce their eight shifted, sign-extended
+   products (the subtracted ones inverted, their four ones as one constant
+   term) in four levels of 3:2 compressors to a sum word and a carry word of
+   38 bits. Their total modulo 2^38 is the pair sum.
+3. Accumulators. A 3:2 compressor joins the accumulator (zero on the first
+   term of a window), the sum word and the carry word, and one 38-bit
+   carry-propagate adder closes the stage.
+
+All arithmetic is exact modulo 2^38, as the accumulator's is, so the
+accumulated correlations are those of the products taken whole. The
+latency from the operand registers to the accumulator is three edges.
+Earlier revisions formed each product as two 16 x 8 halves with the
+carry-propagate adders in the product and pair-sum stages; they missed the
+period by 1.1 ns at the slow corner after routing (run record "Partition
+closure runs").
+
 Line numbering
 --------------
 

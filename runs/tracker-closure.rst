@@ -155,3 +155,83 @@ second correlator's products, as on tracker-r16 but 1.7 ns smaller. The
 crossing nets' detour (``band_detour.tcl``) rose to a ratio of 1.55 (302
 nets, 311.0 mm for 200.0 mm); the fence moved the correlators' operand
 registers, and the crossing set changed with them.
+
+7. Clock offsets at the correlators' gates
+==========================================
+
+On tracker-r19b's routing and its slow-corner view extraction
+(``mset_tracker_slow.spef``, OpenSTA, functional mode), the stages around
+the multipliers read:
+
+=====================================  ===========  ===========  ===========
+Stage (worst path)                     Setup, slow  Hold, slow   Hold, fast
+=====================================  ===========  ===========  ===========
+capture flops to operand registers     +2.725 ns    n/a          n/a
+operands to products, correlator 0     -0.300 ns    +0.72 ns     +0.25 ns
+operands to products, correlator 1     -1.415 ns    +0.44 ns     +0.14 ns
+products to pair sums, correlator 1    +0.625 ns    +0.50 ns     +0.15 ns
+pair sums to accumulators, corr. 1     +0.976 ns    +0.29 ns     +0.06 ns
+=====================================  ===========  ===========  ===========
+
+(hold at the D pins; this extraction reads the worst path 0.3 ns worse
+than sign-off's -1.116 ns). tracker-r23 moved the time to the multiplier by
+clock offsets (``flow/mset_tracker/skew.tcl``, ``CORRELATOR_SKEW = 1``) on
+tracker-r19b's placement: the operand gate fed from the clock port net
+(0.716 ns earlier), the product gates 0.311 and 0.316 ns later and the
+pair-sum gates 0.113 and 0.117 ns later, each measured at the registers
+behind the gate. Behind the tree the estimate read -0.217 ns before repair
+(tracker-r22: -1.001 ns), and hold -0.958 ns. Hold repair then put 646
+buffers in, among them two ``dlygate4sd3_1`` (1.48 ns) on the output of
+an operand register ahead of every product path through it, and setup
+read -1.262 ns after repair (``func_timing.sh``: -1.59 ns on
+``product_ad_high[22]``). The shortest path from an operand register into a
+product register (its lowest bits) bounds the offset: at +0.14 ns of hold
+at the fast corner, where an offset is about half its slow-corner size,
+some 0.3 ns of offset at the slow corner is all that needs no delay on
+paths that the long ones share. The stage stays off
+(``CORRELATOR_SKEW = 0``).
+
+8. Products in nibbles, pair sums in carry-save form
+====================================================
+
+The product stage held a Booth encoder, its fanout tree (1.0 ns of
+``buf_1`` and ``buf_2`` at the slow corner), four partial-product rows, their
+compressors and a 24-bit carry-propagate adder: 24 gates, 8.2 ns on
+tracker-r19b's worst path. The cycle plan gives the multiplier two stages
+(*Mayenne-SET tracker partition*, cycle budget), and the pair-sum and
+accumulate stages had 0.6 to 1.3 ns to spare. RTL change (``cmac``, reason:
+tracker-r19b's sign-off, setup -1.116 ns in the second correlator's
+products): each product is formed from four 16 x 4 products on the post
+operand's nibbles; the pair sums reduce their eight terms in four levels of
+3:2 compressors to a sum word and a carry word of 38 bits; the accumulator
+adds both through one more compressor and its carry-propagate adder. The
+latency and every result are unchanged: a random comparison of the new
+``cmac`` against the one of the RTL freeze (200,000 cycles with full-scale
+and extreme operands, first terms at random) found no difference, and the
+same comparison with the constant term changed from 4 to 3 differed in
+every cycle; the 12 bench runs pass on the new RTL, with line_cycles 8,737
+and window_cycles 138 as before.
+
+The partition grew from 48,598 to 54,457 logic cells at synthesis (4,236 to
+4,648 flops), and the correlators' fence from 14,965 cells (193,410 um2) to
+20,824 cells (266,102 um2). Design area at the floorplan 1,405,714 um2,
+62% of the core (tracker-r16: 58%).
+
+Timing-driven global placement stopped on RSZ-2008 on
+``operand_pre_high``'s output (as on tracker-r21), one of the three select
+lines that drive a mux input of every operand bit (64 to 96 loads over the
+fence, 2.7 ns to spare). ``global_place_pre.tcl`` keeps the three out of
+that repair (dont_touch), and ``global_place_post.tcl`` frees them for
+placement repair.
+
+tracker-r24 (the flow of tracker-r19b on the new RTL) read -14.156 ns behind
+the tree before repair and -8.808 ns after it. After global placement the
+first correlator's product registers stood between x = 37 and 893 um
+(tracker-r19b: 479 to 892 um, inside the fence): each had followed
+``place_at_drivers`` to the ``buf_8`` that timing-driven global placement's
+kept repair had put on its D net, and those buffers, in no group, had been
+placed outside the fence. ``GPL_KEEP_OVERFLOW = 0`` keeps that repair
+virtual: it weighs the nets and adds no cells, and placement repair
+buffers after the fences are released. The fence also stays inside the
+loop band (680 um tall here; the correlators took 444 um at 1,000 um) and
+widens where it would not.

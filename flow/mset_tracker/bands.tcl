@@ -336,7 +336,21 @@ proc correlator_create {} {
   set width  [expr {round($::correlator_width * $dbu)}]
   set height [expr {round($area / $::correlator_density / $::correlator_width * $dbu)}]
   set y1 [expr {[tcl::mathfunc::min {*}$near_bottom] - round($::env(MACRO_HALO) * $dbu)}]
-  set x0 [expr {$centre - $width / 2}]
+
+  # The fence stays inside the loop band: where the correlators would need
+  # more than the band's height at 1,000 um, it widens instead, to keep its
+  # density.
+  set core [$block getCoreArea]
+  set band [expr {$y1 - [$core yMin]}]
+  if {[info exists ::env(CORRELATOR_HEIGHT)] && $::env(CORRELATOR_HEIGHT) > 0} {
+    set band [expr {min($band, round($::env(CORRELATOR_HEIGHT) * $dbu))}]
+  }
+  if {$height > $band} {
+    set height $band
+    set width [expr {round($area / $::correlator_density / ($band / double($dbu)) * $dbu)}]
+  }
+  set width [expr {min($width, [$core dx])}]
+  set x0 [expr {max([$core xMin], min($centre - $width / 2, [$core xMax] - $width))}]
 
   set region [odb::dbRegion_create $block correlators]
   $region setRegionType EXCLUSIVE
@@ -346,7 +360,7 @@ proc correlator_create {} {
     $group addInst $inst
   }
   utl::info FLW 537 [format "correlators: %d cells (%.0f um2) fenced in %.0f x %.0f um" \
-    [llength $members] $area $::correlator_width [expr {double($height) / $dbu}]]
+    [llength $members] $area [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
 }
 
 proc correlator_release {} {

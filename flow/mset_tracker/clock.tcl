@@ -53,6 +53,19 @@ set_propagated_clock [all_clocks]
 
 build_sram_clock_branch clk
 
+# Clock offsets at the correlators' gates (skew.tcl), with the SRAM branch
+# in place, ahead of repair
+if {$::env(CORRELATOR_SKEW)} {
+  source $::env(PROJECT_ROOT)/flow/mset_tracker/skew.tcl
+  build_correlator_skew clk
+}
+
+# Far-driven SRAM inputs get a buffer at the macro (sram_inputs.tcl)
+if {$::env(SRAM_INPUT_DISTANCE) > 0} {
+  source $::env(PROJECT_ROOT)/flow/mset_tracker/sram_inputs.tcl
+  buffer_sram_inputs $::env(SRAM_INPUT_DISTANCE) sg13g2_buf_4
+}
+
 # -----------------------------------------------------------------------------
 # Repair after the tree
 # -----------------------------------------------------------------------------

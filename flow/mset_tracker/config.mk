@@ -98,6 +98,15 @@ export CORRELATOR_FENCE = 1
 # spread the multipliers and read -4.0 ns at placement against -1.1 ns
 # without it. Global routing then had no overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Timing-driven global placement weighs nets by a virtual repair and keeps
+# none of its buffers. Kept (the stock setting), the buffers that it put on
+# nets inside the correlators' fence belong to no group and were placed
+# outside it; with the nibble products 664 product registers of the first
+# correlator then followed their drivers (buf_8 inserted on their D nets)
+# as far as x = 37 um, and the tree stage read -14.2 ns (tracker-r24).
+# Placement repair buffers after the fences are released.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
@@ -129,6 +138,18 @@ export CTS_CLUSTER_DIAMETER   = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRACKER_SDC            = $(SDC_FILE)
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
+
+# Clock offsets at the correlators' gates (skew.tcl): the operand registers
+# earlier, the product and pair-sum registers later, in ns at the slow
+# corner, from the slacks of the stages around the multipliers.
+export CORRELATOR_SKEW    ?= 0
+export SKEW_OPERAND_EARLY ?= 0.9
+export SKEW_PRODUCT_LATE  ?= 0.35
+export SKEW_SUM_LATE      ?= 0.15
+
+# SRAM inputs whose driver stands farther than this (um) get a buffer beside
+# the macro (sram_inputs.tcl); 0 leaves them as placed.
+export SRAM_INPUT_DISTANCE ?= 100
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
 
 # -----------------------------------------------------------------------------

@@ -8,9 +8,12 @@
 # order.
 source $::env(PROJECT_ROOT)/flow/mset_tracker/bands.tcl
 bands_release
+foreach net $::operand_select_nets {
+  $net setDoNotTouch 0
+}
 if {$::env(CORRELATOR_FENCE)} {
   correlator_release
 }
 place_at_loads {u_window_ctrl.w_op_post* u_window_ctrl.w_op_pre*}
-place_at_drivers {g_cmac*.u_cmac.product_a[cd]_* g_cmac*.u_cmac.product_b[cd]_*}
+place_at_drivers {g_cmac*.u_cmac.product_a[cd]* g_cmac*.u_cmac.product_b[cd]*}
 source $::env(FLOW_COMMON)/scan_stitch.tcl

@@ -59,42 +59,96 @@ module cmac (
     .gclk    (product_clk)
   );
 
-  // Each product is formed as two 16 x 8 halves on the post operand, since a
-  // full 16 x 16 product missed the period after placement. The halves are
-  // joined in the pair-sum stage, so the pass latency is unchanged.
-  logic signed [7:0] post_i_high;
-  logic signed [8:0] post_i_low;
-  logic signed [7:0] post_q_high;
-  logic signed [8:0] post_q_low;
+  // Each product is formed from four 16 x 4 products on the nibbles of the
+  // post operand, the top nibble signed and the others unsigned. A full
+  // 16 x 16 product missed the period after placement, and two 16 x 8
+  // halves still missed it by 1.1 ns after routing (a Booth encoder, its
+  // fanout tree, four partial products and a 24-bit carry-propagate adder
+  // in one cycle). A 16 x 4 product has three Booth rows.
+  logic [3:0][4:0] post_i_nibble;
+  logic [3:0][4:0] post_q_nibble;
 
-  assign post_i_high = op_post[15:8];
-  assign post_i_low  = {1'b0, op_post[7:0]};
-  assign post_q_high = op_post[31:24];
-  assign post_q_low  = {1'b0, op_post[23:16]};
+  for (genvar n = 0; n < 3; n++) begin : g_low_nibble
+    assign post_i_nibble[n] = {1'b0, op_post[4 * n +: 4]};
+    assign post_q_nibble[n] = {1'b0, op_post[16 + 4 * n +: 4]};
+  end
 
-  logic signed [23:0] product_ac_high;
-  logic signed [23:0] product_ac_low;
-  logic signed [23:0] product_bd_high;
-  logic signed [23:0] product_bd_low;
-  logic signed [23:0] product_bc_high;
-  logic signed [23:0] product_bc_low;
-  logic signed [23:0] product_ad_high;
-  logic signed [23:0] product_ad_low;
+  assign post_i_nibble[3] = {op_post[15], op_post[15:12]};
+  assign post_q_nibble[3] = {op_post[31], op_post[31:28]};
 
-  always_ff @(posedge product_clk) begin
-    product_ac_high <= pre_i * post_i_high;
-    product_ac_low  <= pre_i * post_i_low;
-    product_bd_high <= pre_q * post_q_high;
-    product_bd_low  <= pre_q * post_q_low;
-    product_bc_high <= pre_q * post_i_high;
-    product_bc_low  <= pre_q * post_i_low;
-    product_ad_high <= pre_i * post_q_high;
-    product_ad_low  <= pre_i * post_q_low;
+  logic [3:0][20:0] product_ac;
+  logic [3:0][20:0] product_bd;
+  logic [3:0][20:0] product_bc;
+  logic [3:0][20:0] product_ad;
+
+  for (genvar n = 0; n < 4; n++) begin : g_nibble_product
+    logic signed [20:0] ac;
+    logic signed [20:0] bd;
+    logic signed [20:0] bc;
+    logic signed [20:0] ad;
+
+    assign ac = pre_i * signed'(post_i_nibble[n]);
+    assign bd = pre_q * signed'(post_q_nibble[n]);
+    assign bc = pre_q * signed'(post_i_nibble[n]);
+    assign ad = pre_i * signed'(post_q_nibble[n]);
+
+    always_ff @(posedge product_clk) begin
+      product_ac[n] <= ac;
+      product_bd[n] <= bd;
+      product_bc[n] <= bc;
+      product_ad[n] <= ad;
+    end
   end
 
   // ---------------------------------------------------------------------------
   // Pair sums
   // ---------------------------------------------------------------------------
+
+  // The pair sums leave this stage in carry-save form, as a sum word and a
+  // carry word whose total modulo 2^38 is the pair sum, and the accumulator
+  // adds both. Every term enters sign-extended to the accumulator's 38 bits,
+  // so the arithmetic is exact modulo 2^38, as the accumulator's is. The
+  // subtracted products of the quadrature sum enter inverted, with their
+  // four ones as one constant term.
+
+  // 3:2 compressor on 38-bit words: [0] sum, [1] carry
+  function automatic logic [1:0][37:0] compress(input logic [37:0] a,
+                                                input logic [37:0] b,
+                                                input logic [37:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Nine terms to two in four levels of compressors
+  function automatic logic [1:0][37:0] reduce(input logic [8:0][37:0] term);
+    logic [1:0][37:0] first_a;
+    logic [1:0][37:0] first_b;
+    logic [1:0][37:0] first_c;
+    logic [1:0][37:0] second_a;
+    logic [1:0][37:0] second_b;
+    logic [1:0][37:0] third;
+
+    first_a  = compress(term[0], term[1], term[2]);
+    first_b  = compress(term[3], term[4], term[5]);
+    first_c  = compress(term[6], term[7], term[8]);
+    second_a = compress(first_a[0], first_a[1], first_b[0]);
+    second_b = compress(first_b[1], first_c[0], first_c[1]);
+    third    = compress(second_a[0], second_a[1], second_b[0]);
+    reduce   = compress(third[0], third[1], second_b[1]);
+  endfunction
+
+  logic [8:0][37:0] term_i;
+  logic [8:0][37:0] term_q;
+
+  for (genvar n = 0; n < 4; n++) begin : g_term
+    assign term_i[2 * n]     = 38'(signed'(product_ac[n])) << (4 * n);
+    assign term_i[2 * n + 1] = 38'(signed'(product_bd[n])) << (4 * n);
+    assign term_q[2 * n]     = 38'(signed'(product_bc[n])) << (4 * n);
+    assign term_q[2 * n + 1] = ~(38'(signed'(product_ad[n])) << (4 * n));
+  end
+
+  assign term_i[8] = 38'd0;
+  assign term_q[8] = 38'd4;
 
   logic sum_clk;
 
@@ -105,12 +159,12 @@ module cmac (
     .gclk    (sum_clk)
   );
 
-  logic signed [32:0] sum_i;
-  logic signed [32:0] sum_q;
+  logic [1:0][37:0] sum_i;
+  logic [1:0][37:0] sum_q;
 
   always_ff @(posedge sum_clk) begin
-    sum_i <= (33'(product_ac_high) <<< 8) + 33'(product_ac_low) + (33'(product_bd_high) <<< 8) + 33'(product_bd_low);
-    sum_q <= (33'(product_bc_high) <<< 8) + 33'(product_bc_low) - (33'(product_ad_high) <<< 8) - 33'(product_ad_low);
+    sum_i <= reduce(term_i);
+    sum_q <= reduce(term_q);
   end
 
   // ---------------------------------------------------------------------------
@@ -126,14 +180,20 @@ module cmac (
     .gclk    (acc_clk)
   );
 
+  // The first term of a window starts from zero
+  logic [37:0]      base_i;
+  logic [37:0]      base_q;
+  logic [1:0][37:0] next_i;
+  logic [1:0][37:0] next_q;
+
+  assign base_i = sum_first ? 38'd0 : acc_i;
+  assign base_q = sum_first ? 38'd0 : acc_q;
+  assign next_i = compress(base_i, sum_i[0], sum_i[1]);
+  assign next_q = compress(base_q, sum_q[0], sum_q[1]);
+
   always_ff @(posedge acc_clk) begin
-    if (sum_first) begin
-      acc_i <= 38'(sum_i);
-      acc_q <= 38'(sum_q);
-    end else begin
-      acc_i <= acc_i + 38'(sum_i);
-      acc_q <= acc_q + 38'(sum_q);
-    end
+    acc_i <= next_i[0] + next_i[1];
+    acc_q <= next_q[0] + next_q[1];
   end
 
 endmodule
