@@ -91,7 +91,7 @@ final-tracker: $(TRACKER_RUN)/6_final.odb
 gds-tracker:   $(TRACKER_RUN)/6_final.gds
 
 $(TRACKER_RUN)/4_cts.odb: $(TRACKER_RUN)/3_place.odb \
-    $(call sums,flow/mset_tracker/clock.tcl flow/mset_tracker/skew.tcl flow/mset_tracker/sram_inputs.tcl flow/common/early_clock.tcl flow/common/repair_modes.tcl)
+    $(call sums,flow/mset_tracker/clock.tcl flow/mset_tracker/skew.tcl flow/mset_tracker/sram_inputs.tcl flow/common/clock_leaves.tcl flow/common/eco_procs.tcl flow/common/early_clock.tcl flow/common/repair_modes.tcl)
 	$(TRACKER_ORFS) do-4_1_cts do-4_cts
 
 $(TRACKER_RUN)/5_1_grt.odb: $(TRACKER_RUN)/4_cts.odb \

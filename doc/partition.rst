@@ -164,26 +164,34 @@ Correlator datapath
 Each ``cmac`` takes its operands from its own copy of the operand registers
 and has three register stages, each behind a clock gate of its own:
 
-1. Products. Each of the four real products (a c, b d, b c and a d of the
-   pre sample a + jb and the post sample c + jd) is formed as four
-   16 x 4 products on the nibbles of the post component, the top nibble
-   signed and the others unsigned: 16 products of 21 bits.
-2. Pair sums, in carry-save form. The in-phase sum (a c + b d) and the
-   quadrature sum (b c - a d) each reduce their eight shifted, sign-extended
-   products (the subtracted ones inverted, their four ones as one constant
-   term) in four levels of 3:2 compressors to a sum word and a carry word of
-   38 bits. Their total modulo 2^38 is the pair sum.
+1. Products, in carry-save form. Each of the four real products (a c, b d,
+   b c and a d of the pre sample a + jb and the post sample c + jd) is
+   formed as two 16 x 8 halves on the post component, the high byte signed
+   and the low byte unsigned. The signed operands enter in offset binary
+   (a = u - 2^15, a high byte h = v - 2^7), so that a h = u v - o u - 2^15 v
+   + 2^15 o with o = 2^7 for a high byte and 0 for a low one. The eight
+   rows of u v and the inverted rows of the negative terms are all
+   non-negative; five levels of 3:2 compressors reduce them to a sum word
+   and a carry word of 25 bits, whose total is a h + K, with K = 12,550,016
+   for a high byte and 8,355,840 for a low one. No carry-propagate adder
+   stands in this stage.
+2. Pair sums, in carry-save form. The in-phase sum (a c + b d) takes its
+   eight words and the constant -2 (2^8 K_high + K_low); the quadrature sum
+   (b c - a d) takes the four words of b c, the four words of a d inverted
+   and the constant 4. Four levels of 3:2 compressors reduce each to a sum
+   word and a carry word of 38 bits, whose total modulo 2^38 is the pair
+   sum.
 3. Accumulators. A 3:2 compressor joins the accumulator (zero on the first
    term of a window), the sum word and the carry word, and one 38-bit
    carry-propagate adder closes the stage.
 
 All arithmetic is exact modulo 2^38, as the accumulator's is, so the
-accumulated correlations are those of the products taken whole. The
-latency from the operand registers to the accumulator is three edges.
-Earlier revisions formed each product as two 16 x 8 halves with the
-carry-propagate adders in the product and pair-sum stages; they missed the
-period by 1.1 ns at the slow corner after routing (run record "Partition
-closure runs").
+accumulated correlations equal those of products taken whole. The latency
+from the operand registers to the accumulator is three edges. Earlier
+revisions formed each half with a Booth multiplier and its carry-propagate
+adder in the product stage and added the pair sums in full there; they
+missed the period by 1.1 ns at the slow corner after routing (run record
+"Partition closure runs").
 
 Line numbering
 --------------

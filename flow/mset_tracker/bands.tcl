@@ -363,6 +363,64 @@ proc correlator_create {} {
     [llength $members] $area [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
 }
 
+# Timing-driven global placement keeps the buffers of its repair, and those
+# join no group: on nets inside the correlators' fence they were placed
+# outside it (tracker-r24: the first correlator's product registers, which
+# place_at_drivers then took to the buffers on their D nets, stood as far
+# as x = 37 um, and the tree stage read -14.2 ns). Before the fence is
+# released, each buffer or inverter outside it that mostly joins fenced
+# cells goes to their centre, in passes, so that buffer trees follow.
+proc correlator_pull_buffers {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion correlators]
+  if {$region eq "NULL"} {
+    utl::error FLW 541 "no correlators region"
+  }
+  set inside [dict create]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      dict set inside [$inst getName] 1
+    }
+  }
+  set moved 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $inside $name] || [$inst getGroup] ne "NULL"} continue
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
+      set xs {}
+      set ys {}
+      set others 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst} continue
+          if {[dict exists $inside [$peer getName]]} {
+            lassign [$peer getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          } else {
+            incr others
+          }
+        }
+      }
+      if {[llength $xs] == 0 || [llength $xs] < $others} continue
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      dict set inside $name 1
+      incr count
+    }
+    incr moved $count
+    if {$count == 0} break
+  }
+  utl::info FLW 542 "$moved buffers outside the correlators' fence moved to the fenced cells they join"
+}
+
 proc correlator_release {} {
   set block [ord::get_db_block]
   set region [$block findRegion correlators]

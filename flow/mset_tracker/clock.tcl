@@ -60,6 +60,18 @@ if {$::env(CORRELATOR_SKEW)} {
   build_correlator_skew clk
 }
 
+# Register clock leaves driven from afar get a buffer at their registers
+# (clock_leaves.tcl)
+if {$::env(CLOCK_LEAF_REACH) > 0} {
+  source $::env(FLOW_COMMON)/clock_leaves.tcl
+  set far [far_clock_leaves $::env(CLOCK_LEAF_REACH)]
+  if {[llength $far]} {
+    split_clock_leaves $far
+    detailed_placement
+    global_connect
+  }
+}
+
 # Far-driven SRAM inputs get a buffer at the macro (sram_inputs.tcl)
 if {$::env(SRAM_INPUT_DISTANCE) > 0} {
   source $::env(PROJECT_ROOT)/flow/mset_tracker/sram_inputs.tcl

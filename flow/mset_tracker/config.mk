@@ -91,22 +91,20 @@ export SCAN_CHAINS           = 4
 export SCAN_PORT_BUFFER      = sg13g2_buf_2
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/mset_tracker/global_place_pre.tcl
 
-# The correlators' fence during global placement (bands.tcl)
-export CORRELATOR_FENCE = 1
+# The correlators' fence during global placement (bands.tcl), at most
+# CORRELATOR_HEIGHT (um) tall below the near row and as wide as its density
+# needs. With the carry-save products (242,796 um2 of cells) a fence 1,000 um
+# wide stood 405 um tall, and the lag step, quality and energy units around
+# it read -1.33 ns behind the tree after repair (tracker-r31); 322 um tall
+# and 1,257 um wide, +0.221 ns (tracker-r32).
+export CORRELATOR_FENCE  = 1
+export CORRELATOR_HEIGHT ?= 322
 # With the middle band fenced, the placer's congestion estimate counts the
 # far row's nets over the near row and inflated the cells by 80%, which
 # spread the multipliers and read -4.0 ns at placement against -1.1 ns
 # without it. Global routing then had no overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Timing-driven global placement weighs nets by a virtual repair and keeps
-# none of its buffers. Kept (the stock setting), the buffers that it put on
-# nets inside the correlators' fence belong to no group and were placed
-# outside it; with the nibble products 664 product registers of the first
-# correlator then followed their drivers (buf_8 inserted on their D nets)
-# as far as x = 37 um, and the tree stage read -14.2 ns (tracker-r24).
-# Placement repair buffers after the fences are released.
-export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/mset_tracker/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
@@ -150,6 +148,10 @@ export SKEW_SUM_LATE      ?= 0.15
 # SRAM inputs whose driver stands farther than this (um) get a buffer beside
 # the macro (sram_inputs.tcl); 0 leaves them as placed.
 export SRAM_INPUT_DISTANCE ?= 100
+
+# Register clock leaves whose driver stands farther than this (um) from the
+# registers get a buffer at their centre (clock_leaves.tcl); 0 leaves them.
+export CLOCK_LEAF_REACH ?= 200
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
 
 # -----------------------------------------------------------------------------

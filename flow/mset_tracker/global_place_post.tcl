@@ -12,6 +12,7 @@ foreach net $::operand_select_nets {
   $net setDoNotTouch 0
 }
 if {$::env(CORRELATOR_FENCE)} {
+  correlator_pull_buffers
   correlator_release
 }
 place_at_loads {u_window_ctrl.w_op_post* u_window_ctrl.w_op_pre*}
