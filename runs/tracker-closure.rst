@@ -191,47 +191,98 @@ some 0.3 ns of offset at the slow corner is all that needs no delay on
 paths that the long ones share. The stage stays off
 (``CORRELATOR_SKEW = 0``).
 
-8. Products in nibbles, pair sums in carry-save form
-====================================================
+8. Products and pair sums in carry-save form
+=============================================
 
-The product stage held a Booth encoder, its fanout tree (1.0 ns of
-``buf_1`` and ``buf_2`` at the slow corner), four partial-product rows, their
-compressors and a 24-bit carry-propagate adder: 24 gates, 8.2 ns on
-tracker-r19b's worst path. The cycle plan gives the multiplier two stages
+The product stage of tracker-r19b held a Booth encoder, its fanout tree
+(1.0 ns of ``buf_1`` and ``buf_2`` at the slow corner), the partial-product
+rows, their compressors and a 24-bit carry-propagate adder: 24 gates and
+8.2 ns on the worst path. The cycle plan gives the multiplier two stages
 (*Mayenne-SET tracker partition*, cycle budget), and the pair-sum and
 accumulate stages had 0.6 to 1.3 ns to spare. RTL change (``cmac``, reason:
 tracker-r19b's sign-off, setup -1.116 ns in the second correlator's
-products): each product is formed from four 16 x 4 products on the post
-operand's nibbles; the pair sums reduce their eight terms in four levels of
-3:2 compressors to a sum word and a carry word of 38 bits; the accumulator
-adds both through one more compressor and its carry-propagate adder. The
-latency and every result are unchanged: a random comparison of the new
-``cmac`` against the one of the RTL freeze (200,000 cycles with full-scale
-and extreme operands, first terms at random) found no difference, and the
-same comparison with the constant term changed from 4 to 3 differed in
-every cycle; the 12 bench runs pass on the new RTL, with line_cycles 8,737
-and window_cycles 138 as before.
+products), in two steps:
 
-The partition grew from 48,598 to 54,457 logic cells at synthesis (4,236 to
-4,648 flops), and the correlators' fence from 14,965 cells (193,410 um2) to
-20,824 cells (266,102 um2). Design area at the floorplan 1,405,714 um2,
-62% of the core (tracker-r16: 58%).
+* tracker-r24 to r30: each product from four 16 x 4 products (Booth, each
+  with its own 21-bit adder) and the pair sums in carry-save form. The
+  16 x 4 products still ended in a carry-propagate adder of some 15 gates,
+  and their worst path behind the tree read -0.96 ns on the estimate
+  (tracker-r29). Dropped.
+* From tracker-r31: the products in carry-save form as well. Each 16 x 8
+  half takes its operands in offset binary, so that every partial-product
+  row is non-negative; five levels of 3:2 compressors give a sum word and a
+  carry word of 25 bits, whose total is the product plus a constant. The
+  pair sums reduce eight such words and one constant in four levels of
+  compressors to two 38-bit words, and the accumulator adds both through
+  one more compressor and its carry-propagate adder (*Mayenne-SET tracker
+  partition*, correlator datapath).
 
-Timing-driven global placement stopped on RSZ-2008 on
-``operand_pre_high``'s output (as on tracker-r21), one of the three select
-lines that drive a mux input of every operand bit (64 to 96 loads over the
-fence, 2.7 ns to spare). ``global_place_pre.tcl`` keeps the three out of
-that repair (dont_touch), and ``global_place_post.tcl`` frees them for
-placement repair.
+The latency and every result are unchanged: a random comparison of each
+new ``cmac`` against the one of the RTL freeze (200,000 cycles of full-scale
+and extreme operands, first terms at random, Verilator) found no difference,
+and the same comparison with the quadrature constant changed from 4 to 3
+differed in every cycle. The 12 bench runs pass on the new RTL, with
+line_cycles 8,737 and window_cycles 138 as before. At synthesis the
+partition has 53,294 logic cells and 4,688 flops (tracker-r19b: 48,598 and
+4,236), and 1,380,301 um2 of design area at the floorplan, 61% of the core
+(58% before).
 
-tracker-r24 (the flow of tracker-r19b on the new RTL) read -14.156 ns behind
-the tree before repair and -8.808 ns after it. After global placement the
-first correlator's product registers stood between x = 37 and 893 um
-(tracker-r19b: 479 to 892 um, inside the fence): each had followed
-``place_at_drivers`` to the ``buf_8`` that timing-driven global placement's
-kept repair had put on its D net, and those buffers, in no group, had been
-placed outside the fence. ``GPL_KEEP_OVERFLOW = 0`` keeps that repair
-virtual: it weighs the nets and adds no cells, and placement repair
-buffers after the fences are released. The fence also stays inside the
-loop band (680 um tall here; the correlators took 444 um at 1,000 um) and
-widens where it would not.
+Placement runs on the new RTL, all from the same floorplan; the estimate
+behind the tree is the flow's own (FLW-0675), in functional mode at the
+slow corner:
+
+=========== ================================================ ============ ============
+Run         Change                                           Before       After
+                                                             repair (ns)  repair (ns)
+=========== ================================================ ============ ============
+tracker-r24 16 x 4 products, the flow of tracker-r19b         -14.156      -8.808
+tracker-r25 as r24, timing-driven placement's repair virtual   -6.210       -3.484
+tracker-r29 as r24, its buffers pulled into the fence          -2.394       -0.664
+tracker-r31 carry-save products, buffers pulled, fence         -2.386       -1.332
+            1,000 x 405 um
+tracker-r32 as r31, fence 1,257 x 322 um                       -1.183       +0.221
+tracker-r33 as r31, no correlators' fence                      -3.856       not run
+=========== ================================================ ============ ============
+
+* tracker-r24: timing-driven global placement keeps its repair's buffers,
+  which join no group: those on nets inside the correlators' fence were
+  placed outside it, and the product registers, which ``place_at_drivers``
+  takes to the driver of their D input, followed the ``buf_8`` on that net
+  (tracker-r24's first correlator's registers stood as far west as
+  x = 371 um, against 434 um at the fence's edge). ``correlator_pull_buffers``
+  (``bands.tcl``) now moves each buffer or inverter outside the fence that
+  mostly joins fenced cells to their centre before the fence is released
+  (3,037 on tracker-r29, 1,001 on tracker-r31).
+* tracker-r25 kept that repair virtual (``GPL_KEEP_OVERFLOW = 0``): no
+  buffer went outside, but placement repair then buffered every net after
+  the fences were released, and the whole partition read worse. Not kept.
+* Timing-driven global placement's repair stopped on RSZ-2008 on
+  ``operand_pre_high``'s output on tracker-r24 (as on tracker-r21), one of
+  the three select lines that drive a mux input of every operand bit (64 to
+  96 loads over the fence, 2.7 ns to spare). ``global_place_pre.tcl``
+  keeps the three out of that repair, and ``global_place_post.tcl`` frees
+  them for placement repair.
+* tracker-r31 to r32: with the carry-save products the correlators met
+  their paths, and the worst paths moved to the units around the fence
+  (quality's divider -1.59 ns, the lag step's CORDIC -1.22 ns, energies
+  -0.41 ns on tracker-r31, ``func_timing.sh``). The fence at 1,000 um wide
+  stood 405 um tall and pushed them against the core's edges (the quality
+  divider's registers at a median x of 134 um, against 323 um on
+  tracker-r19b); at most 322 um tall (``CORRELATOR_HEIGHT``) it widens
+  to 1,257 um instead, and the tree stage read +0.221 ns after repair.
+  Without the fence the correlators spread, and the stage read -3.856 ns
+  before repair.
+
+Behind the tree, tracker-r32 also put a buffer beside each SRAM input whose
+driver stood over 100 um away (``sram_inputs.tcl``: 329 nets on tracker-r31,
+the farthest driver 1,163 um away): the far row's write-port and BIST
+inputs, whose drivers stand below the near row, read up to 1.271 ns of slew
+on tracker-r19b against the macros' 0.595 ns, the routed wire running round
+the row. tracker-r34 (tracker-r32's placement) adds ``clock_leaves.tcl``:
+tracker-r19b's clock-pin slew misses sat on
+``clknet_3_2_0_u_bist_collar.macro_clk``, whose buffer stood at
+(1245.6, 680.4) um in the loop band while its four registers stood in the
+middle band, across the near row (250 ps at the slow corner routed, 28 ps on
+the estimate behind the tree). A register leaf whose driver stands over
+200 um from its registers' centre now gets a buffer of the tree's cell at
+that centre.

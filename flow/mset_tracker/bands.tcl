@@ -367,7 +367,8 @@ proc correlator_create {} {
 # join no group: on nets inside the correlators' fence they were placed
 # outside it (tracker-r24: the first correlator's product registers, which
 # place_at_drivers then took to the buffers on their D nets, stood as far
-# as x = 37 um, and the tree stage read -14.2 ns). Before the fence is
+# west as x = 371 um, outside the fence's edge at 434 um, and the tree
+# stage read -14.2 ns before repair). Before the fence is
 # released, each buffer or inverter outside it that mostly joins fenced
 # cells goes to their centre, in passes, so that buffer trees follow.
 proc correlator_pull_buffers {} {

@@ -14,6 +14,14 @@ include $(PROJECT_ROOT)/flow/common/settings.mk
 # -0.073 ns at the fast corner on 32 scan inputs.
 export HOLD_MARGIN = 0.1
 
+# Setup is repaired behind the tree to 0.8 ns on the estimate, and slew and
+# capacitance 30% inside their limits. tracker-r32 read +0.221 ns there and
+# -0.488 ns at sign-off, on operand and multiplier cells of drive 1 driving
+# 80 to 180 fF of routed wire, and sign-off found 5% more slew than the
+# 20% margin allowed on the scan enable's clock-gate pins.
+export SETUP_SLACK_MARGIN = 0.8
+export SLEW_MARGIN        = 30
+
 # No repair on the global route's parasitics (global_route.tcl). From the
 # same tree database tracker-r19 read -0.81 ns at global route before repair
 # and -3.53 ns after slew, capacitance and setup repair and the reroute of
