@@ -102,18 +102,25 @@ $(TRACKER_RUN)/5_1_grt.odb: $(TRACKER_RUN)/4_cts.odb \
 $(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb $(call sums,flow/common/release_clock_branch.tcl)
 	$(TRACKER_ORFS) do-5_2_route do-5_3_fillcell
 
-# Repair with extracted parasitics on the routed database, which the
-# finishing stages then take as the routed result (eco.tcl): the clock
-# leaves over the clock-pin slew target split, electrical, setup and hold
-# repair, and every net routed again from its guide. The typical corner is
-# loaded for the clock-pin slew limit. Routed again, the correlators' nets
-# took other paths than in the first routing and the partition read
-# -1.648 ns against tracker-r19b's -1.116 ns (run record "Repair on the
-# routed databases"), so the stage runs only with TRACKER_ECO=1 and the
-# routed database goes to finishing as it is.
-TRACKER_ECO ?= 0
+# Repair on the routed database, in the router's own session
+# (eco_post.tcl): the loaded routing is routed again from its guides (the
+# same guides, placement and thread count give the same wires), then up to
+# two rounds repair the clock leaves, slew, capacitance, setup and hold on
+# its extraction and route only the changed nets. tracker-r32 read -0.365 ns
+# on that extraction, +0.096 ns after the first round (run record
+# "Partition closure runs"). TRACKER_ECO=1 takes the older stage (eco.tcl),
+# which routes every net again; TRACKER_ECO=0 takes the routing as it is.
+TRACKER_ECO ?= post
 
-ifeq ($(TRACKER_ECO),1)
+ifeq ($(TRACKER_ECO),post)
+$(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb \
+    $(call sums,flow/mset_tracker/eco_post.tcl flow/common/eco_procs.tcl flow/common/extract_copy.tcl \
+      flow/common/repair_modes.tcl flow/common/release_clock_branch.tcl)
+	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco_post.tcl RUN_LOG_NAME_STEM=5_5_eco_post \
+	  CORNERS="slow fast typ" ECO_POST_INPUT=5_3_fillcell ECO_ROUNDS=2
+	cp $(TRACKER_RUN)/5_5_eco_post.odb $@
+	cp $(TRACKER_RUN)/5_5_eco_post.sdc $(TRACKER_RUN)/5_route.sdc
+else ifeq ($(TRACKER_ECO),1)
 $(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb \
     $(call sums,flow/mset_tracker/eco.tcl flow/common/repair_modes.tcl)
 	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \

@@ -302,3 +302,22 @@ proc strengthen_drivers {names} {
   }
   utl::info FLW 682 "[llength $names] pins over a limit: $sized drivers sized up, $buffered nets buffered"
 }
+
+# Extraction in a process of its own, on a copy of the database written for
+# it. extract_parasitics drops the router's patches from the database it
+# runs in (top-r12's first sign-off: 9,920 minimum-area markers), so a
+# session that routes again after reading its extraction extracts a copy
+# instead and reads the SPEF files back.
+proc extract_corners_apart {stem} {
+  set copy $::env(RESULTS_DIR)/${stem}_copy.odb
+  write_db $copy
+  set script $::env(FLOW_COMMON)/extract_copy.tcl
+  set log $::env(LOG_DIR)/${stem}_extract.log
+  if {[catch {exec env EXTRACT_DB=$copy EXTRACT_STEM=$stem openroad -no_init -exit $script >& $log} message]} {
+    utl::error FLW 693 "extraction of $copy failed: $message (see $log)"
+  }
+  file delete $copy
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
+}

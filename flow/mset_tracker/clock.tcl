@@ -87,14 +87,6 @@ read_sdc $::env(TRACKER_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The buffers at the SRAMs and the clock leaves leave their drivers' long
-# wires behind them; placement repair has not seen those nets as they now
-# are (tracker-r32: 3.06 ns of slew on a driver of the BIST capture gate,
-# 324.7 fF on a write-address register). Electrical repair runs once more.
-source $::env(FLOW_COMMON)/repair_modes.tcl
-repair_electrical
-estimate_parasitics -placement
-
 # The margin covers what placement parasitics still read short of the
 # routed extraction.
 source $::env(FLOW_COMMON)/repair_modes.tcl

@@ -9,18 +9,15 @@ export DESIGN_NICKNAME = mset_tracker
 
 include $(PROJECT_ROOT)/flow/common/settings.mk
 
+# The partition of record (tracker-r32 and its routed repair) ran at seven
+# threads beside another run; the count is pinned to it, so that the flow
+# gives the same database again.
+export NUM_CORES = 7
+
 # Hold is repaired to 0.1 ns behind the tree, and not at global route
 # (global_route.tcl). On tracker-r16, repaired to 0.03 ns, sign-off read
 # -0.073 ns at the fast corner on 32 scan inputs.
 export HOLD_MARGIN = 0.1
-
-# Setup is repaired behind the tree to 0.8 ns on the estimate, and slew and
-# capacitance 30% inside their limits. tracker-r32 read +0.221 ns there and
-# -0.488 ns at sign-off, on operand and multiplier cells of drive 1 driving
-# 80 to 180 fF of routed wire, and sign-off found 5% more slew than the
-# 20% margin allowed on the scan enable's clock-gate pins.
-export SETUP_SLACK_MARGIN = 0.8
-export SLEW_MARGIN        = 30
 
 # No repair on the global route's parasitics (global_route.tcl). From the
 # same tree database tracker-r19 read -0.81 ns at global route before repair
@@ -159,7 +156,12 @@ export SRAM_INPUT_DISTANCE ?= 100
 
 # Register clock leaves whose driver stands farther than this (um) from the
 # registers get a buffer at their centre (clock_leaves.tcl); 0 leaves them.
-export CLOCK_LEAF_REACH ?= 200
+# At 200 um, tracker-r34 (tracker-r32's placement) split 43 leaves and left
+# one clock pin over 150 ps at typical against tracker-r32's 11, and read
+# setup as tracker-r32 did; the partition of record, tracker-r32, was built
+# without it, and the routed repair splits the leaves that its extraction
+# finds over the target.
+export CLOCK_LEAF_REACH ?= 0
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/mset_tracker/clock.tcl
 
 # -----------------------------------------------------------------------------

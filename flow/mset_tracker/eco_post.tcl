@@ -18,7 +18,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # the timer crashed in seeding those delays (two runs of the top's stage).
 set none [open $::env(RESULTS_DIR)/5_4_eco_none.sdc w]
 close $none
-load_design 5_4_eco.odb 5_4_eco_none.sdc
+# The routed database: eco.tcl's result by default, or the flow's routed
+# database itself (ECO_POST_INPUT = 5_3_fillcell).
+set input [expr {[info exists ::env(ECO_POST_INPUT)] ? $::env(ECO_POST_INPUT) : "5_4_eco"}]
+load_design $input.odb 5_4_eco_none.sdc
 source $::env(FLOW_COMMON)/repair_modes.tcl
 source $::env(FLOW_COMMON)/eco_procs.tcl
 
@@ -43,40 +46,58 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_post_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_5_eco_post_maze.log -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args
 
-extract_corners 5_5_eco_post_before
+extract_corners_apart 5_5_eco_post_before
 report_state "routed again"
 
 # -----------------------------------------------------------------------------
 # Repair on the extraction, changed nets routed in this session
 # -----------------------------------------------------------------------------
 
-set before [net_pins $block]
-set locations [cell_locations]
+# Each round repairs on the extraction of the routing as it stands, and
+# routes the changed nets in this session; a net routed again can take
+# another path than before, so the next round reads the new extraction.
+# Rounds stop when the partition meets setup, slew and capacitance on the
+# extraction, or after ECO_ROUNDS.
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set before [net_pins $block]
+  set locations [cell_locations]
 
-global_route -start_incremental
-set over [report_clock_sinks "routed again" typ $::env(ECO_CLOCK_SLEW_TARGET)]
-utl::info FLW 664 "[split_clock_leaves $over] clock leaf nets split"
-strengthen_drivers [electrical_violators]
-repair_setup_held $::env(ECO_SETUP_MARGIN)
-repair_hold_free $::env(ECO_HOLD_MARGIN)
+  global_route -start_incremental
+  set over [report_clock_sinks "round $round" typ $::env(ECO_CLOCK_SLEW_TARGET)]
+  utl::info FLW 664 "[split_clock_leaves $over] clock leaf nets split"
+  strengthen_drivers [electrical_violators]
+  repair_setup_held $::env(ECO_SETUP_MARGIN)
+  repair_hold_free $::env(ECO_HOLD_MARGIN)
 
-legalise_changed $locations
-check_placement -verbose
-global_connect
+  legalise_changed $locations
+  check_placement -verbose
+  global_connect
 
-set after [net_pins $block]
-set changed 0
-dict for {name entries} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set after [net_pins $block]
+  set changed 0
+  dict for {name entries} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
   }
-  incr changed
+  utl::info FLW 690 "round $round: $changed nets changed, routed again in this session"
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+
+  extract_corners_apart 5_5_eco_post_round$round
+  report_state "after round $round"
+  scan_controls_held 1
+  set setup [sta::worst_slack_cmd max]
+  scan_controls_held 0
+  if {$setup >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    break
+  }
 }
-utl::info FLW 690 "$changed nets changed, routed again in this session"
-global_route -end_incremental -allow_congestion
-detailed_route {*}$route_args
+
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -allow_congestion

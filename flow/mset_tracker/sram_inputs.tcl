@@ -68,17 +68,7 @@ proc buffer_sram_inputs {distance master} {
       set drv_x [expr {([$cell xMin] + [$cell xMax]) / 2.0 / $dbu}]
       set drv_y [expr {([$cell yMin] + [$cell yMax]) / 2.0 / $dbu}]
       set reach [expr {abs($pin_x - $drv_x) + abs($pin_y - $drv_y)}]
-      # A net that also runs on to other loads is buffered at every macro
-      # too: tracker-r32's near-row macro u_post_lo read 1.07 ns of slew on
-      # A_ADDR[3] from a driver beside it, whose net ran on to the far row.
-      set shared 0
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal] && [$other getInst] ne $inst} {
-          set shared 1
-          break
-        }
-      }
-      if {$reach <= $distance && !$shared} continue
+      if {$reach <= $distance} continue
       set farthest [expr {max($farthest, $reach)}]
 
       # Outside the halo, on the side of the macro where its pins are
@@ -100,6 +90,6 @@ proc buffer_sram_inputs {distance master} {
   }
   global_connect
   detailed_placement
-  utl::info FLW 620 [format "%d SRAM input nets buffered at the macro (drivers over %.0f um away or nets with other loads, farthest driver %.0f um)" \
+  utl::info FLW 620 [format "%d SRAM input nets buffered at the macro (drivers over %.0f um away, farthest %.0f um)" \
     $added $distance $farthest]
 }
