@@ -215,12 +215,26 @@ module cmac (
     .gclk    (sum_clk)
   );
 
-  logic [1:0][37:0] sum_i;
-  logic [1:0][37:0] sum_q;
+  logic [1:0][37:0] pair_i;
+  logic [1:0][37:0] pair_q;
+
+  assign pair_i = reduce(term_i);
+  assign pair_q = reduce(term_q);
+
+  // Bits 35 to 37 of each sum word are 1 for any terms: the constant term's
+  // ones reach them, and no compressor below bit 35 carries into them.
+  // Only bits 0 to 34 of the sum words are registered, and the carry words
+  // whole.
+  logic [34:0] sum_i;
+  logic [34:0] sum_q;
+  logic [37:0] carry_i;
+  logic [37:0] carry_q;
 
   always_ff @(posedge sum_clk) begin
-    sum_i <= reduce(term_i);
-    sum_q <= reduce(term_q);
+    sum_i   <= pair_i[0][34:0];
+    sum_q   <= pair_q[0][34:0];
+    carry_i <= pair_i[1];
+    carry_q <= pair_q[1];
   end
 
   // ---------------------------------------------------------------------------
@@ -244,8 +258,8 @@ module cmac (
 
   assign base_i = sum_first ? 38'd0 : acc_i;
   assign base_q = sum_first ? 38'd0 : acc_q;
-  assign next_i = compress(base_i, sum_i[0], sum_i[1]);
-  assign next_q = compress(base_q, sum_q[0], sum_q[1]);
+  assign next_i = compress(base_i, {3'b111, sum_i}, carry_i);
+  assign next_q = compress(base_q, {3'b111, sum_q}, carry_q);
 
   always_ff @(posedge acc_clk) begin
     acc_i <= next_i[0] + next_i[1];
