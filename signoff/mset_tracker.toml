@@ -73,20 +73,6 @@ stage  = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
 
 # ----------------------------------------------------------------------------
-# Registers that synthesis takes out
-# ----------------------------------------------------------------------------
-
-# The correlators' pair sums are registered as a sum word and a carry word of
-# 38 bits. Some of their bits are constant (the carry words' lowest bits) or
-# equal to others (the top bits), and synthesis takes those registers out:
-# tracker-r32e's netlist keeps bits 0 to 34 of each sum word and bits 3 to 35
-# of each carry word. The accumulators that they feed are then compared over
-# random runs, as for moved registers.
-[[retimed]]
-registers = ["g_cmac*.u_cmac.sum_i*", "g_cmac*.u_cmac.sum_q*"]
-reason    = "synthesis removes the constant and equal bits of the carry-save pair-sum registers"
-
-# ----------------------------------------------------------------------------
 # Unread inputs
 # ----------------------------------------------------------------------------
 
