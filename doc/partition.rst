@@ -180,7 +180,8 @@ and has three register stages, each behind a clock gate of its own:
    (b c - a d) takes the four words of b c, the four words of a d inverted
    and the constant 4. Four levels of 3:2 compressors reduce each to a sum
    word and a carry word of 38 bits, whose total modulo 2^38 is the pair
-   sum.
+   sum. Bits 35 to 37 of each sum word are 1 for any terms, so only bits 0
+   to 34 are registered.
 3. Accumulators. A 3:2 compressor joins the accumulator (zero on the first
    term of a window), the sum word and the carry word, and one 38-bit
    carry-propagate adder closes the stage.

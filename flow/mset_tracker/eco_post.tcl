@@ -33,6 +33,7 @@ read_sdc $::env(TRACKER_SDC)
 set_propagated_clock [all_clocks]
 
 remove_fillers
+set ::eco_session 1
 source $::env(PROJECT_ROOT)/flow/mset_tracker/route.tcl
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -57,7 +58,8 @@ report_state "routed again"
 # routes the changed nets in this session; a net routed again can take
 # another path than before, so the next round reads the new extraction.
 # Rounds stop when the partition meets setup, slew and capacitance on the
-# extraction, or after ECO_ROUNDS.
+# extraction, or after ECO_ROUNDS. The antenna rounds after the loop then
+# find nothing to do, or repair what the last round left.
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 for {set round 1} {$round <= $max_rounds} {incr round} {
   set before [net_pins $block]
@@ -87,6 +89,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   utl::info FLW 690 "round $round: $changed nets changed, routed again in this session"
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
+
+  # Diodes go in within the round, so that its extraction counts their
+  # load: on tracker-r32e they went in after the last round, and sign-off
+  # found 2 capacitance and 4 slew pins over that the rounds had cleared.
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < 3} {
+    repair_antennas -allow_congestion
+    detailed_route {*}$route_args
+    incr antenna_rounds
+  }
 
   extract_corners_apart 5_5_eco_post_round$round
   report_state "after round $round"
