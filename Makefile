@@ -117,7 +117,7 @@ $(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb \
     $(call sums,flow/mset_tracker/eco_post.tcl flow/common/eco_procs.tcl flow/common/extract_copy.tcl \
       flow/common/repair_modes.tcl flow/common/release_clock_branch.tcl)
 	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco_post.tcl RUN_LOG_NAME_STEM=5_5_eco_post \
-	  CORNERS="slow fast typ" ECO_POST_INPUT=5_3_fillcell ECO_ROUNDS=2
+	  CORNERS="slow fast typ" ECO_POST_INPUT=5_3_fillcell ECO_ROUNDS=3
 	cp $(TRACKER_RUN)/5_5_eco_post.odb $@
 	cp $(TRACKER_RUN)/5_5_eco_post.sdc $(TRACKER_RUN)/5_route.sdc
 else ifeq ($(TRACKER_ECO),1)

@@ -69,6 +69,16 @@ tracker-r20-7             tracker   ECO      -1.648    -9.02    +0.017    n/a   
 tracker-r20-8             tracker   ECO      -1.882    -11.88   +0.025    n/a   0 router    repair in the router's session
 top-r12                   top       GDS      +0.009    0        +0.0085   n/a   pass        routed repair, sign-off OPEN
 tracker-r22               tracker   routed   -1.252    -5.68    -0.031    0     0 router    1.0 ns setup margin behind tree
+tracker-r23               tracker   tree     -1.262    -12.49   +0.093    n/a   not run     clock offsets at the gates
+tracker-r24               tracker   tree     -8.808    -458.0   +0.099    n/a   not run     16 x 4 products, buffers out
+tracker-r25               tracker   tree     -3.484    -188.4   +0.100    n/a   not run     virtual placement repair
+tracker-r29               tracker   tree     -0.664    -7.60    +0.093    n/a   not run     16 x 4, buffers pulled in
+tracker-r31               tracker   tree     -1.332    -17.96   +0.099    n/a   not run     carry-save, fence 1,000 x 405
+tracker-r32               tracker   routed   -0.488    -1.92    +0.021    0     0 router    carry-save, fence 1,257 x 322
+tracker-r33               tracker   tree     -3.856    -68.81   n/a       n/a   not run     no correlators' fence
+tracker-r34               tracker   routed   n/a       n/a      n/a       0     0 router    r32 placement, clock leaves
+tracker-r35               tracker   grt      -0.233    -0.60    -0.013    0     0 router    margins 0.8 ns and 30%
+tracker-r32e              tracker   ECO      +0.122    0        +0.061    n/a   0 router    repair in the router's session
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -87,7 +97,11 @@ From tracker-r13 and top-r8 on, WNS, TNS and hold are the flow's own
 figures behind the tree on placement parasitics, except for tracker-r17 to
 r19, which give the estimate after the global-route repair, and for the
 runs marked sign-off, which give sign-off's figures at the slow corner (hold:
-the worst of every corner).
+the worst of every corner). tracker-r23 to r31 and r33 give the flow's figure
+after repair behind the tree (tracker-r33 before it, as it was stopped
+there), tracker-r35 the figure after global route; tracker-r32 and r32e give
+sign-off's figures on their routed databases (``--only slack,electrical,clocks``
+on tracker-r32; tracker-r32e's full run in ``runs/signoff.csv``).
 
 Records
 =======

@@ -286,3 +286,98 @@ middle band, across the near row (250 ps at the slow corner routed, 28 ps on
 the estimate behind the tree). A register leaf whose driver stands over
 200 um from its registers' centre now gets a buffer of the tree's cell at
 that centre.
+
+9. Repair on the routed partition, in the router's own session
+==============================================================
+
+tracker-r32 was routed without violations (global route: no overflow,
+setup -0.025 ns on its parasitics). A sign-off run of its routed database
+(``--only slack,electrical,clocks``) read setup -0.488 ns at the slow corner
+in func and mbist (9 of 9,959 endpoints, 1.917 ns in all), hold +0.021 ns,
+slew over the limits on 54 pins at the slow corner (3.06 ns on the BIST
+capture gate's enable against 2.507 ns) and 13 at typical (u_post_lo's
+A_ADDR[3], 0.625 ns against 0.476 ns), capacitance over 300 fF on 5 pins,
+and clock-pin slew to 230.0 ps at typical on 11 pins. The worst path ran
+from ``w_op_pre[39]`` through 10 cells into ``product_ac_high[36]``: the
+placement estimate on the same database read 1.10 ns to spare on it, and
+the extraction -0.64 ns; its nets carried 1.2 to 2.2 times the estimate's
+wire capacitance (the operand register 69 -> 111 fF, an ``xnor2_1``
+58 -> 127 fF on a 2-pin net of 261 um), on cells of drive 1. tracker-r35
+(setup margin 0.8 ns and slew margin 30% behind the tree, every shared SRAM
+input net buffered at each macro, electrical repair behind the tree, from
+global placement) read +0.224 ns behind the tree but -0.233 ns at global
+route and about 0.3 ns worse than tracker-r32 after routing; those settings
+were not kept.
+
+``eco_post.tcl`` (``TRACKER_ECO = post``, now the default) takes the routed
+database (``ECO_POST_INPUT = 5_3_fillcell``), routes it again from its
+guides in its own session, then repairs on its extraction and routes only
+the changed nets in that session, where the router keeps the other wires.
+Two changes made it usable:
+
+* Each extraction runs in a process of its own on a copy of the database
+  (``extract_corners_apart``, ``flow/common/extract_copy.tcl``):
+  ``extract_parasitics`` drops the router's patches from the database that
+  it runs in, and the stage routes again after reading it.
+* Up to ``ECO_ROUNDS`` rounds (2 in the flow), each on the extraction of
+  the routing as it stands, since a net routed again can take another path.
+
+tracker-r32e is tracker-r32's routed database through that stage (seven
+threads, as tracker-r32 was routed); figures are the stage's own
+extraction (the kit's rules, capacitance x1.12 at the slow corner):
+
+=======================  ==========  ========  ==========  ===========  =================
+State                    Setup (ns)  Hold (ns) Slew pins   Cap pins     Changed nets
+=======================  ==========  ========  ==========  ===========  =================
+routed again             -0.365      +0.020    52          9            n/a
+after round 1            +0.096      +0.042    4           2            107
+after round 2            +0.105      +0.057    0           1            17
+after antenna repair     +0.122      +0.057    4           2            30 diodes
+=======================  ==========  ========  ==========  ===========  =================
+
+Round 1 split 4 clock leaves (13 clock pins over 135 ps at typical),
+sized 23 drivers up and buffered 9 nets for slew and capacitance (among
+them the line writer's write-address registers and the BIST capture
+gate's enable driver), sized 7 cells for setup and put 9 hold buffers in;
+28 cells moved in legalisation, the farthest 85 um. Round 2 split 1 leaf,
+sized 2 drivers, buffered 2 nets, sized 1 cell and put 2 hold buffers in.
+The antenna check then found 25 nets; 30 diodes and the router's passes
+cleared them. No clock pin was left over 135 ps at typical.
+
+tracker-r32e's full sign-off run (``--record``) read SIGNOFF FAIL: 27
+checks passed, DRC (3 of 3), LVS, antenna, routing, slack (setup +0.122 ns,
+hold +0.061 ns), clocks (114.6 ps of clock-pin slew at typical), IR drop
+(0.085% VDD, 0.089% VSS), power (79.85 mW), gate-level simulation, mutants
+(90% and 100%) and coverage among them. Open: electrical, the 4 slew and
+2 capacitance pins above, which the antenna diodes after the last round had
+loaded. Failed: ``rtl``: the next states of ``acc_i`` and ``acc_q`` bits 35
+to 37 of both correlators differed from the RTL. Bits 35 to 37 of each pair
+sum's sum word are 1 for any terms, synthesis had taken those registers out
+(the netlist kept bits 0 to 34 of each sum word and bits 3 to 35 of each
+carry word), and the RTL's registers, with no counterpart, started from 0
+in the comparison; the carry words' constant-0 bits matched that start. The
+RTL now registers bits 0 to 34 of the sum words only and joins the three
+ones in the accumulator stage (random comparison against the RTL of the
+freeze as above: no difference; 12 bench runs pass). A ``[[retimed]]``
+entry for the pair-sum registers, tried first, left the same 12 registers
+differing and was taken out again.
+
+tracker-r32f repeated tracker-r32e's repair with the antenna repair inside
+each round (``eco_post.tcl`` as it stands, three rounds): after the third
+round its extraction read setup +0.111 ns, hold +0.057 ns, no slew or
+capacitance pin over; antennas clear.
+
+A look at the top (top-r12's routed database read back onto tracker-r32e's
+abstract; ``--only`` slack, electrical, clocks, LVS, IR, power, antenna,
+routing, levels) read setup +0.009 ns and hold +0.0085 ns as before, but 84
+shorts and spacing violations between top nets and the partitions'
+obstructions, and an LVS fault at a partition's edge: tracker-r32e had routed
+12 nets down its west and east die margins (x = 3.3 to 7.2 um and
+1,858.6 um), and its abstract, which blocks the bounding box of all its
+shapes, grew 6.2 um to the west and 0.6 um to the east over tracker-r19b's.
+``route.tcl`` now blocks Metal2 to Metal5 in the west, east and north die
+margins up to the core's edges; the south margin holds the pins.
+
+tracker-r36 is the flow of record on the final RTL (from the floorplan, seven
+threads); tracker-r37 is tracker-r36 from its tree database with the die
+margins blocked. Both go through the routed repair (three rounds).

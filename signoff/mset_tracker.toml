@@ -5,10 +5,14 @@
 include = "signoff/mset_tracker.limits.toml"
 design  = "designs/mset_tracker.json"
 
+# The flow's work folder; -D work=... signs off another build of the partition
+[vars]
+work = "build/mset_tracker"
+
 [files]
-synth = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/1_2_yosys.v"
-odb   = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/6_final.odb"
-gds   = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/mset_tracker/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/mset_tracker/base/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/mset_tracker/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
