@@ -15,9 +15,14 @@ and registers are specified in *Mayenne-SET interface*, and the floorplan in
 *Mayenne-SET specification*.
 
 Every figure below names the run that it comes from. Runs are named as in
-the run log (tracker-r19b is the partition and top-r12 the top of the
-final databases; figures from earlier runs name them). A figure marked *plan* is a planned value that no run has
-measured.
+the run log (tracker-r19b is the partition and top-r12 the top of the last
+databases built together; figures from earlier runs name them). A figure
+marked *plan* is a planned value that no run has measured. The partition's
+correlators have changed since (carry-save products and pair sums,
+*Mayenne-SET tracker partition*, correlator datapath): its pins, outline
+and supply pins are unchanged, its scan chains hold 1,172 flops each
+(tracker-r32e) instead of 1,059, and the top has not yet been read back onto
+the changed partition.
 
 Line order of the frame DMA
 ===========================

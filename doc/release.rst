@@ -22,57 +22,57 @@ and every figure must equal the one recorded by the level's last run with
 ================== ============================ ============================ =================================
 Level              Recorded run (``--record``)  Release run (``--release``)  Verdict
 ================== ============================ ============================ =================================
-``mset_tracker``   tracker-r19b: OPEN on slack, tracker-r19b: 27 checks      FAIL on slack, clocks, electrical
-                   clocks, electrical           pass, 18 of 18 figures
-                                                equal the record
-``mset_top``       top-r12: OPEN on antenna,    not run                      not released
+``mset_tracker``   tracker-r32e: FAIL on rtl,   not run                      not released
+                   OPEN on electrical; 27
+                   checks pass
+``mset_top``       top-r12 (tracker-r19b        not run                      not released
+                   inside): OPEN on antenna,
                    electrical, levels; 27
                    checks pass
 ================== ============================ ============================ =================================
 
-The partition's release run read the same figures as its recorded run and
-failed on the three items that its recorded run had left open (pending).
-The top's release run was not run: it repeats the top's DRC, about 3.3
-hours, after a recorded run of the same length, and the top cannot pass
-while its partition's run does not (check ``levels``).
+tracker-r19b's release run (FAIL on slack, clocks and electrical, 18 of 18
+figures equal to its record) stands for the earlier partition. The
+partition's RTL has changed since (the correlators in carry-save form), and
+neither level of the changed design has had a release run.
 
 Hand-off
 ========
 
 The hand-off views of tracker-r19b and top-r12 (``make handoff``) were
-built from the final databases and read back by the tools that consume
-them: 21 of 21 checks pass. Their manifest is in ``doc/handoff/``, and the
-IR maps at 1.25 times the virus power in ``doc/images/ir/``.
+built from those databases and read back by the tools that consume them:
+21 of 21 checks pass. Their manifest is in ``doc/handoff/``, and the IR maps
+at 1.25 times the virus power in ``doc/images/ir/``. They have not been
+built for the changed partition.
 
 Open items
 ==========
 
-Each item below had three or more well-founded attempts; the best figure
-and what limits it are given, and ``signoff/pending`` lists it with the
-same figure.
+Partition RTL against netlist (tracker-r32e)
+   12 accumulator register bits' next states differed from the RTL: three
+   bits of each pair sum's sum word are 1 for any terms, synthesis took
+   those registers out, and the comparison started the RTL's registers
+   from 0. The RTL now leaves those bits out of its registers; the
+   partition of that RTL (tracker-r37) is being built.
 
-Partition setup, slow corner, func and mbist
-   -1.116 ns on 12 of 9,081 endpoints (TNS -5.41 ns), from the operand
-   registers into the second correlator's products (tracker-r19b). Repair
-   on the routed database, with every net routed again, with the changed
-   nets' routing reserve lowered, and in the router's own session, left it
-   at -2.710, -1.648 and -1.882 ns (run record "Repair on the routed
-   databases"): any net of the correlators routed again takes a longer
-   path through their crowded gcells. It needs room in the correlators (a
-   lower fence density or a wider band) and a new placement and routing.
+Partition slew and capacitance (tracker-r32e)
+   4 SRAM input pins over their slew limit (``u_post_lo``
+   ``A_BIST_DIN[6]``, 0.608 ns against 0.595 ns) and 2 pins over 300 fF
+   (308.8 fF). The antenna diodes of the routed repair went in after its
+   last round and loaded them; with antenna repair inside each round
+   (tracker-r32f) the repair's extraction read none over.
 
-Partition slew and capacitance
-   151 SRAM input pins over their slew limit at the slow corner (worst
-   ``u_pre_lo`` ``A_ADDR[2]`` 1.271 ns against 0.595 ns), 5 pins over
-   300 fF (tracker-r19b). The routed repair sized their drivers up and
-   cleared them in its own extraction, but routing the changed nets again
-   cost setup, as above.
+Partition utilization
+   67.6% placed (tracker-r32e), over the project's own ceiling of 66%; the
+   carry-save correlators added 78,000 um2 of cells and the outline is
+   locked. The partition routes without violations at that density.
 
-Partition clock-pin slew
-   204.8 ps at typical against 150 ps on 8 of 4,236 pins of the BIST
-   collar's gated clocks (tracker-r19b). Moving each such leaf's registers
-   to a buffer at their centre cleared them in the routed repair (no pin
-   over 135 ps), within the same repair that cost setup.
+The top on the changed partition
+   top-r12's routing read onto tracker-r32e's abstract met setup and hold as
+   before, but gave 84 shorts and spacing violations and one LVS fault at
+   the partitions' edges: 12 partition nets in the die margins had grown
+   the abstract. The partition's margins are now blocked for routing; the
+   top is to be read back onto the new partition's abstract and signed off.
 
 Top antennas
    26 nets over the antenna ratio on top-r12 (top-r11: 46, top-r7: 211),
@@ -91,17 +91,15 @@ Levels
    The top's ``levels`` check needs the partition's run to pass.
 
 Flat timing across the hierarchy
-   top-r12 with tracker-r19b: setup -1.117 ns at the slow corner, the
-   partition's own product paths (above); hold -0.010 ns at the fast corner
-   on one endpoint, a partition's ``strain_valid`` into the strain buffer.
-   The port budgets now refer to the top's own registers, as at the top's
-   sign-off, which removed the earlier -0.351 ns on ``s_iq_tdata``.
+   Measured on top-r12 with tracker-r19b only: setup -1.117 ns at the slow
+   corner (that partition's product paths), hold -0.010 ns at the fast
+   corner on one endpoint, a partition's ``strain_valid`` into the strain
+   buffer. Not measured with the changed partition.
 
 Next step
 =========
 
-The partition's product paths pass every estimate before routing and miss
-after it. Repair behind the tree with a setup margin that covers the
-routed detours through the correlators (now 0.3 ns), or a placement with room in the correlators, followed by a
-new routing and sign-off of the partition and of the top, is the next
-closure run.
+Sign off the partition of the final RTL and flow; read the top back onto
+its abstract, repair the top's antennas and its one SRAM output in the
+top's routed repair with rounds (as the partition's now runs), and sign off
+both levels, then run the release runs.
