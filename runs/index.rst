@@ -79,6 +79,9 @@ tracker-r33               tracker   tree     -3.856    -68.81   n/a       n/a   
 tracker-r34               tracker   routed   n/a       n/a      n/a       0     0 router    r32 placement, clock leaves
 tracker-r35               tracker   grt      -0.233    -0.60    -0.013    0     0 router    margins 0.8 ns and 30%
 tracker-r32e              tracker   ECO      +0.122    0        +0.061    n/a   0 router    repair in the router's session
+tracker-r32f              tracker   ECO      +0.111    0        +0.057    n/a   0 router    antenna repair inside rounds
+tracker-r36               tracker   routed   -0.270    -4.64    -0.054    0     0 router    final RTL, stopped (margins)
+tracker-r37               tracker   routed   -1.110    -4.20    +0.051    0     0 router    margins blocked, repair running
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -101,7 +104,9 @@ the worst of every corner). tracker-r23 to r31 and r33 give the flow's figure
 after repair behind the tree (tracker-r33 before it, as it was stopped
 there), tracker-r35 the figure after global route; tracker-r32 and r32e give
 sign-off's figures on their routed databases (``--only slack,electrical,clocks``
-on tracker-r32; tracker-r32e's full run in ``runs/signoff.csv``).
+on tracker-r32; tracker-r32e's full run in ``runs/signoff.csv``); tracker-r32f
+gives its routed repair's own extraction, tracker-r36 its global route, and
+tracker-r37 the routed repair's extraction of its routing before repair.
 
 Records
 =======

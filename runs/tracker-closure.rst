@@ -381,3 +381,12 @@ margins up to the core's edges; the south margin holds the pins.
 tracker-r36 is the flow of record on the final RTL (from the floorplan, seven
 threads); tracker-r37 is tracker-r36 from its tree database with the die
 margins blocked. Both go through the routed repair (three rounds).
+
+tracker-r36 was stopped after detailed routing (0 violations; global route
+-0.270 ns), since its routing did not have the die margins blocked.
+tracker-r37's detailed routing ended with 0 violations after three antenna
+rounds of the stock stage (210, then 4 antenna nets). The routed repair,
+routing it again in its own session, read setup -1.110 ns (TNS -4.20 ns),
+hold +0.051 ns, 68 slew and 12 capacitance pins on its extraction, and
+round 1 changed 135 nets; the run had not finished when this record was
+written.

@@ -22,9 +22,10 @@ in every mode and corner, clock-pin slew, DRC, LVS, antennas and IR drop,
 and read FAIL on `rtl` (three constant-one pair-sum register bits that
 synthesis took out, since left out of the RTL) and OPEN on 4 slew and
 2 capacitance pins (since cleared in the routed repair's own extraction,
-tracker-r32f). The partition of the final RTL and flow is being built and
-signed off as tracker-r36 and tracker-r37 (`runs/tracker-closure.rst`,
-sections 8 and 9). The top's last full sign-off is top-r12's, with the
+tracker-r32f). The partition of the final RTL and flow, tracker-r37, was
+routed without violations; its routed repair read -1.110 ns on its own
+extraction before its first round and had not finished at this commit
+(`runs/tracker-closure.rst`, sections 8 and 9). The top's last full sign-off is top-r12's, with the
 earlier partition tracker-r19b inside: OPEN with 27 checks passed, DRC and
 LVS among them, setup +0.009 ns and hold +0.0085 ns, open on 26 antenna
 nets, one SRAM output 1.8 fF over its load limit and the partition's
@@ -84,8 +85,9 @@ rounds.
 
 Open, each with its figure in `signoff/pending` and in `doc/release.rst`:
 
-- The partition of the final RTL and flow (tracker-r36, tracker-r37): its
-  full sign-off.
+- The partition of the final RTL and flow (tracker-r37): its routed repair
+  and its full sign-off. tracker-r32e's records stand for the partition
+  until then.
 - The top on the new partition: read back onto its abstract, and signed
   off. Read onto tracker-r32e's abstract, top-r12's routing met setup and
   hold as before, but 12 partition nets in the die margins grew the
