@@ -57,8 +57,8 @@ report_state "routed again"
 # Each round repairs on the extraction of the routing as it stands, and
 # routes the changed nets in this session; a net routed again can take
 # another path than before, so the next round reads the new extraction.
-# Rounds stop when the partition meets setup, slew and capacitance on the
-# extraction, or after ECO_ROUNDS. The antenna rounds after the loop then
+# Rounds stop when the partition meets setup, hold, slew and capacitance on
+# the extraction, or after ECO_ROUNDS. The antenna rounds after the loop then
 # find nothing to do, or repair what the last round left.
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 for {set round 1} {$round <= $max_rounds} {incr round} {
@@ -102,10 +102,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   extract_corners_apart 5_5_eco_post_round$round
   report_state "after round $round"
+  # Hold counts too, with the scan controls free as hold repair reads it:
+  # tracker-r37's first round ended at +0.232 ns of setup and -0.017 ns of
+  # hold, and a loop that looked at setup alone stopped there.
   scan_controls_held 1
   set setup [sta::worst_slack_cmd max]
   scan_controls_held 0
-  if {$setup >= 0 && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+  set hold [sta::worst_slack_cmd min]
+  if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0
+      && [sta::max_capacitance_violation_count] == 0} {
     break
   }
 }
