@@ -53,8 +53,9 @@ Partition RTL against netlist (tracker-r32e)
    bits of each pair sum's sum word are 1 for any terms, synthesis took
    those registers out, and the comparison started the RTL's registers
    from 0. The RTL now leaves those bits out of its registers; the
-   partition of that RTL, tracker-r37, was routed, and its routed repair
-   had not finished when this chapter was written.
+   partition of that RTL, tracker-r37, was routed and repaired (+0.232 ns
+   of setup, -0.017 ns of hold on the repair's extraction), and has not been
+   finished or signed off.
 
 Partition slew and capacitance (tracker-r32e)
    4 SRAM input pins over their slew limit (``u_post_lo``

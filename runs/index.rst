@@ -81,7 +81,7 @@ tracker-r35               tracker   grt      -0.233    -0.60    -0.013    0     
 tracker-r32e              tracker   ECO      +0.122    0        +0.061    n/a   0 router    repair in the router's session
 tracker-r32f              tracker   ECO      +0.111    0        +0.057    n/a   0 router    antenna repair inside rounds
 tracker-r36               tracker   routed   -0.270    -4.64    -0.054    0     0 router    final RTL, stopped (margins)
-tracker-r37               tracker   routed   -1.110    -4.20    +0.051    0     0 router    margins blocked, repair running
+tracker-r37               tracker   ECO      +0.232    0        -0.017    n/a   0 router    margins blocked, not finished
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -106,7 +106,8 @@ there), tracker-r35 the figure after global route; tracker-r32 and r32e give
 sign-off's figures on their routed databases (``--only slack,electrical,clocks``
 on tracker-r32; tracker-r32e's full run in ``runs/signoff.csv``); tracker-r32f
 gives its routed repair's own extraction, tracker-r36 its global route, and
-tracker-r37 the routed repair's extraction of its routing before repair.
+tracker-r37 the routed repair's extraction after it (hold with the scan
+controls free).
 
 Records
 =======

@@ -387,6 +387,11 @@ tracker-r36 was stopped after detailed routing (0 violations; global route
 tracker-r37's detailed routing ended with 0 violations after three antenna
 rounds of the stock stage (210, then 4 antenna nets). The routed repair,
 routing it again in its own session, read setup -1.110 ns (TNS -4.20 ns),
-hold +0.051 ns, 68 slew and 12 capacitance pins on its extraction, and
-round 1 changed 135 nets; the run had not finished when this record was
-written.
+hold +0.051 ns, 68 slew and 12 capacitance pins on its extraction. Round 1
+changed 135 nets; after it and its antenna rounds the extraction read setup
++0.232 ns, hold -0.017 ns with the scan controls free, no slew or
+capacitance pin over, and one clock pin over the stage's 135 ps target at
+typical. The loop then stopped, since it looked at setup, slew and
+capacitance only (now hold too), and one antenna net was left after three
+antenna rounds. Its finishing and sign-off had not been run when this
+record was written.

@@ -23,9 +23,10 @@ and read FAIL on `rtl` (three constant-one pair-sum register bits that
 synthesis took out, since left out of the RTL) and OPEN on 4 slew and
 2 capacitance pins (since cleared in the routed repair's own extraction,
 tracker-r32f). The partition of the final RTL and flow, tracker-r37, was
-routed without violations; its routed repair read -1.110 ns on its own
-extraction before its first round and had not finished at this commit
-(`runs/tracker-closure.rst`, sections 8 and 9). The top's last full sign-off is top-r12's, with the
+routed without violations; its routed repair took it from -1.110 ns to
++0.232 ns of setup on its own extraction, with hold at -0.017 ns (scan
+controls free) and one antenna net left, and it has not been finished or
+signed off (`runs/tracker-closure.rst`, sections 8 and 9). The top's last full sign-off is top-r12's, with the
 earlier partition tracker-r19b inside: OPEN with 27 checks passed, DRC and
 LVS among them, setup +0.009 ns and hold +0.0085 ns, open on 26 antenna
 nets, one SRAM output 1.8 fF over its load limit and the partition's
