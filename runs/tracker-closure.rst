@@ -393,5 +393,31 @@ changed 135 nets; after it and its antenna rounds the extraction read setup
 capacitance pin over, and one clock pin over the stage's 135 ps target at
 typical. The loop then stopped, since it looked at setup, slew and
 capacitance only (now hold too), and one antenna net was left after three
-antenna rounds. Its finishing and sign-off had not been run when this
-record was written.
+antenna rounds. (The stage then stopped with a Tcl error after writing its
+database, since its script had been edited while it ran; the database and
+its extraction were complete.)
+
+tracker-r37 was finished from that database (``do-finish``, GDS, the three
+timing views one corner a session), and sign-off was run on it with
+``--only slack,electrical,clocks`` and ``--only rtl,equiv,gatesim``, not
+in full:
+
+- slack FAIL: setup +0.232 ns; hold -0.032 ns at the fast corner in func,
+  mbist and shift, one endpoint, ``g_cmac[1].u_cmac.product_bd_high[12]``
+  to the BIST capture register ``capture_a_data[3][2]`` (its scan input);
+- electrical OPEN: fanout 16 on two branch buffers of the first
+  correlator's gated sum clock, ``clkbuf_1_0_0`` and ``clkbuf_1_1_0``
+  (limit 8): the tree builder hung 16 leaf buffers on each; no slew or
+  capacitance pin over;
+- clocks, rtl (the constant-one bits left out of the RTL), equiv and
+  gatesim (24 of 24) PASS.
+
+The routed repair now clones a clock buffer over a fanout of 8
+(``split_clock_fanout`` in ``flow/common/eco_procs.tcl``): a clone of the
+same cell on the same input net takes a share of the sinks, split along
+their wider spread and placed at that share's centre, so that each sink
+keeps its number of tree levels. Tried on tracker-r37's final database:
+2 clones, 8 of 16 sinks each, and no clock buffer over the limit after.
+tracker-r38 repeats tracker-r37's routed repair from the same routed
+database with both changes (hold in the loop's condition, clock fanout
+clones in each round).

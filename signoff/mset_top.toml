@@ -6,10 +6,16 @@ include = "signoff/mset_top.limits.toml"
 design  = "designs/mset_top.json"
 patience = 3
 
+# The flow's work folders of the top and of the partition; -D work=... and
+# -D tracker=... sign off other builds
+[vars]
+work    = "build/mset_top"
+tracker = "build/mset_tracker"
+
 [files]
-synth = "build/mset_top/results/ihp-sg13g2/mset_top/base/1_2_yosys.v"
-odb   = "build/mset_top/results/ihp-sg13g2/mset_top/base/6_final.odb"
-gds   = "build/mset_top/results/ihp-sg13g2/mset_top/base/6_final.gds"
+synth = "$work/results/ihp-sg13g2/mset_top/base/1_2_yosys.v"
+odb   = "$work/results/ihp-sg13g2/mset_top/base/6_final.odb"
+gds   = "$work/results/ihp-sg13g2/mset_top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -22,9 +28,9 @@ model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 # The hardened partition, from its own flow's views
 [[macro]]
 name = "mset_tracker"
-lef  = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker.lef"
-gds  = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/6_final.gds"
-lib  = { slow = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker_slow.lib", typical = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker_typ.lib", fast = "build/mset_tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker_fast.lib" }
+lef  = "$tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker.lef"
+gds  = "$tracker/results/ihp-sg13g2/mset_tracker/base/6_final.gds"
+lib  = { slow = "$tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker_slow.lib", typical = "$tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker_typ.lib", fast = "$tracker/results/ihp-sg13g2/mset_tracker/base/mset_tracker_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes

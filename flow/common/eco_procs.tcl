@@ -321,3 +321,107 @@ proc extract_corners_apart {stem} {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
 }
+
+# One antenna round on the detailed routes with the diodes legalised. On
+# top-r12's routing, 10 of the 37 diodes that repair_antennas put in stood on
+# sites whose layers are blocked (DPL-0010), and the router stalled at 18
+# Metal2 shorts. Every other cell is held where it was routed; the nets
+# whose pins moved are routed again.
+proc legal_antenna_round {route_args} {
+  set block [ord::get_db_block]
+  set locations [cell_locations]
+  repair_antennas -allow_congestion
+  set before [net_pins $block]
+  global_route -start_incremental
+  legalise_changed $locations
+  check_placement -verbose
+  global_connect
+  set after [net_pins $block]
+  set changed 0
+  dict for {name entries} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  utl::info FLW 694 "antenna round: $changed nets with a diode moved in legalisation, routed again"
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+}
+
+# Clock buffers over the fanout limit get clones. The tree builder gave two
+# branch buffers of the first correlator's gated sum clock 16 leaf buffers
+# each (tracker-r37, against the kit's fanout limit of 8). A clone of the
+# same cell on the same input net takes a share of the sinks, split along
+# the sinks' wider spread and placed at that share's centre, so that the
+# sinks keep their number of tree levels.
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![string match {sg13g2_buf_*} [$master getName]]} continue
+    set out ""
+    set in ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set out $iterm }
+      if {[$iterm isInputSignal]} { set in $iterm }
+    }
+    if {$out eq "" || $in eq ""} continue
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      # Antenna diodes are no fanout; they stay on the net
+      if {[string match {*antenna*} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [$iterm getAvgXY] ok x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set n [llength $sinks]
+    if {$n <= $limit} continue
+    set xs [lmap s $sinks {lindex $s 1}]
+    set ys [lmap s $sinks {lindex $s 2}]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set groups [expr {($n + $limit - 1) / $limit}]
+    set size [expr {($n + $groups - 1) / $groups}]
+    set in_net [$in getNet]
+    for {set g 1} {$g < $groups} {incr g} {
+      set share [lrange $sinks [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      if {![llength $share]} continue
+      incr count
+      set name eco_clkclone_$count
+      set new_net eco_clkclonenet_$count
+      while {[$block findInst $name] ne "NULL" || [$block findNet $new_net] ne "NULL"} {
+        incr count
+        set name eco_clkclone_$count
+        set new_net eco_clkclonenet_$count
+      }
+      set clone [odb::dbInst_create $block $master $name]
+      set clone_net [odb::dbNet_create $block $new_net]
+      $clone_net setSigType CLOCK
+      [$clone findITerm [[$in getMTerm] getName]] connect $in_net
+      [$clone findITerm [[$out getMTerm] getName]] connect $clone_net
+      set sx 0
+      set sy 0
+      foreach sink $share {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $clone_net
+        incr sx $x
+        incr sy $y
+      }
+      $clone setLocation [expr {$sx / [llength $share]}] [expr {$sy / [llength $share]}]
+      $clone setPlacementStatus PLACED
+      utl::info FLW 696 [format "clock net %s: %d of %d sinks to clone %s at %.1f %.1f" [$net getName] \
+        [llength $share] $n $name [expr {$sx / [llength $share] / $dbu}] [expr {$sy / [llength $share] / $dbu}]]
+    }
+  }
+  return $count
+}

@@ -91,14 +91,19 @@ $(TOP_RUN)/5_1_grt.odb: $(TOP_RUN)/4_cts.odb \
 # (partition_vias.tcl).
 TOP_ROUTE_FIX ?= 0
 
-# Repair with extracted parasitics on the routed top (eco.tcl), before the
-# partition abstract is read back. TOP_ECO=0 leaves it out.
-TOP_ECO ?= 1
+# Repair with extracted parasitics on the routed top, before the partition
+# abstract is read back. The default (eco_post.tcl) routes the loaded
+# database again from its guides and repairs in rounds in the router's own
+# session, antenna diodes legalised within each round (run record "Top
+# closure runs"). TOP_ECO=1 takes the older stage (eco.tcl), which routes
+# every net again once; TOP_ECO=0 leaves repair out.
+TOP_ECO ?= post
 TOP_DRC_REPORT = $(TOP)/reports/ihp-sg13g2/mset_top/base/5_route_drc.rpt
 
 $(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb \
     $(call sums,flow/mset_top/route_fix.tcl flow/mset_top/partition_abstract.tcl flow/mset_top/supplies.tcl \
-      flow/mset_top/partition_vias.tcl flow/mset_top/eco.tcl flow/common/eco_procs.tcl)
+      flow/mset_top/partition_vias.tcl flow/mset_top/eco.tcl flow/mset_top/eco_post.tcl \
+      flow/common/eco_procs.tcl flow/common/extract_copy.tcl)
 	$(TOP_ORFS) do-5_2_route
 	cp $(TOP_RUN)/5_2_route.odb $(TOP_RUN)/5_2_route_stopped.odb
 	if [ "$(TOP_ROUTE_FIX)" = 1 ] && grep -q "violation type" $(TOP_DRC_REPORT); then \
@@ -106,7 +111,12 @@ $(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb \
 	    RUN_LOG_NAME_STEM=5_2_route_fix ROUTE_FIX_ITERATIONS=20; \
 	fi
 	$(TOP_ORFS) do-5_3_fillcell
-	if [ "$(TOP_ECO)" = 1 ]; then \
+	if [ "$(TOP_ECO)" = post ]; then \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/eco_post.tcl RUN_LOG_NAME_STEM=5_5_eco_post \
+	    CORNERS="slow fast typ" ECO_ROUNDS=3 && \
+	  cp $(TOP_RUN)/5_5_eco_post.odb $(TOP_RUN)/5_route.odb && \
+	  cp $(TOP_RUN)/5_5_eco_post.sdc $(TOP_RUN)/5_route.sdc; \
+	elif [ "$(TOP_ECO)" = 1 ]; then \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    CORNERS="slow fast typ" && \
 	  cp $(TOP_RUN)/5_4_eco.odb $(TOP_RUN)/5_route.odb && \

@@ -68,6 +68,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   global_route -start_incremental
   set over [report_clock_sinks "round $round" typ $::env(ECO_CLOCK_SLEW_TARGET)]
   utl::info FLW 664 "[split_clock_leaves $over] clock leaf nets split"
+  # The kit's fanout limit is 8, on clock buffers too
+  utl::info FLW 697 "[split_clock_fanout 8] clock buffers cloned over a fanout of 8"
   strengthen_drivers [electrical_violators]
   repair_setup_held $::env(ECO_SETUP_MARGIN)
   repair_hold_free $::env(ECO_HOLD_MARGIN)
@@ -104,12 +106,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   report_state "after round $round"
   # Hold counts too, with the scan controls free as hold repair reads it:
   # tracker-r37's first round ended at +0.232 ns of setup and -0.017 ns of
-  # hold, and a loop that looked at setup alone stopped there.
+  # hold, and a loop that looked at setup alone stopped there. Hold must
+  # reach ECO_HOLD_STOP: a round's hold repair cannot see the clock nets
+  # that the same round split or cloned, and sign-off read tracker-r37's
+  # worst hold endpoint 15 ps below this stage's extraction (-0.032 ns
+  # against -0.017 ns); tracker-r38's first round ended at +0.003 ns.
+  set hold_stop [expr {[info exists ::env(ECO_HOLD_STOP)] ? $::env(ECO_HOLD_STOP) : 0.02}]
   scan_controls_held 1
   set setup [sta::worst_slack_cmd max]
   scan_controls_held 0
   set hold [sta::worst_slack_cmd min]
-  if {$setup >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0
+  if {$setup >= 0 && $hold >= $hold_stop && [sta::max_slew_violation_count] == 0
       && [sta::max_capacitance_violation_count] == 0} {
     break
   }
