@@ -222,3 +222,43 @@ and ``levels`` (the partition's run is OPEN) stay open. top-r11's DRC, run
 alone on a copy of the configuration that names top-r11's files, had also
 passed (3 of 3, 9,743 s), which confirms the TopMetal2 split straps against
 Slt.c.TM2.
+
+9. top-r13: repair in the router's session
+==========================================
+
+The antenna round after detailed routing that stalled top-r12's router at
+18 Metal2 shorts was read on a copy of top-r12's first clean routing
+(``5_4_eco_routed.odb``): ``repair_antennas`` put 37 diodes in, and 10 of
+them stood on sites whose layers are blocked (``check_placement``:
+DPL-0010). Those diodes' pins cannot be reached, which is what the router
+could not clear. ``legal_antenna_round`` (``flow/common/eco_procs.tcl``)
+now legalises the new diodes with every other cell held, and routes again
+the nets whose pins moved.
+
+The top's routed repair (``flow/mset_top/eco_post.tcl``, the default stage
+now, ``TOP_ECO = post``) follows the partition's: the loaded routing
+(top-r12's stock routing, ``5_3_fillcell.odb``) is routed again from its
+guides in the stage's own session, and each round repairs on an extraction
+of a copy, routes the changed nets in that session, and runs up to three
+legalised antenna rounds before it is extracted again. top-r13 is that
+stage on top-r12's routing with tracker-r37's timing views, six threads:
+
+- routed again from the guides: 0 violations; setup -1.270 ns (TNS
+  -2.58 ns), hold -0.089 ns with the scan controls free, 2 slew and
+  1 capacitance pin over, on the stage's extraction;
+- round 1: 1 clock leaf split, 3 nets buffered for slew and capacitance,
+  5 cells sized for setup, 30 hold buffers at the 0.05 ns margin; 83 nets
+  routed again (0 violations); antenna rounds: 46 nets (79 diodes, 11 of
+  them moved in legalisation), then 4 (6 diodes), then none; the router
+  ended each at 0 violations;
+- after round 1: setup +0.026 ns, hold +0.048 ns, no slew, capacitance or
+  antenna net over; the loop stopped there.
+
+A first attempt also ran the stock electrical repair (``repair_design``)
+in each round. With no parasitics of its own for the changed nets it fell
+back on wire-load models (EST-0027), found 25 capacitance and 4 fanout
+violations where the extraction found one, and put 6 buffers in; the round
+after it read -1.126 ns of setup (TNS -40.2 ns), and the third round's
+repair stopped on a net whose global route reached 1 of its 6 pins
+(RSZ-0074). The stage now takes electrical repair from the extraction
+alone (``strengthen_drivers``).

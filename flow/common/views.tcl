@@ -51,6 +51,22 @@ set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(VIEW_DIR)/${design}_$corner.lib
 
+# The abstract blocks the bounding box of the block's shapes on each layer.
+# The routing obstructions that the partition's flow draws in its die
+# margins (route.tcl) are no layout, and counted as shapes they grew
+# tracker-r37's abstract to the whole die, over the margins where the top
+# routes beside its partitions: 362 shorts and 4 supply shorts at the
+# partitions' edges when the top was read back onto it. They are taken
+# out of this session's copy before the abstract is written.
 if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if {[$obstruction getInstance] eq "NULL"} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  utl::info FLW 698 "$removed routing obstructions left out of the abstract"
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
 }
