@@ -262,3 +262,30 @@ after it read -1.126 ns of setup (TNS -40.2 ns), and the third round's
 repair stopped on a net whose global route reached 1 of its 6 pins
 (RSZ-0074). The stage now takes electrical repair from the extraction
 alone (``strengthen_drivers``).
+
+top-r13 was then read back onto tracker-r37's abstract, finished and
+merged, and looked at with ``signoff run --only`` (no full run):
+
+- read back onto tracker-r37's abstract as first written: routing FAIL,
+  356 shorts and spacing violations between top nets and the partitions'
+  obstructions on Metal2 to TopMetal1, and 4 supply shorts on TopMetal1,
+  all within 10 um of a partition's west, east or north side. The
+  partition's routing obstructions in its die margins had been counted as
+  shapes by the abstract writer, which grew the abstract to the whole die
+  (x 0 to 1,868.16 um, against 9.455 to 1,858.08 um for tracker-r19b's).
+  ``flow/common/views.tcl`` now leaves those obstructions out of the
+  abstract (12 of them); tracker-r37's abstract then reads x 10.08 to
+  1,858.08 um, y 0 to 1,240.47 um;
+- read back onto that abstract: routing PASS (6 of 6), macros PASS; on the
+  first read-back, slack PASS (60 of 60: setup +0.061 ns slow, hold
+  +0.041 ns fast, func and mbist; shift +0.613 ns and +0.041 ns), clocks
+  (clock-pin slew 84.9 ps at typical), grid, placement, parasitics,
+  corners, sdc, constrained and exceptions PASS; electrical PASS (no slew,
+  capacitance or fanout pin over); power and IR drop passed too, but
+  without the partitions' own power (36.4 mW and 0.29%): sign-off counts
+  each partition with the power of its own run (top-r12: 74.66 mW each),
+  and tracker-r37 had no full run; antenna: no net over the ratio (the check failed only on the
+  pending rows that named the 26 nets and the SRAM output, since taken
+  out); LVS: 11 of 12 items, with an error on the partition, which sign-off
+  takes as clean only once the partition's own run with that GDS has
+  passed.

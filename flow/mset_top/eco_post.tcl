@@ -103,12 +103,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   extract_corners_apart 5_5_eco_post_round$round
   report_state "after round $round"
+  # The timer's slacks are in seconds
   scan_controls_held 1
-  set setup [sta::worst_slack_cmd max]
+  set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
   set_case_analysis 1 [get_ports test_mode]
-  set capture [sta::worst_slack_cmd max]
+  set capture [expr {1e9 * [sta::worst_slack_cmd max]}]
   scan_controls_held 0
-  set hold [sta::worst_slack_cmd min]
+  set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
   utl::info FLW 695 [format "after round %d: capture-mode setup %.3f ns" $round $capture]
   if {$setup >= 0 && $capture >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0
       && [sta::max_capacitance_violation_count] == 0 && [check_antennas] == 0} {

@@ -111,11 +111,14 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # that the same round split or cloned, and sign-off read tracker-r37's
   # worst hold endpoint 15 ps below this stage's extraction (-0.032 ns
   # against -0.017 ns); tracker-r38's first round ended at +0.003 ns.
+  # (tracker-r39 compared the hold in seconds with this bound in ns and ran
+  # all three rounds.)
   set hold_stop [expr {[info exists ::env(ECO_HOLD_STOP)] ? $::env(ECO_HOLD_STOP) : 0.02}]
+  # The timer's slacks are in seconds
   scan_controls_held 1
-  set setup [sta::worst_slack_cmd max]
+  set setup [expr {1e9 * [sta::worst_slack_cmd max]}]
   scan_controls_held 0
-  set hold [sta::worst_slack_cmd min]
+  set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
   if {$setup >= 0 && $hold >= $hold_stop && [sta::max_slew_violation_count] == 0
       && [sta::max_capacitance_violation_count] == 0} {
     break
