@@ -421,3 +421,36 @@ keeps its number of tree levels. Tried on tracker-r37's final database:
 tracker-r38 repeats tracker-r37's routed repair from the same routed
 database with both changes (hold in the loop's condition, clock fanout
 clones in each round).
+
+tracker-r38 started that repair and was stopped after its first round: its
+extraction read setup +0.231 ns and hold +0.003 ns (2 clones, 0 slew or
+capacitance pin over), and the loop would have stopped there on hold
+>= 0, about 15 ps above where sign-off had read tracker-r37's endpoint. The
+loop now also wants hold of at least ``ECO_HOLD_STOP`` (0.02 ns).
+
+tracker-r39 is that repair from tracker-r37's routing (``5_3_fillcell``),
+seven threads, three rounds:
+
+- routed again from the guides: as tracker-r37 (the same guides,
+  placement and thread count);
+- round 1: 2 clock buffers cloned (8 of 16 sinks each), 35 drivers sized
+  up and 6 nets buffered for slew and capacitance, 140 nets routed again;
+  after it, setup +0.231 ns, hold +0.003 ns, no slew or capacitance pin
+  over;
+- round 2: 1 hold buffer (the worst endpoint was tracker-r37's,
+  ``capture_a_data[3][2]``'s scan input, +0.003 to +0.056 ns), 6 nets
+  routed again; after it, setup +0.232 ns, hold +0.049 ns;
+- round 3 changed nothing: the loop compared the hold in seconds with its
+  bound in ns and did not stop after round 2 (fixed since);
+- each round's three antenna rounds, and the three after the loop, put one
+  diode in and left one net over: ``net18207``, the scan-enable net of
+  seven clock gates, where ``repair_antennas`` placed every diode beside
+  the net's repeater, 25 um from the clock gate's SCE pin at which sign-off
+  reads tracker-r37's Metal3 at a ratio of 273.5 (limit 200).
+
+``flow/mset_tracker/eco_antenna.tcl`` is the stage for such a net: it
+routes the repair's database again from its guides in its own session, puts
+a diode beside every gate of each net that the antenna check still reports
+(``diodes_at_net_inputs``), and routes those nets again. ``make`` runs it
+after the routed repair when the repair's antenna report names a net.
+tracker-r40 is that stage on tracker-r39's database.

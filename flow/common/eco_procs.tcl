@@ -425,3 +425,72 @@ proc split_clock_fanout {limit} {
   }
   return $count
 }
+
+# Nets that the antenna check reports, from its report file
+proc antenna_nets {file} {
+  check_antennas -report_file $file
+  set nets {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> name] && [lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+  close $in
+  return $nets
+}
+
+# A diode beside every gate of the given nets. repair_antennas puts its
+# diodes where the router's check finds the worst pin: on tracker-r37 and
+# r39 it put one more diode a round beside the scan-enable net's repeater
+# (9 in all) while sign-off found the net's Metal3 over the ratio at a clock
+# gate's SCE pin 25 um away (273.5 against 200). Each gate of such a net
+# gets a diode at its cell, legalised with every other cell held, and the
+# nets are routed again in this session.
+proc diodes_at_net_inputs {nets route_args} {
+  set block [ord::get_db_block]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set locations [cell_locations]
+  set before [net_pins $block]
+  global_route -start_incremental
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 699 "antenna net $name not found"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match {*antenna*} [$master getName]]} continue
+      lassign [$inst getLocation] x y
+      set cell eco_diode_[incr count]
+      while {[$block findInst $cell] ne "NULL"} {
+        set cell eco_diode_[incr count]
+      }
+      set new [odb::dbInst_create $block $diode $cell]
+      $new setOrient R0
+      $new setLocation $x $y
+      $new setPlacementStatus PLACED
+      [$new findITerm A] connect $net
+    }
+  }
+  utl::info FLW 700 "$count diodes at the gates of [llength $nets] antenna nets"
+  legalise_changed $locations
+  check_placement -verbose
+  global_connect
+  set after [net_pins $block]
+  set changed 0
+  dict for {name entries} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  utl::info FLW 701 "$changed nets routed again after the diodes"
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+}
