@@ -39,7 +39,6 @@ early:     early-tracker
 
 TRACKER      = $(BUILD)/mset_tracker
 TRACKER_RUN  = $(TRACKER)/results/ihp-sg13g2/mset_tracker/base
-TRACKER_REPORTS = $(TRACKER)/reports/ihp-sg13g2/mset_tracker/base
 TRACKER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_ROOT)/flow/mset_tracker/config.mk \
                WORK_HOME=$(abspath $(TRACKER))
@@ -109,26 +108,18 @@ $(TRACKER_RUN)/5_3_fillcell.odb: $(TRACKER_RUN)/5_1_grt.odb $(call sums,flow/com
 # two rounds repair the clock leaves, slew, capacitance, setup and hold on
 # its extraction and route only the changed nets. tracker-r32 read -0.365 ns
 # on that extraction, +0.096 ns after the first round (run record
-# "Partition closure runs"). Any antenna net that its antenna rounds leave
-# gets diodes at its gates in a stage of its own (eco_antenna.tcl).
-# TRACKER_ECO=1 takes the older stage (eco.tcl),
+# "Partition closure runs"). TRACKER_ECO=1 takes the older stage (eco.tcl),
 # which routes every net again; TRACKER_ECO=0 takes the routing as it is.
 TRACKER_ECO ?= post
 
 ifeq ($(TRACKER_ECO),post)
 $(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb \
-    $(call sums,flow/mset_tracker/eco_post.tcl flow/mset_tracker/eco_antenna.tcl flow/common/eco_procs.tcl \
-      flow/common/extract_copy.tcl flow/common/repair_modes.tcl flow/common/release_clock_branch.tcl)
+    $(call sums,flow/mset_tracker/eco_post.tcl flow/common/eco_procs.tcl flow/common/extract_copy.tcl \
+      flow/common/repair_modes.tcl flow/common/release_clock_branch.tcl)
 	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco_post.tcl RUN_LOG_NAME_STEM=5_5_eco_post \
 	  CORNERS="slow fast typ" ECO_POST_INPUT=5_3_fillcell ECO_ROUNDS=3
 	cp $(TRACKER_RUN)/5_5_eco_post.odb $@
 	cp $(TRACKER_RUN)/5_5_eco_post.sdc $(TRACKER_RUN)/5_route.sdc
-	if grep -q '^Net:' $(TRACKER_REPORTS)/5_5_eco_post_antennas.log; then \
-	  $(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/mset_tracker/eco_antenna.tcl \
-	    RUN_LOG_NAME_STEM=5_6_eco_antenna CORNERS="slow fast typ" && \
-	  cp $(TRACKER_RUN)/5_6_eco_antenna.odb $@ && \
-	  cp $(TRACKER_RUN)/5_6_eco_antenna.sdc $(TRACKER_RUN)/5_route.sdc; \
-	fi
 else ifeq ($(TRACKER_ECO),1)
 $(TRACKER_RUN)/5_route.odb: $(TRACKER_RUN)/5_3_fillcell.odb \
     $(call sums,flow/mset_tracker/eco.tcl flow/common/repair_modes.tcl)

@@ -81,7 +81,11 @@ tracker-r35               tracker   grt      -0.233    -0.60    -0.013    0     
 tracker-r32e              tracker   ECO      +0.122    0        +0.061    n/a   0 router    repair in the router's session
 tracker-r32f              tracker   ECO      +0.111    0        +0.057    n/a   0 router    antenna repair inside rounds
 tracker-r36               tracker   routed   -0.270    -4.64    -0.054    0     0 router    final RTL, stopped (margins)
-tracker-r37               tracker   ECO      +0.232    0        -0.017    n/a   0 router    margins blocked, not finished
+tracker-r37               tracker   GDS      +0.232    0        -0.032    n/a   0 router    margins blocked, sign-off look
+tracker-r38               tracker   ECO      +0.231    0        +0.003    n/a   0 router    clock fanout clones, stopped
+tracker-r39               tracker   GDS      R39SETUP  0        R39HOLD   n/a   0 router    hold to 0.02 ns, full sign-off
+tracker-r40               tracker   ECO      +0.283    0        +0.038    n/a   0 router    diodes at gates, not kept
+top-r13                   top       GDS      +0.061    0        +0.041    n/a   pass        top repair in router's session
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -105,9 +109,12 @@ after repair behind the tree (tracker-r33 before it, as it was stopped
 there), tracker-r35 the figure after global route; tracker-r32 and r32e give
 sign-off's figures on their routed databases (``--only slack,electrical,clocks``
 on tracker-r32; tracker-r32e's full run in ``runs/signoff.csv``); tracker-r32f
-gives its routed repair's own extraction, tracker-r36 its global route, and
-tracker-r37 the routed repair's extraction after it (hold with the scan
-controls free).
+gives its routed repair's own extraction, tracker-r36 its global route,
+tracker-r37 sign-off's look (``--only slack,electrical,clocks``),
+tracker-r38 and tracker-r40 their stage's own extraction (hold with the
+scan controls free), tracker-r39 its full sign-off run, and top-r13
+sign-off's look read back onto tracker-r37's abstract (routing: on the
+abstract written without the die margins' obstructions).
 
 Records
 =======

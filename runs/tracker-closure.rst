@@ -448,9 +448,13 @@ seven threads, three rounds:
   the net's repeater, 25 um from the clock gate's SCE pin at which sign-off
   reads tracker-r37's Metal3 at a ratio of 273.5 (limit 200).
 
-``flow/mset_tracker/eco_antenna.tcl`` is the stage for such a net: it
-routes the repair's database again from its guides in its own session, puts
-a diode beside every gate of each net that the antenna check still reports
-(``diodes_at_net_inputs``), and routes those nets again. ``make`` runs it
-after the routed repair when the repair's antenna report names a net.
-tracker-r40 is that stage on tracker-r39's database.
+tracker-r40 tried a stage for such a net on tracker-r39's database (not
+kept): routed again from the guides in its own session, a diode beside
+every gate of each net that the antenna check still reported, those nets
+routed again. Routed from the guides, the database showed 7 antenna nets,
+against 1 on the routing that tracker-r39's session left; 21 diodes at their gates left 2 (``net18207`` and
+``cap_data[11]``), and the new routing read 4 slew and 1 capacitance pin
+over (setup +0.283 ns, hold +0.038 ns on the stage's extraction). The
+scan-enable net stayed over with a diode beside each of its eight gates,
+so the diode's place is not the cause there; the net's Metal3 run to the
+clock gate is to be read next. tracker-r39 stays the partition's database.
