@@ -15,14 +15,16 @@ and registers are specified in *Mayenne-SET interface*, and the floorplan in
 *Mayenne-SET specification*.
 
 Every figure below names the run that it comes from. Runs are named as in
-the run log (tracker-r19b is the partition and top-r12 the top of the last
-databases built together; figures from earlier runs name them). A figure
-marked *plan* is a planned value that no run has measured. The partition's
-correlators have changed since (carry-save products and pair sums,
-*Mayenne-SET tracker partition*, correlator datapath): its pins, outline
-and supply pins are unchanged, its scan chains hold 1,172 flops each
-(tracker-r32e) instead of 1,059, and the top has not yet been read back onto
-the changed partition.
+the run log. Figures of the sections below were measured on tracker-r19b
+and top-r12, the last databases built together before the partition's
+correlators changed, unless they name a later run. A figure marked *plan*
+is a planned value that no run has measured. The partition's correlators
+have changed since (carry-save products and pair sums, *Mayenne-SET
+tracker partition*, correlator datapath): its pins, outline and supply pins
+are unchanged, and its scan chains hold 1,172 flops each. The partition of
+record is now tracker-r39 and the top top-r13 (top-r12's routing repaired
+again and read back onto tracker-r39's abstract); the open items at the end
+give their figures.
 
 Line order of the frame DMA
 ===========================
@@ -354,29 +356,26 @@ records, each with its figure and run.
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-Partition setup, slow corner, func and mbist    -1.116 ns, 12 endpoints, TNS -5.41 ns tracker-r19b
-Partition slew and capacitance                  SRAM input slew over the limit on     tracker-r19b
-                                                151 pins slow (1.271 ns against
-                                                0.595 ns), capacitance to 333 fF
-Partition clock-pin slew, typical               204.8 ps on 8 of 4,236 pins           tracker-r19b
-Top capacitance, slow corner                    one SRAM output, 65.8 fF against      top-r12
-                                                64 fF
-Top antennas                                    26 nets over the ratio, worst 356 on  top-r12
-                                                a clock net of the seed buffer
-Flat timing across the hierarchy                setup -1.117 ns slow (the partition's top-r12 with
-                                                own paths); hold -0.010 ns fast on    tracker-r19b
-                                                one endpoint, a partition's
-                                                ``strain_valid`` into the strain
+Partition antennas                              one net over the ratio, 275.7 against tracker-r39
+                                                200, the scan-enable net of seven
+                                                clock gates
+Top full sign-off                               not run; ``--only`` runs pass         top-r13 with
+                                                routing, antennas, electrical rules,  tracker-r39
+                                                slack (+0.061 ns setup, +0.041 ns
+                                                hold), clocks and power; DRC not run
+Flat timing across the hierarchy                setup +0.061 ns slow; hold -0.021 ns  top-r13 with
+                                                fast on one endpoint, a partition's   tracker-r39
+                                                ``seed_window[2]`` into the seed
                                                 buffer
 Rebuild from a clean checkout                   not run on this revision's flow; a    clean build at
                                                 clean build at ``2798ed4`` gave       ``2798ed4``
                                                 another routed partition netlist
 =============================================== ===================================== ================
 
-The top meets setup and hold in every mode and at every corner on
-top-r12 (+0.009 ns setup, +0.0085 ns hold at the fast corner). Until
-sign-off passes, figures that rest on the abstract or on the typical-only
-macro power are estimates.
+tracker-r39 meets setup (+0.231 ns) and hold (+0.043 ns) in every mode and
+at every corner, and top-r13 with it inside meets them on the partition's
+timing views (+0.061 ns and +0.041 ns). Until sign-off passes, figures that
+rest on the abstract or on the typical-only macro power are estimates.
 
 Hand-off views
 ==============

@@ -83,9 +83,9 @@ tracker-r32f              tracker   ECO      +0.111    0        +0.057    n/a   
 tracker-r36               tracker   routed   -0.270    -4.64    -0.054    0     0 router    final RTL, stopped (margins)
 tracker-r37               tracker   GDS      +0.232    0        -0.032    n/a   0 router    margins blocked, sign-off look
 tracker-r38               tracker   ECO      +0.231    0        +0.003    n/a   0 router    clock fanout clones, stopped
-tracker-r39               tracker   GDS      R39SETUP  0        R39HOLD   n/a   0 router    hold to 0.02 ns, full sign-off
+tracker-r39               tracker   GDS      +0.231    0        +0.043    n/a   pass        hold to 0.02 ns, full sign-off
 tracker-r40               tracker   ECO      +0.283    0        +0.038    n/a   0 router    diodes at gates, not kept
-top-r13                   top       GDS      +0.061    0        +0.041    n/a   pass        top repair in router's session
+top-r13                   top       GDS      +0.061    0        +0.041    n/a   not run     top repair in router's session
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,

@@ -458,3 +458,31 @@ over (setup +0.283 ns, hold +0.038 ns on the stage's extraction). The
 scan-enable net stayed over with a diode beside each of its eight gates,
 so the diode's place is not the cause there; the net's Metal3 run to the
 clock gate is to be read next. tracker-r39 stays the partition's database.
+
+tracker-r39 was finished (``do-finish``, GDS, the three timing views one
+corner a session, the abstract without the die margins' obstructions) and
+signed off in full with ``--record`` at commit ``f6810a4`` (``-j 8``, about
+45 minutes, DRC 2,622 s of it): SIGNOFF OPEN, 28 checks pass, open on
+``antenna`` (``net18207``, ratio 275.7, listed in ``signoff/pending``).
+
+================================  ======================================
+Figure                            tracker-r39
+================================  ======================================
+setup, slow, func and mbist       +0.231 ns
+hold, worst corner, every mode    +0.043 ns
+slew, capacitance, fanout         none over
+clock-pin slew, typical           98.6 ps
+IR drop at the virus power        VDD 0.063%, VSS 0.070% (0.84 mV)
+power, virus                      79.35 mW
+DRC, LVS, routing                 pass (DRC 3 of 3)
+rtl, equiv, gatesim               pass (24 of 24 gate-level runs)
+mutants, coverage                 90% and 100%; 100% lines, 99.2% branches
+logic cells                       52,988
+antenna                           1 net over (ratio 275.7 against 200)
+================================  ======================================
+
+The project's own checks on tracker-r39's final database: scan flush of
+the 4 chains of 1,172 flops, pass (``tb/scan/flush.sh``); outline check 3
+of 3, pass, 67.4% utilization after routing; floorplan check on the shared
+placement (tracker-r36/r37's ``3_place.odb``) 10 of 10, pass, 63.5%
+utilization against the project's ceiling of 66%.

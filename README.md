@@ -15,92 +15,89 @@ through bus and memory BIST for all 18 SRAMs.
 The design is **not signed off** and release 1.0 is not released
 (`doc/release.rst`). The correlators were redesigned for the clock (RTL
 changes after the freeze at `5bd6c92`, each with its reason: products and
-pair sums in carry-save form, commits `899a147` and `10d6966`), and the
-partition was placed, routed and repaired again. The last full sign-off run
-of the partition, tracker-r32e, met setup (+0.122 ns) and hold (+0.061 ns)
-in every mode and corner, clock-pin slew, DRC, LVS, antennas and IR drop,
-and read FAIL on `rtl` (three constant-one pair-sum register bits that
-synthesis took out, since left out of the RTL) and OPEN on 4 slew and
-2 capacitance pins (since cleared in the routed repair's own extraction,
-tracker-r32f). The partition of the final RTL and flow, tracker-r37, was
-routed without violations; its routed repair took it from -1.110 ns to
-+0.232 ns of setup on its own extraction, with hold at -0.017 ns (scan
-controls free) and one antenna net left, and it has not been finished or
-signed off (`runs/tracker-closure.rst`, sections 8 and 9). The top's last full sign-off is top-r12's, with the
-earlier partition tracker-r19b inside: OPEN with 27 checks passed, DRC and
-LVS among them, setup +0.009 ns and hold +0.0085 ns, open on 26 antenna
-nets, one SRAM output 1.8 fF over its load limit and the partition's
-verdict (`levels`). The top has not been read back onto the new partition.
+pair sums in carry-save form, commits `899a147` and `10d6966`), and both
+levels were placed, routed and repaired again.
+
+The partition's last full sign-off run, tracker-r39 (`--record`, figures in
+`runs/signoff.csv` from commit `f6810a4`), reads **SIGNOFF OPEN**: 28 checks
+pass, among them setup and hold in every mode and corner, clock-pin slew,
+slew, capacitance and fanout, DRC, LVS, IR drop, power, the RTL-to-netlist
+comparison and the gate-level bench; one check is open: one net over the
+antenna ratio (`net18207`, the scan-enable net of seven clock gates, ratio
+275.7 against 200 on Metal3 at a clock gate's SCE pin).
+
+The top, top-r13 (top-r12's routing repaired again in the router's own
+session and read back onto tracker-r39's abstract), has had no full
+sign-off run: sign-off run with `--only` on it passed routing, antennas,
+electrical rules, setup and hold in every mode and corner, clocks, LVS,
+power and IR drop (`runs/top-closure.rst`, section 9); DRC, the bench,
+coverage and mutants were not run on it, and `levels` waits for the
+partition. Flat timing across both levels misses hold by 21 ps at the fast
+corner on one endpoint.
 
 ## Targets and results
 
-Partition figures come from the full sign-off run of tracker-r32e, recorded
-in `runs/signoff.csv`: the RTL of commit `899a147`; tracker-r32's placement
-and routing (the flow of `899a147` with the correlators' fence at most
-322 um tall), repaired in two rounds in the router's own session by
-`flow/mset_tracker/eco_post.tcl` of `5958b8b` (`runs/tracker-closure.rst`,
-section 9). Top
-figures come from the full sign-off run of top-r12 with tracker-r19b
-inside (`runs/top-closure.rst`, section 8). Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV, the stated uncertainties and extracted
-parasitics, in every mode.
+Partition figures come from the full sign-off run of tracker-r39, recorded
+in `runs/signoff.csv` at commit `f6810a4`: the RTL of commit `10d6966`;
+tracker-r37's placement and routing (the flow with the die margins blocked
+for routing), repaired in the router's own session by
+`flow/mset_tracker/eco_post.tcl` as of commit `1531083` (three rounds; run
+record "Partition closure runs", section 9). Top figures come from
+`signoff run --only` on top-r13 with tracker-r39 inside (runs listed in
+`runs/top-closure.rst`, section 9); they are not a sign-off. Timing is at
+the slow corner (1.08 V, 125 C) with 5% OCV, the stated uncertainties and
+extracted parasitics, in every mode.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Partition setup, func and mbist | 0 ns | +0.122 ns slow (tracker-r19b: -1.116 ns) | sign-off `slack` |
-| Partition hold, every mode | 0 ns | +0.061 ns (worst corner) | sign-off `slack` |
-| Partition slew and capacitance | Liberty and macro pin limits | slew over the SRAM input limit on 4 pins (u_post_lo `A_BIST_DIN[6]`, 0.608 ns against 0.595 ns), capacitance over 300 fF on 2 pins (308.8 fF); tracker-r19b: 151 and 5 pins | sign-off `electrical`, open |
-| Partition clock-pin slew | 150 ps at typical | 114.6 ps | sign-off `clocks` |
-| Partition RTL against netlist | every register | 12 accumulator bits differ (constant-one registers taken out by synthesis; the RTL now registers them no more) | sign-off `rtl`, fail |
-| Partition IR drop at the virus power | 0.25% share | VDD 0.085%, VSS 0.089% (1.07 mV) | sign-off `ir` |
-| Partition power, virus | | 79.85 mW with the SRAMs at full duty | sign-off `power` |
-| Partition DRC, LVS, antennas, routing | clean | all pass (DRC 3 of 3) | sign-off `drc`, `lvs`, `antenna`, `routing` |
-| Partition cells | at most 1.5 x 97,000 (145,500) | 53,278 logic cells, buffers and ties aside (tracker-r19b 48,574) | sign-off `size` |
-| Partition utilization | plan 54% at the floorplan | 61% at the floorplan, 67.6% placed (the project's own ceiling of 66% is exceeded; outlines are locked) | `make check-floorplan`, fail |
-| Top setup, func and mbist | 0 ns | +0.009 ns slow, +1.62 ns typical, +2.49 ns fast; shift +0.66 ns slow | sign-off `slack`, top-r12 |
-| Top hold, every mode | 0 ns | +0.186 ns slow, +0.064 ns typical, +0.0085 ns fast | sign-off `slack`, top-r12 |
-| Top slew, capacitance, fanout | Liberty and macro pin limits, fanout 8 | slew met; capacitance 65.8 fF against 64 fF on one SRAM output (`u_seed_buffer` `A_DOUT[26]`) | sign-off `electrical`, open |
-| Top clock-pin slew | 150 ps at typical | met | sign-off `clocks` |
-| Top antennas | clean | 26 nets over the ratio, worst ratio 356 | sign-off `antenna`, open |
-| Top DRC, LVS, routing | clean | top-r12: pass, DRC 3 of 3 in 9,525 s | sign-off `drc`, `lvs`, `routing` |
-| Top IR drop at the virus power | 1.35% share | VDD 1.20% (14.4 mV), VSS 1.11% (13.4 mV) | sign-off `ir`, top-r12 |
-| Top power, virus | | 335.0 mW, partitions included (top-r12) | sign-off `power` |
-| `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,737 and 138 | bench `test=virus` |
-| Bench runs | all pass | 12 of 12 on the final RTL; 24 of 24 gate-level runs on tracker-r32e | `make -f tb/bench.mk bench`, sign-off `gatesim` |
-| Scan chains, partition | flush through every chain | 4 chains of 1,172 flops pass on tracker-r32e | `tb/scan/flush.sh` |
-
-Earlier figures of the top's own checks (flat timing, IR per partition
-instance, scan flush of the whole design, four-state simulation, TopMetal2
-spacing, outlines) were measured on top-r12 with tracker-r19b and are in
-`doc/integration.rst`; they have not been measured with the new partition.
+| Partition setup, func and mbist | 0 ns | +0.231 ns slow (tracker-r19b: -1.116 ns) | sign-off `slack`, tracker-r39 |
+| Partition hold, every mode | 0 ns | +0.043 ns (worst corner) | sign-off `slack`, tracker-r39 |
+| Partition slew, capacitance, fanout | Liberty and macro pin limits, fanout 8 | none over (tracker-r19b: 151 slew and 5 capacitance pins) | sign-off `electrical`, tracker-r39 |
+| Partition clock-pin slew | 150 ps at typical | 98.6 ps | sign-off `clocks`, tracker-r39 |
+| Partition RTL against netlist | every register | pass | sign-off `rtl`, `equiv`, tracker-r39 |
+| Partition IR drop at the virus power | 0.25% share | VDD 0.063%, VSS 0.070% (0.84 mV) | sign-off `ir`, tracker-r39 |
+| Partition power, virus | | 79.35 mW with the SRAMs at full duty | sign-off `power`, tracker-r39 |
+| Partition DRC, LVS, routing | clean | pass (DRC 3 of 3 in 2,622 s) | sign-off `drc`, `lvs`, `routing`, tracker-r39 |
+| Partition antennas | clean | 1 net over (ratio 275.7 against 200) | sign-off `antenna`, open |
+| Partition cells | at most 1.5 x 97,000 (145,500) | 52,988 logic cells, buffers and ties aside (tracker-r19b 48,574) | sign-off `size`, tracker-r39 |
+| Partition utilization | plan 54% at the floorplan | 63.5% placed (project ceiling 66%), 67.4% routed | `make check-floorplan`, outline check |
+| Top setup, func and mbist | 0 ns | +0.061 ns slow, +1.60 ns typical, +2.48 ns fast; shift +0.61 ns slow | sign-off `--only slack`, top-r13 |
+| Top hold, every mode | 0 ns | +0.197 ns slow, +0.109 ns typical, +0.041 ns fast | sign-off `--only slack`, top-r13 |
+| Top slew, capacitance, fanout | Liberty and macro pin limits, fanout 8 | none over (top-r12: one SRAM output at 65.8 fF against 64 fF) | sign-off `--only electrical`, top-r13 |
+| Top antennas | clean | none over (top-r12: 26 nets) | sign-off `--only antenna`, top-r13 |
+| Top clock-pin slew | 150 ps at typical | met | sign-off `--only clocks`, top-r13 |
+| Top routing, LVS | clean | TOPLVS | sign-off `--only`, top-r13 |
+| Top DRC | clean | not run on top-r13 (top-r12: pass, 3 of 3 in 9,525 s) | sign-off `drc` |
+| Top IR drop at the virus power | 1.35% share | TOPIR | sign-off `--only ir`, top-r13 |
+| Top power, virus | | TOPPOWER | sign-off `--only power`, top-r13 |
+| Flat timing, both levels | 0 ns | setup +0.061 ns slow; hold -0.021 ns fast on one endpoint (`u_tracker1` `seed_window[2]` into the seed buffer) | `flow/check/flat_timing.sh`, top-r13 with tracker-r39 |
+| `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,737 and 138 | bench `test=virus`, sign-off `bench` |
+| Bench runs | all pass | 12 of 12 on the final RTL; 24 of 24 gate-level runs on tracker-r39 | sign-off `bench`, `gatesim` |
+| Scan chains | flush through every chain | partition: 4 chains of 1,172 flops; top: 20 chains; both pass | `tb/scan/flush.sh`, tracker-r39 and top-r13 |
 
 ## What is closed and what is open
 
 Closed in this revision: the partition's setup (-1.116 ns before) by the
 carry-save correlators, a correlators' fence at most 322 um tall, and repair
-on the routed partition in the router's own session (rounds on an
-extraction of a copy, so that the router's patches stay); the partition's
-clock-pin slew; the partition's SRAM input slew from 151 pins to 4, and 0
-in the repair stage's own extraction once antenna repair went inside its
-rounds.
+on the routed partition in the router's own session; the partition's
+clock-pin slew, slew, capacitance and fanout (clock buffers over a fanout
+of 8 are cloned in the routed repair); the partition's RTL-to-netlist
+comparison; the top's antennas (26 nets on top-r12; diodes legalised in
+each antenna round of the top's routed repair) and its SRAM output load;
+the top's edges on the new partition (its abstract is written without the
+partition's routing obstructions).
 
 Open, each with its figure in `signoff/pending` and in `doc/release.rst`:
 
-- The partition of the final RTL and flow (tracker-r37): its routed repair
-  and its full sign-off. tracker-r32e's records stand for the partition
-  until then.
-- The top on the new partition: read back onto its abstract, and signed
-  off. Read onto tracker-r32e's abstract, top-r12's routing met setup and
-  hold as before, but 12 partition nets in the die margins grew the
-  abstract and gave 84 shorts and spacing violations at the partition
-  edges; the partition's margins are now blocked for routing.
-- Top antennas (26 nets): a repair round after detailed routing stalls the
-  router (18 violations on top-r12).
-- One top SRAM output 1.8 fF over its load limit.
-- The partition's placed utilization, 67.6%, over the project's ceiling of
-  66% (`flow/check/floorplan_check.tcl`).
-- The release runs of both levels; `make signoff` end to end from a clean
-  checkout was not timed this revision.
+- One partition antenna net (`net18207`): the routed repair's antenna
+  rounds put every diode beside the net's repeater, and a stage that put a
+  diode beside each of its eight gates (tracker-r40, not kept) left it over
+  too.
+- The top's full sign-off run (DRC, bench, coverage, mutants and the
+  record) on top-r13, and `levels`, which waits for the partition.
+- Flat timing: hold -0.021 ns at the fast corner on one endpoint, where the
+  top's own sign-off on the partition's views reads +0.041 ns.
+- The hand-off views, IR maps and release runs of the changed design.
 
 ## Layout
 
