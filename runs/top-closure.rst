@@ -289,3 +289,37 @@ merged, and looked at with ``signoff run --only`` (no full run):
   out); LVS: 11 of 12 items, with an error on the partition, which sign-off
   takes as clean only once the partition's own run with that GDS has
   passed.
+
+top-r13 read back onto tracker-r39's abstract and timing views (the final
+partition), with ``signoff run --only`` in two runs after tracker-r39's
+full run:
+
+================================  ======================================
+Figure                            top-r13 with tracker-r39
+================================  ======================================
+setup, slow, func and mbist       +0.061 ns (shift +0.613 ns)
+hold, fast, every mode            +0.041 ns (slow +0.197 ns)
+slew, capacitance, fanout         none over (28 of 28)
+antenna nets                      0 (top-r12: 26)
+clock-pin slew                    pass (24 of 24)
+routing                           pass (6 of 6)
+LVS                               pass (11 of 11), the partition taken
+                                  as clean from its own run
+IR drop at the virus power        VDD 1.259% (15.1 mV), VSS 1.168%
+                                  (14.0 mV), share 1.35%
+power, virus                      353.8 mW (79.35 mW each partition)
+levels                            open: the partition's run is OPEN
+DRC, bench, coverage, mutants     not run
+================================  ======================================
+
+The VDD drop stands under its share but short of the 10% margin that the
+closure aims for (1.215%); the worst point is the through bus's
+second-stage clock buffer, as on top-r12 (1.20%). The project's own checks
+on top-r13 with tracker-r39: scan flush of 20 chains, pass; outline check
+10 of 10, pass; TopMetal2 spacing (TM2.bR), 102 wide shapes, pass; flat
+timing across both levels (``flow/check/flat_timing.sh`` on sign-off's
+netlists and parasitics): setup +0.061 ns slow in func and mbist, +0.613 ns
+in shift, hold +0.108 ns slow, and -0.021 ns fast in every mode on one
+endpoint, ``u_tracker1``'s ``seed_window[2]`` into the seed buffer's
+``read_window_q[8]`` (on the partition's views sign-off reads that hold at
++0.041 ns).

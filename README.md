@@ -66,10 +66,10 @@ extracted parasitics, in every mode.
 | Top slew, capacitance, fanout | Liberty and macro pin limits, fanout 8 | none over (top-r12: one SRAM output at 65.8 fF against 64 fF) | sign-off `--only electrical`, top-r13 |
 | Top antennas | clean | none over (top-r12: 26 nets) | sign-off `--only antenna`, top-r13 |
 | Top clock-pin slew | 150 ps at typical | met | sign-off `--only clocks`, top-r13 |
-| Top routing, LVS | clean | TOPLVS | sign-off `--only`, top-r13 |
+| Top routing, LVS | clean | routing pass (6 of 6); LVS pass (11 of 11, the partition taken as clean from its own run) | sign-off `--only`, top-r13 |
 | Top DRC | clean | not run on top-r13 (top-r12: pass, 3 of 3 in 9,525 s) | sign-off `drc` |
-| Top IR drop at the virus power | 1.35% share | TOPIR | sign-off `--only ir`, top-r13 |
-| Top power, virus | | TOPPOWER | sign-off `--only power`, top-r13 |
+| Top IR drop at the virus power | 1.35% share | VDD 1.26% (15.1 mV), VSS 1.17% (14.0 mV); under the share, but VDD short of the aimed 10% margin (1.215%) | sign-off `--only ir`, top-r13 |
+| Top power, virus | | 353.8 mW, partitions included (79.35 mW each, from tracker-r39's run) | sign-off `--only power`, top-r13 |
 | Flat timing, both levels | 0 ns | setup +0.061 ns slow; hold -0.021 ns fast on one endpoint (`u_tracker1` `seed_window[2]` into the seed buffer) | `flow/check/flat_timing.sh`, top-r13 with tracker-r39 |
 | `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,737 and 138 | bench `test=virus`, sign-off `bench` |
 | Bench runs | all pass | 12 of 12 on the final RTL; 24 of 24 gate-level runs on tracker-r39 | sign-off `bench`, `gatesim` |
