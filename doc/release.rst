@@ -73,6 +73,12 @@ Flat timing across the hierarchy (top-r13 with tracker-r39)
    views reads that hold at +0.041 ns; the 62 ps between the two are not
    yet explained.
 
+Top IR drop margin (top-r13 with tracker-r39)
+   VDD 1.259% (15.1 mV) and VSS 1.168% (14.0 mV) at the virus power,
+   under the top's share of 1.35%; VDD is short of the 10% margin that
+   closure aims for (1.215%). The worst point is the through bus's
+   second-stage clock buffer, spine centre-east, as on top-r12.
+
 Partition utilization
    63.5% placed (``make check-floorplan``: under the project's own ceiling
    of 66%), 67.4% after routing and repair (tracker-r39). The partition

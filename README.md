@@ -97,6 +97,9 @@ Open, each with its figure in `signoff/pending` and in `doc/release.rst`:
   record) on top-r13, and `levels`, which waits for the partition.
 - Flat timing: hold -0.021 ns at the fast corner on one endpoint, where the
   top's own sign-off on the partition's views reads +0.041 ns.
+- The top's VDD drop, 1.259% against the 1.35% share, is short of the 10%
+  margin that closure aims for (1.215%), at the through bus's second-stage
+  clock buffer.
 - The hand-off views, IR maps and release runs of the changed design.
 
 ## Layout
