@@ -486,3 +486,16 @@ the 4 chains of 1,172 flops, pass (``tb/scan/flush.sh``); outline check 3
 of 3, pass, 67.4% utilization after routing; floorplan check on the shared
 placement (tracker-r36/r37's ``3_place.odb``) 10 of 10, pass, 63.5%
 utilization against the project's ceiling of 66%.
+
+Sign-off's antenna report on tracker-r39 lists all eight gates of
+``net18207``. At the repeater's input (``place18207/A``), where the routed
+repair's check found the net over, the diodes raise the allowed Metal3
+ratio to 564,312, and that pin passes. At ``u_quality.u_exponent_gate``'s
+SCE pin the Metal3 piece joined to the gate reads 274.3 (cumulative 275.7)
+against 200 with no diode's allowance: no diode joins that piece below
+Metal4, neither the routed repair's (all beside the repeater) nor, on
+tracker-r40, the one legalised beside the clock gate and routed to the net
+as the router chose. What reaches the cause is a change at that piece
+itself: a diode joined to the SCE pin's own Metal1 or Metal2, a repeater
+beside the clock gate so that the long Metal3 run ends on a larger gate, or
+the run taken up to Metal4 near the pin. None of these has been run.
