@@ -71,7 +71,11 @@ Flat timing across the hierarchy (top-r13 with tracker-r39)
    ``u_tracker1``'s ``seed_window[2]`` into the seed buffer's
    ``read_window_q[8]``. The top's own sign-off on the partition's timing
    views reads that hold at +0.041 ns; the 62 ps between the two are not
-   yet explained.
+   yet explained. In the flat path the launching register inside
+   ``u_tracker1`` is clocked at 1.611 ns and the capturing register of the
+   seed buffer at 2.118 ns (fast corner), behind the top's 26 delay buffers
+   ahead of its register tree; the path from the partition's clock pin to
+   its output takes 1.282 ns.
 
 Top IR drop margin (top-r13 with tracker-r39)
    VDD 1.259% (15.1 mV) and VSS 1.168% (14.0 mV) at the virus power,
