@@ -41,7 +41,9 @@ Partition figures come from the full sign-off run of tracker-r39, recorded
 in `runs/signoff.csv` at commit `f6810a4`: the RTL of commit `10d6966`;
 tracker-r37's placement and routing (the flow with the die margins blocked
 for routing), repaired in the router's own session by
-`flow/mset_tracker/eco_post.tcl` as of commit `1531083` (three rounds; run
+`flow/mset_tracker/eco_post.tcl` of commit `4b81106` (three rounds, since
+that loop compared hold in seconds with a bound in ns, fixed in `1531083`),
+its abstract written by `flow/common/views.tcl` of commit `a6fe648` (run
 record "Partition closure runs", section 9). Top figures come from
 `signoff run --only` on top-r13 with tracker-r39 inside (runs listed in
 `runs/top-closure.rst`, section 9); they are not a sign-off. Timing is at
