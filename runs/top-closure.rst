@@ -323,3 +323,11 @@ in shift, hold +0.108 ns slow, and -0.021 ns fast in every mode on one
 endpoint, ``u_tracker1``'s ``seed_window[2]`` into the seed buffer's
 ``read_window_q[8]`` (on the partition's views sign-off reads that hold at
 +0.041 ns).
+
+The drop of each partition instance in its placement
+(``flow/check/ir_instances.sh`` on top-r13 and tracker-r39) was started
+with a 40-minute time-out and stopped by it during the partitions'
+analyses, after the bench's activity run (virus window 26,882 to
+293,439 ns; 47.0 to 48.1 mW a partition instance, 20.15 mW for the top's
+own cells, typical corner, without the 1.25 scale): not measured on
+top-r13.
