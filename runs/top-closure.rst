@@ -329,5 +329,5 @@ The drop of each partition instance in its placement
 with a 40-minute time-out and stopped by it during the partitions'
 analyses, after the bench's activity run (virus window 26,882 to
 293,439 ns; 47.0 to 48.1 mW a partition instance, 20.15 mW for the top's
-own cells, typical corner, without the 1.25 scale): not measured on
+own cells, before the 1.25 scale): not measured on
 top-r13.
