@@ -425,3 +425,61 @@ proc split_clock_fanout {limit} {
   }
   return $count
 }
+
+# Gate pins that an antenna report still lists over a ratio. The report is
+# check_antennas' own: each "Pin:" line opens a gate pin, and "(VIOLATED)"
+# follows on the layer that is over. A report that names a violation before
+# any pin cannot be read, and stops the stage.
+proc antenna_violated_pins {report} {
+  set f [open $report]
+  set pins {}
+  set pin ""
+  while {[gets $f line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)\s+\(} $line -> name]} {
+      set pin $name
+    } elseif {[string first "(VIOLATED)" $line] >= 0} {
+      if {$pin eq ""} {
+        close $f
+        utl::error FLW 700 "$report: a violation before any pin: $line"
+      }
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $f
+  return $pins
+}
+
+# A repeater beside each gate pin that the antenna rounds left over the
+# ratio. On tracker-r39 the scan-enable net of seven clock gates stayed over
+# at u_quality.u_exponent_gate's SCE pin (Metal3 at 275.7 against 200): the
+# long Metal3 run joined that pin alone below Metal4, and every diode that
+# repair_antennas put in (beside the net's other repeater, 22 um away) was
+# joined above it. A repeater at the pin ends the run on its own input,
+# whose gate area (sg13g2_buf_8: 0.7254 um2) is four times the clock gate's
+# SCE (0.1807 um2), and the pin's own net is a few microns long.
+proc buffer_antenna_gates {pins cell} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 701 "antenna pin $name not found"
+    }
+    set db_pin [sta::sta_to_db_pin $pin]
+    set net [$db_pin getNet]
+    lassign [$db_pin getAvgXY] ok x y
+    incr count
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pin \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_antbuf_$count -net_name eco_antnet_$count]
+    set inst [sta::sta_to_db_inst $buffer]
+    if {$inst in {NULL ""}} {
+      utl::error FLW 702 "no repeater was inserted at $name"
+    }
+    utl::info FLW 703 "$name (net [$net getName]): repeater $cell [$inst getName] at [expr {$x / $dbu}] [expr {$y / $dbu}]"
+  }
+  return $count
+}
