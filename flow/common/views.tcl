@@ -51,6 +51,30 @@ set_drive 0 [all_inputs]
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(VIEW_DIR)/${design}_$corner.lib
 
+# An output's arcs are tabled against the load outside the partition, with
+# the partition's own wire on that net already in the delay, and the model
+# gives the output pin that wire's capacitance as well. The timer at the
+# level above adds a driver pin's capacitance to the load it looks the arc
+# up with, so that wire was counted twice: top-r13's sign-off read
+# u_tracker1's seed_window[2] with 0.0936 pF (0.060 pF of it the pin's) and
+# 1.346 ns from the clock pin at the fast corner, where flat timing of the
+# same netlists and parasitics read 1.259 ns (hold +0.053 ns against
+# -0.021 ns); the table at the outside load alone, 0.0336 pF, gives
+# 1.262 ns. Output pins therefore carry no capacitance; inputs keep theirs.
+set lib_file $::env(VIEW_DIR)/${design}_$corner.lib
+set f [open $lib_file]
+set text [read $f]
+close $f
+set outputs [regsub -all {(direction : output;\s*capacitance : )[0-9.eE+-]+;} $text {\10.0000;} text]
+set ports [regexp -all {direction : output;} $text]
+if {$outputs == 0 || $outputs != $ports} {
+  utl::error FLW 706 "$lib_file: $outputs of $ports output pins' capacitance set to 0"
+}
+set f [open $lib_file w]
+puts -nonewline $f $text
+close $f
+utl::info FLW 707 "$lib_file: capacitance of $outputs output pins set to 0"
+
 # The abstract blocks the bounding box of the block's shapes on each layer.
 # The routing obstructions that the partition's flow draws in its die
 # margins (route.tcl) are no layout, and counted as shapes they grew
