@@ -111,7 +111,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   scan_controls_held 0
   set hold [expr {1e9 * [sta::worst_slack_cmd min]}]
   utl::info FLW 695 [format "after round %d: capture-mode setup %.3f ns" $round $capture]
-  if {$setup >= 0 && $capture >= 0 && $hold >= 0 && [sta::max_slew_violation_count] == 0
+  # Hold must reach ECO_HOLD_STOP, as in the partition's stage: sign-off's
+  # extraction read the partition's worst hold endpoint 15 ps below the
+  # stage's own (tracker-r37).
+  set hold_stop [expr {[info exists ::env(ECO_HOLD_STOP)] ? $::env(ECO_HOLD_STOP) : 0.02}]
+  if {$setup >= 0 && $capture >= 0 && $hold >= $hold_stop && [sta::max_slew_violation_count] == 0
       && [sta::max_capacitance_violation_count] == 0 && [check_antennas] == 0} {
     break
   }
