@@ -331,3 +331,70 @@ analyses, after the bench's activity run (virus window 26,882 to
 293,439 ns; 47.0 to 48.1 mW a partition instance, 20.15 mW for the top's
 own cells, before the 1.25 scale): not measured on
 top-r13.
+
+10. Flat and view-based hold: the partition's output pins
+=========================================================
+
+Flat timing and sign-off on the partition's views differed by 74 ps on
+the same hold path of top-r13 (fast corner, func): ``u_tracker1``'s
+``seed_window[2]`` into the seed buffer's ``read_window_q[8]``. Sign-off's
+netlist, parasitics and constraints of top-r13 were read once more in
+OpenSTA with the partition's fast view, and the path reported with its
+loads (``report_checks -path_delay min -fields {cap slew}``):
+
+=============================  ============  ============  ===========
+Quantity                       view as made  flat          view, fixed
+=============================  ============  ============  ===========
+load on the output (pF)        0.0936        0.081 (buf)   0.0336
+clock pin to output (ns)       1.346         1.259         1.260
+slack (ns)                     +0.053        -0.021        -0.060
+=============================  ============  ============  ===========
+
+``write_timing_model`` tables an output's arcs against the load outside
+the partition, with the partition's own wire on that net already in the
+delay (its table at the outside load alone, 0.0336 pF, gives
+1.328 ns x 0.95 early derate = 1.262 ns, 3 ps from the flat figure), and
+it also gives the output pin that wire's capacitance (0.060 pF here),
+which the timer at the top adds to the load again. The view counted the
+wire twice and made every partition output late: optimistic for hold,
+pessimistic for setup. ``flow/common/views.tcl`` now sets every output
+pin's capacitance to 0 (116 pins; the stage fails if it cannot set them
+all), and the input pins keep theirs. With the fixed view the path reads
+-0.060 ns, 39 ps under the flat figure: the model's output slew at the
+outside load (0.073 ns) is sharper than the buffer's flat slew
+(0.175 ns), which shortens the seed buffer's multiplexer in the view
+(pessimistic for hold).
+
+top-r14 is the top's routed repair (``flow/mset_top/eco_post.tcl``, whose
+rounds now also wait for hold of 0.02 ns) on top-r12's routing with
+tracker-r39's views rewritten by the fixed stage, six threads:
+
+- routed again from the guides: setup -1.269 ns, hold -0.148 ns with the
+  scan controls free (top-r13: -0.089 ns), 2 slew and 1 capacitance pin
+  over, on the stage's extraction;
+- round 1: 1 clock leaf split, 3 nets buffered, 52 hold buffers
+  (top-r13: 30), 127 nets routed again, antenna rounds as on top-r13;
+- after round 1: setup +0.029 ns, hold +0.045 ns, no slew, capacitance
+  or antenna net over; the loop stopped there.
+
+Read back onto tracker-r39's rewritten views and finished, sign-off with
+``--only`` (placement, antenna, grid, macros, routing, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions): 13
+of 13 pass, setup +0.036 ns slow (func, mbist), hold +0.044 ns. Flat
+timing (``flow/check/flat_timing.sh`` on those netlists and parasitics,
+tracker-r39's from its full run): PASS in every mode and corner:
+
+=======  =======  ===========  ==========
+Mode     Corner   Setup (ns)   Hold (ns)
+=======  =======  ===========  ==========
+func     slow     +0.036       +0.106
+mbist    slow     +0.036       +0.106
+shift    slow     +0.612       +0.106
+func     fast     +2.474       +0.037
+mbist    fast     +2.474       +0.037
+shift    fast     +2.684       +0.037
+=======  =======  ===========  ==========
+
+Setup fell from +0.061 ns (top-r13) to +0.036 ns in both analyses; the
+hold buffers that the corrected views called for sit on paths between the
+partitions and the top's registers.
