@@ -395,6 +395,7 @@ mbist    fast     +2.474       +0.037
 shift    fast     +2.684       +0.037
 =======  =======  ===========  ==========
 
-Setup fell from +0.061 ns (top-r13) to +0.036 ns in both analyses; the
-hold buffers that the corrected views called for sit on paths between the
-partitions and the top's registers.
+Setup fell from +0.061 ns (top-r13) to +0.036 ns in both analyses. The
+hold repair's log names, among the endpoints it passed through, the seed
+buffer's ``read_window_q`` and ``read_bank_q`` registers, which partition
+outputs feed; where the other hold buffers went was not read.
