@@ -499,3 +499,38 @@ as the router chose. What reaches the cause is a change at that piece
 itself: a diode joined to the SCE pin's own Metal1 or Metal2, a repeater
 beside the clock gate so that the long Metal3 run ends on a larger gate, or
 the run taken up to Metal4 near the pin. None of these has been run.
+
+10. tracker-r41: a repeater at the antenna pin
+==============================================
+
+``eco_post.tcl`` now reads ``check_antennas``' report after its antenna
+rounds and puts a ``sg13g2_buf_8`` beside each gate pin still over the
+ratio (``buffer_antenna_gates``, ``flow/common/eco_procs.tcl``), so that
+the long run ends on the repeater's input, whose gate area (0.7254 um2) is
+four times the clock gate's SCE pin (0.1807 um2), and the pin's own net is
+a few microns long. The changed nets are routed in the stage's session and
+the antenna rounds run again. Tried first on tracker-r39's database
+without routing: the report gave one pin, and the repeater was legalised
+24 um from it.
+
+tracker-r41 is that stage from tracker-r37's routing (``5_3_fillcell``),
+seven threads, as tracker-r39 was made:
+
+- routed again from the guides: setup -1.110 ns, hold +0.051 ns, 68 slew
+  and 12 capacitance pins, as tracker-r37 and tracker-r39 read (same
+  guides, placement and thread count);
+- round 1: 9 clock leaf nets split, 2 clock buffers cloned, 35 drivers
+  sized and 6 nets buffered, 1 hold buffer, 140 nets routed again; setup
+  +0.231 ns, hold +0.003 ns;
+- round 2: 1 hold buffer, 6 nets routed again; setup +0.232 ns, hold
+  +0.049 ns, no slew or capacitance pin over; the loop stopped there (it
+  wants hold of at least 0.02 ns);
+- the antenna rounds (three in each round, three after the loop) each put
+  one diode in and left ``net18207`` over at the exponent gate's SCE pin,
+  as on tracker-r39;
+- the repeater: ``eco_antbuf_120026`` beside ``u_quality.u_exponent_gate``
+  (29.4 um displacement in legalisation), 2 nets changed and routed again:
+  20 violations on the first pass, 0 at the end; ``check_antennas`` then
+  found 0 nets and 0 pins over;
+- after the stage, on its extraction: setup +0.231 ns, hold +0.049 ns, no
+  slew or capacitance pin over, no clock pin over 135 ps at typical.
