@@ -86,6 +86,8 @@ tracker-r38               tracker   ECO      +0.231    0        +0.003    n/a   
 tracker-r39               tracker   GDS      +0.231    0        +0.043    n/a   pass        hold to 0.02 ns, full sign-off
 tracker-r40               tracker   ECO      +0.283    0        +0.038    n/a   0 router    diodes at gates, not kept
 top-r13                   top       GDS      +0.061    0        +0.041    n/a   not run     top repair in router's session
+tracker-r41               tracker   GDS      +0.231    0        +0.043    n/a   pass        repeater at antenna pin, PASS
+top-r14                   top       GDS      +0.036    0        +0.044    n/a   see text    views without output pin cap
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -114,7 +116,10 @@ tracker-r37 sign-off's look (``--only slack,electrical,clocks``),
 tracker-r38 and tracker-r40 their stage's own extraction (hold with the
 scan controls free), tracker-r39 its full sign-off run, and top-r13
 sign-off's look read back onto tracker-r37's abstract (routing: on the
-abstract written without the die margins' obstructions).
+abstract written without the die margins' obstructions). tracker-r41 gives
+its full sign-off run (SIGNOFF PASS); top-r14 gives sign-off's look on
+tracker-r39's views rewritten without output pin capacitance (its full run
+on tracker-r41's views is in ``runs/top-closure.rst``, section 10).
 
 Records
 =======

@@ -534,3 +534,46 @@ seven threads, as tracker-r39 was made:
   found 0 nets and 0 pins over;
 - after the stage, on its extraction: setup +0.231 ns, hold +0.049 ns, no
   slew or capacitance pin over, no clock pin over 135 ps at typical.
+
+tracker-r41 was finished (``do-finish``, GDS) and its three timing views
+written, one corner a session, by ``views.tcl`` of commit ``615fe04``
+(output pins without capacitance; ``runs/top-closure.rst``, section 10).
+Its full sign-off run (``-j 8``, ``--record``, about 43 minutes, DRC
+2,562 s of it) reads **SIGNOFF PASS**: 29 checks pass; frozen, rebuilt,
+levels, faults and record do not apply (the console output is in
+``runs/logs/tracker-r41-signoff.txt``).
+
+=========================  ==============  ==============  ==============
+Mode                       Corner          Setup (ns)      Hold (ns)
+=========================  ==============  ==============  ==============
+func, mbist                slow            +0.231          +0.196
+func, mbist                typical         +1.858          +0.121
+func, mbist                fast            +2.303          +0.043
+shift                      slow            +22.19          +0.196
+shift                      typical         +22.82          +0.121
+shift                      fast            +23.14          +0.043
+=========================  ==============  ==============  ==============
+
+No endpoint fails, so TNS is 0 in every mode and corner.
+
+================================  ======================================
+Figure                            tracker-r41
+================================  ======================================
+slew, capacitance, fanout         none over (worst: u_post_lo A_ADDR[8]
+                                  0.5925 ns against 0.5952 ns; B_DOUT[16]
+                                  63.91 fF against 64 fF, slow)
+clock-pin slew, typical           98.6 ps (150 ps)
+port skew, slow                   0.346 ns (0.5 ns)
+antenna                           0 nets
+IR drop at the virus power        VDD 0.063% (0.75 mV), VSS 0.070%
+                                  (0.84 mV), share 0.25%
+power, virus                      79.35 mW
+DRC, LVS, routing                 pass (862 rules; 0 opens, 0 shorts;
+                                  0 router violations)
+rtl, equiv, gatesim               pass (24 of 24 gate-level runs)
+mutants                           90% (27 of 30; survivors 18, 27, 31)
+                                  and 100% of the control mutants
+coverage                          100% lines, 99.2% branches
+logic cells                       52,988 (68,428 placed, 67.35% of the
+                                  core)
+================================  ======================================
