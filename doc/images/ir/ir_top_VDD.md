@@ -4,9 +4,9 @@ Worst static drop on VDD of mset_top with every partition instance in its placem
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| die | `u_tracker1/_115927_` | 2878.89 | 2162.86 | 18.43 | 1.536 |
-| top cells | `FILLER_377_3559` | 1738.80 | 1455.30 | 17.65 | 1.471 |
-| u_tracker0 | `u_tracker0/u_sram_clock_root` | 1059.60 | 1678.23 | 18.40 | 1.533 |
-| u_tracker1 | `u_tracker1/_115927_` | 2878.89 | 2162.86 | 18.43 | 1.536 |
-| u_tracker2 | `u_tracker2/u_sram_clock_root` | 1059.60 | 1272.27 | 17.40 | 1.450 |
-| u_tracker3 | `u_tracker3/u_sram_clock_root` | 2977.68 | 1272.27 | 17.37 | 1.448 |
+| die | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.04 | 1.754 |
+| top cells | `FILLER_376_3583` | 1750.56 | 1455.30 | 18.65 | 1.554 |
+| u_tracker0 | `u_tracker0/place16896` | 650.85 | 2215.67 | 20.29 | 1.691 |
+| u_tracker1 | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.04 | 1.754 |
+| u_tracker2 | `u_tracker2/u_sram_clock_root` | 1059.60 | 1271.25 | 18.82 | 1.568 |
+| u_tracker3 | `u_tracker3/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 734.49 | 19.15 | 1.596 |

@@ -4,9 +4,9 @@ Worst static drop on VSS of mset_top with every partition instance in its placem
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| die | `u_tracker0/FILLER_83_2579` | 1420.32 | 1984.92 | 17.90 | 1.492 |
-| top cells | `FILLER_377_3527` | 1723.68 | 1459.08 | 16.61 | 1.384 |
-| u_tracker0 | `u_tracker0/FILLER_83_2579` | 1420.32 | 1984.92 | 17.90 | 1.492 |
-| u_tracker1 | `u_tracker1/FILLER_83_2579` | 3338.40 | 1984.92 | 17.51 | 1.459 |
-| u_tracker2 | `u_tracker2/_158680_` | 1432.33 | 965.41 | 17.31 | 1.442 |
-| u_tracker3 | `u_tracker3/FILLER_34_1024` | 2592.00 | 1154.58 | 16.99 | 1.416 |
+| die | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.82 | 1.901 |
+| top cells | `FILLER_377_3527` | 1723.68 | 1459.08 | 17.56 | 1.463 |
+| u_tracker0 | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.82 | 1.901 |
+| u_tracker1 | `u_tracker1/clkbuf_5_30_0_clk_regs` | 3382.80 | 1902.15 | 22.40 | 1.867 |
+| u_tracker2 | `u_tracker2/clkbuf_5_30_0_clk_regs` | 1464.72 | 1048.35 | 22.17 | 1.847 |
+| u_tracker3 | `u_tracker3/clkbuf_5_30_0_clk_regs` | 3382.80 | 1048.35 | 21.76 | 1.814 |
