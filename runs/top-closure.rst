@@ -399,3 +399,43 @@ Setup fell from +0.061 ns (top-r13) to +0.036 ns in both analyses. The
 hold repair's log names, among the endpoints it passed through, the seed
 buffer's ``read_window_q`` and ``read_bank_q`` registers, which partition
 outputs feed; where the other hold buffers went was not read.
+
+11. top-r14 on tracker-r41: the final databases
+===============================================
+
+top-r14 (section 10) was read back onto tracker-r41's abstract and timing
+views (written with the fixed ``views.tcl``), finished and merged
+(``partition_abstract.tcl``, ``partition_vias.tcl``, ``do-finish``,
+``do-gds``; about two minutes at four threads). These are the final
+databases of both levels: ``build/mset_tracker`` is tracker-r41 and
+``build/mset_top`` that read-back.
+
+The project's own checks on them:
+
+=================================  ===========================================
+Check                              Result
+=================================  ===========================================
+flat timing, both levels           PASS in every mode and corner: setup
+(``flow/check/flat_timing.sh``,    +0.036 ns slow func and mbist, +0.612 ns
+sign-off's netlists and            shift, +2.474 ns fast (shift +2.684 ns);
+parasitics)                        hold +0.106 ns slow, +0.037 ns fast, TNS 0
+IR drop of each instance in its    PASS: worst u_tracker1 VSS 23.03 mV
+placement, top's drop at its       (1.919%: 17.21 mV top at its vias +
+pins added, 1.25 x virus           5.82 mV own), VDD 21.86 mV (1.822%);
+(``flow/check/ir_instances.sh``)   top's own worst VDD 18.65 mV, VSS
+                                   17.56 mV; 42 minutes
+scan flush (``tb/scan/flush.sh``)  partition 4 chains of 1,172 flops, top 20
+                                   chains, 3,580 shift cycles each: PASS
+four-state after reset             10,400 values known over 200 cycles after
+(``tb/xcheck/run.sh``)             reset, RTL and final netlists: PASS
+outline check                      top 10 of 10, partition 3 of 3 (67.4%
+                                   without fillers): PASS
+TopMetal2 spacing (TM2.bR)         102 wide shapes, 0 violations: PASS
+hand-off read-back                 21 of 21 (``make handoff``; manifest in
+                                   ``doc/handoff/``)
+=================================  ===========================================
+
+The activity for the IR check came from the bench's virus run on both
+final netlists (window 26,882 to 293,439 ns): 47.1 to 48.1 mW a partition
+instance before the 1.25 scale, 35.76 mW of SRAM adders each, 20.15 mW for
+the top's own cells.
