@@ -22,9 +22,10 @@ is a planned value that no run has measured. The partition's correlators
 have changed since (carry-save products and pair sums, *Mayenne-SET
 tracker partition*, correlator datapath): its pins, outline and supply pins
 are unchanged, and its scan chains hold 1,172 flops each. The partition of
-record is now tracker-r39 and the top top-r13 (top-r12's routing repaired
-again and read back onto tracker-r39's abstract); the open items at the end
-give their figures.
+record is now tracker-r41 (signed off) and the top top-r14 (top-r12's
+routing repaired again in the router's session on the partition's views
+without output pin capacitance, and read back onto tracker-r41's abstract
+and views); the open items at the end give their figures.
 
 Line order of the frame DMA
 ===========================
@@ -165,12 +166,12 @@ below.
 =============================================== ======================== =====================
 Figure                                          Value                    Run
 =============================================== ======================== =====================
-Power of the whole design, virus, typical       335.0 mW                 top-r12 sign-off
-Power of one partition, virus, typical          74.7 mW                  tracker-r19b sign-off
-Top drop at the virus power                     VDD 1.20%, VSS 1.11%     top-r12 sign-off
-Partition drop at the virus power               VDD 0.063%, VSS 0.069%   tracker-r19b sign-off
-Each partition instance in its placement,       VDD 18.24 to 19.24 mV,   top-r12 with
-taps to cells, 1.25 times the virus power       VSS 17.89 to 18.22 mV    tracker-r19b
+Power of the whole design, virus, typical       353.8 mW                 top-r13 sign-off look
+Power of one partition, virus, typical          79.35 mW                 tracker-r41 sign-off
+Top drop at the virus power                     VDD 1.26%, VSS 1.17%     top-r13 sign-off look
+Partition drop at the virus power               VDD 0.063%, VSS 0.070%   tracker-r41 sign-off
+Each partition instance in its placement,       VDD 20.91 to 21.86 mV,   top-r14 with
+taps to cells, 1.25 times the virus power       VSS 22.61 to 23.03 mV    tracker-r41
 =============================================== ======================== =====================
 
 Both levels' drops are within their shares (1.35% and 0.25%), and every
@@ -350,32 +351,28 @@ characterized at 1.32 V and -55 C, and the flow's fast corner reads it.
 Open items
 ==========
 
-The design is not signed off. The items below stand open in the sign-off
-records, each with its figure and run.
+The partition is signed off (tracker-r41, SIGNOFF PASS); the top is not
+yet, and release 1.0 is not released. The items below stand open, each
+with its figure and run.
 
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-Partition antennas                              one net over the ratio, 275.7 against tracker-r39
-                                                200, the scan-enable net of seven
-                                                clock gates
-Top full sign-off                               not run; ``--only`` runs pass         top-r13 with
-                                                routing, antennas, electrical rules,  tracker-r39
-                                                slack (+0.061 ns setup, +0.041 ns
-                                                hold), clocks and power; DRC not run
-Flat timing across the hierarchy                setup +0.061 ns slow; hold -0.021 ns  top-r13 with
-                                                fast on one endpoint, a partition's   tracker-r39
-                                                ``seed_window[2]`` into the seed
-                                                buffer
-Rebuild from a clean checkout                   not run on this revision's flow; a    clean build at
-                                                clean build at ``2798ed4`` gave       ``2798ed4``
-                                                another routed partition netlist
+Top full sign-off on the final databases        under way when this was written;      top-r14 with
+                                                ``--only`` runs on the rewritten      tracker-r39's
+                                                views passed 13 of 13 (setup          rewritten views
+                                                +0.036 ns, hold +0.044 ns)
+Release runs of both levels                     not run                               n/a
+Top VDD drop margin                             1.259% against the 1.35% share,       top-r13 with
+                                                short of the aimed 10% margin         tracker-r39
+                                                (1.215%)
+Rebuild from a clean checkout                   not run end to end on this            n/a
+                                                revision's flow
 =============================================== ===================================== ================
 
-tracker-r39 meets setup (+0.231 ns) and hold (+0.043 ns) in every mode and
-at every corner, and top-r13 with it inside meets them on the partition's
-timing views (+0.061 ns and +0.041 ns). Until sign-off passes, figures that
-rest on the abstract or on the typical-only macro power are estimates.
+tracker-r41 meets setup (+0.231 ns) and hold (+0.043 ns) in every mode and
+at every corner, and flat timing across both final databases meets them in
+every mode and corner (setup +0.036 ns slow, hold +0.037 ns fast).
 
 Hand-off views
 ==============
