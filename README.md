@@ -14,11 +14,13 @@ through bus and memory BIST for all 18 SRAMs.
 
 The partition is **signed off**: tracker-r41's full sign-off run
 (`--record`, figures in `runs/signoff.csv`, run at commit `8e4d522`) reads
-**SIGNOFF PASS**, 29 checks passed. Release 1.0 is not released
+**SIGNOFF PASS**, 29 checks passed, and its release run
+(`signoff run --release`, started at commit `2887d4f`) passes too: 30
+checks, its 18 recorded figures equal. Release 1.0 is not released
 (`doc/release.rst`): the top's full sign-off run on the final databases
 (top-r14 read back onto tracker-r41) was started after the partition's and
-had not ended when these figures were written; the release runs of both
-levels are open. The correlators were redesigned for the clock (RTL
+had not ended when these figures were written; the top's release run is
+open. The correlators were redesigned for the clock (RTL
 changes after the freeze at `5bd6c92`, each with its reason: products and
 pair sums in carry-save form, commits `899a147` and `10d6966`), and both
 levels were placed, routed and repaired again.
@@ -84,8 +86,7 @@ Open, each with its figure in `signoff/pending` or `doc/release.rst`:
 
 - The top's full sign-off run on the final databases (started after the
   partition's; DRC takes most of its 3.3 hours), and with it `levels`.
-- The release runs (`signoff run --release`) of both levels, and release
-  1.0.
+- The top's release run (`signoff run --release`), and release 1.0.
 - The top's VDD drop at the virus power: 1.259% on top-r13 against the
   1.35% share, short of the 10% margin that closure aims for (1.215%), at
   the through bus's second-stage clock buffer; not changed since.
