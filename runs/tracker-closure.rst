@@ -535,6 +535,12 @@ seven threads, as tracker-r39 was made:
 - after the stage, on its extraction: setup +0.231 ns, hold +0.049 ns, no
   slew or capacitance pin over, no clock pin over 135 ps at typical.
 
+The stage repeated tracker-r39 exactly up to the repeater: the slow-corner
+SPEF files that its extractions wrote after routing from the guides, after
+round 1 and after round 2 equal tracker-r39's byte for byte below their
+``*DATE`` line (same database, same scripts up to the new step, seven
+threads).
+
 tracker-r41 was finished (``do-finish``, GDS) and its three timing views
 written, one corner a session, by ``views.tcl`` of commit ``615fe04``
 (output pins without capacitance; ``runs/top-closure.rst``, section 10).
