@@ -538,8 +538,8 @@ seven threads, as tracker-r39 was made:
 The stage repeated tracker-r39 exactly up to the repeater: the slow-corner
 SPEF files that its extractions wrote after routing from the guides, after
 round 1 and after round 2 equal tracker-r39's byte for byte below their
-``*DATE`` line (same database, same scripts up to the new step, seven
-threads).
+``*DATE`` line (same database and thread count, seven threads; the scripts
+differ only in the loop's stop test and the new step).
 
 tracker-r41 was finished (``do-finish``, GDS) and its three timing views
 written, one corner a session, by ``views.tcl`` of commit ``615fe04``
