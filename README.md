@@ -12,18 +12,20 @@ through bus and memory BIST for all 18 SRAMs.
 
 ![Routed top: four partitions around the spine, the seed SRAM beside the central channel and the strain SRAM at the spine's east end](doc/images/mset_top_routed.png)
 
-The partition is **signed off**: tracker-r41's full sign-off run
-(`--record`, figures in `runs/signoff.csv`, run at commit `8e4d522`) reads
-**SIGNOFF PASS**, 29 checks passed, and its release run
-(`signoff run --release`, started at commit `2887d4f`) passes too: 30
-checks, its 18 recorded figures equal. Release 1.0 is not released
-(`doc/release.rst`): the top's full sign-off run on the final databases
-(top-r14 read back onto tracker-r41) was started after the partition's and
-had not ended when these figures were written; the top's release run is
-open. The correlators were redesigned for the clock (RTL
-changes after the freeze at `5bd6c92`, each with its reason: products and
-pair sums in carry-save form, commits `899a147` and `10d6966`), and both
-levels were placed, routed and repaired again.
+Both levels are **signed off**. The partition, tracker-r41, reads
+**SIGNOFF PASS** in its full sign-off run (`--record`, run at commit
+`8e4d522`, 29 checks) and in its release run (`signoff run --release`,
+started at commit `2887d4f`: 30 checks, its 18 recorded figures equal).
+The top, top-r14 read back onto tracker-r41, reads **SIGNOFF PASS** in its
+full sign-off run (`--record`, started at commit `58d9caf` with the
+pending rows taken out as committed in `2887d4f`, 30 checks, DRC
+10,799 s of it); figures of both in `runs/signoff.csv`. Release 1.0 is not
+released (`doc/release.rst`): the top's release run, which repeats its
+3.3-hour run after the recorded one, has not been run. The correlators were
+redesigned for the clock (RTL changes after the freeze at `5bd6c92`, each
+with its reason: products and pair sums in carry-save form, commits
+`899a147` and `10d6966`), and both levels were placed, routed and repaired
+again.
 
 What closed the last items: the routed repair puts a repeater beside a
 gate pin that its antenna rounds leave over the ratio (the partition's
@@ -39,10 +41,10 @@ Partition figures come from tracker-r41's full sign-off run (RTL of commit
 `10d6966`; tracker-r37's placement and routing, repaired in the router's
 own session by `flow/mset_tracker/eco_post.tcl` of commit `0f4bcd0`; views
 by `flow/common/views.tcl` of commit `615fe04`; run records "Partition
-closure runs", section 10). Top figures come from `signoff run --only` on
-top-r14 with tracker-r39's views rewritten by the same `views.tcl`
-("Top closure runs", section 10), and from the project's own checks on the
-final databases, top-r14 read back onto tracker-r41 (section 11). Timing
+closure runs", section 10). Top figures come from top-r14's full sign-off
+run, read back onto tracker-r41's abstract and views ("Top closure runs",
+sections 10 and 11), and from the project's own checks on those final
+databases. Timing
 is at the slow corner (1.08 V, 125 C) with 5% OCV, the stated uncertainties
 and extracted parasitics, in every mode, unless a corner is named.
 
@@ -60,10 +62,14 @@ and extracted parasitics, in every mode, unless a corner is named.
 | Partition cells | at most 1.5 x 97,000 (145,500) | 52,988 logic cells, buffers and ties aside | sign-off `size`, tracker-r41 |
 | Partition utilization | plan 54% at the floorplan | 63.5% placed (project ceiling 66%), 67.4% routed | `make check-floorplan`, outline check |
 | Partition bench, gate level, mutants, coverage | all pass; 85% / 70% | 24 of 24 gate-level runs; mutants 90% and 100%; lines 100%, branches 99.2% | sign-off, tracker-r41 |
-| Top setup, func and mbist | 0 ns | +0.036 ns slow | sign-off `--only slack`, top-r14 (tracker-r39's rewritten views) |
-| Top hold, every mode | 0 ns | +0.044 ns (worst corner) | sign-off `--only slack`, top-r14 |
-| Top slew, capacitance, fanout; antennas; clocks; routing | clean | pass (28 of 28; 0 nets; 24 of 24; 6 of 6) | sign-off `--only`, top-r14 |
-| Top DRC, LVS, IR drop, power, bench | clean; 1.35% share | full run on the final databases under way; its LVS (11 of 11), power and bench passed | sign-off, top-r14 on tracker-r41 |
+| Top setup, func and mbist | 0 ns | +0.036 ns slow, +1.602 ns typical, +2.477 ns fast; shift +0.612 ns slow; TNS 0 | sign-off `slack`, top-r14 |
+| Top hold, every mode | 0 ns | +0.179 ns slow, +0.100 ns typical, +0.044 ns fast | sign-off `slack`, top-r14 |
+| Top slew, capacitance, fanout; antennas; clocks; routing | clean; 150 ps clock-pin slew | pass (28 of 28; 0 nets; 86.2 ps; 0 router violations) | sign-off, top-r14 |
+| Top DRC, LVS | clean | DRC 3 of 3, 862 rules, 0 (10,799 s); LVS 11 of 11, 534,340 instances | sign-off `drc`, `lvs`, top-r14 |
+| Top IR drop at the virus power | 1.35% share | VDD 1.259% (15.1 mV), VSS 1.169% (14.0 mV); VDD short of the aimed 10% margin (1.215%) | sign-off `ir`, top-r14 |
+| Top power, virus | | 353.8 mW, partitions included (79.35 mW each) | sign-off `power`, top-r14 |
+| Top cells | at most 1.5 x 22,000 (33,000) | 5,648 logic cells at the top; 217,600 over all levels | sign-off `size`, top-r14 |
+| Top bench, gate level, mutants, coverage | all pass; 85% / 70% | 16 of 16 bench runs; 24 of 24 gate-level runs; mutants 90% and 80%; lines 99.8%, branches 99.3% | sign-off, top-r14 |
 | Flat timing, both levels | 0 ns | setup +0.036 ns slow (shift +0.612 ns), hold +0.106 ns slow and +0.037 ns fast, every mode, TNS 0 (top-r13: hold -0.021 ns) | `flow/check/flat_timing.sh`, final databases |
 | IR drop of each instance in its placement, 1.25 x virus | 2% per rail (24 mV) | worst u_tracker1 VSS 23.03 mV (1.92%), VDD 21.86 mV (1.82%) | `flow/check/ir_instances.sh`, final databases; maps in `doc/images/ir/` |
 | `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,737 and 138 | bench `test=virus`, sign-off `bench` |
@@ -74,25 +80,27 @@ and extracted parasitics, in every mode, unless a corner is named.
 
 ## What is closed and what is open
 
-Closed in this revision: the partition, by sign-off in full (SIGNOFF
-PASS): setup, hold, clock-pin slew, slew, capacitance, fanout, antennas,
-DRC, LVS, IR drop and the RTL-to-netlist comparison; flat timing across
-both levels in every mode and corner; the IR drop of each partition
-instance in its placement at 1.25 times the virus power; scan flush,
-four-state simulation, outline and TopMetal2 checks on the final
-databases; the hand-off views of the final databases.
+Closed: both levels by sign-off in full (SIGNOFF PASS): setup and hold in
+every mode and corner, clock-pin slew, slew, capacitance, fanout, antennas,
+DRC, LVS, IR drop, power, the RTL-to-netlist comparison, the bench, the
+gate-level runs, mutants and coverage; the partition's release run; flat
+timing across both levels in every mode and corner; the IR drop of each
+partition instance in its placement at 1.25 times the virus power, with
+its maps; scan flush, four-state simulation, outline and TopMetal2 checks
+on the final databases; the hand-off views of the final databases.
+`signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending` or `doc/release.rst`:
+Open (listed in `doc/release.rst`):
 
-- The top's full sign-off run on the final databases (started after the
-  partition's; DRC takes most of its 3.3 hours), and with it `levels`.
 - The top's release run (`signoff run --release`), and release 1.0.
-- The top's VDD drop at the virus power: 1.259% on top-r13 against the
-  1.35% share, short of the 10% margin that closure aims for (1.215%), at
-  the through bus's second-stage clock buffer; not changed since.
-- Mutant survivors 18, 27 and 31 (a clock gate's SCE, a result tag bit,
-  the line writer's settle count) have no test that catches them; the
-  bars (85% and 70%) pass at 90% and 100%.
+- The top's VDD drop at the virus power: 1.259% against the 1.35% share,
+  short of the 10% margin that closure aims for (1.215%), at the through
+  bus's first-stage clock buffers on the spine (x 1,225 um, y 1,462 um);
+  the grid was not changed.
+- Mutant survivors: partition 18, 27 and 31 (a clock gate's SCE, a result
+  tag bit, the line writer's settle count), top 3, 13, 28 and control
+  survivors 98, 104, 106, 109; no test catches them yet. The bars (85% and
+  70%) pass: partition 90% and 100%, top 90% and 80%.
 - `make` rebuilding both final databases from a clean checkout was not run
   end to end on this revision: top-r14 was repaired on tracker-r39's
   views and read back onto tracker-r41's, where `make` would repair it on
