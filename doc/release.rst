@@ -7,11 +7,11 @@ Mayenne-SET release 1.0
 Status
 ======
 
-Release 1.0 is **not released**: the partition passes its release run, the
-top has no release run yet. This chapter records what the release runs
-found, on which databases, and what stays open. The release commit is the
-one that this chapter stands in; the figures below name the run that made
-each of them.
+Release 1.0 is **not released**: both levels pass sign-off in full, and
+the partition passes its release run; the top has no release run yet.
+This chapter records what the release runs found, on which databases, and
+what stays open. The release commit is the one that this chapter stands
+in; the figures below name the run that made each of them.
 
 Release runs
 ============
@@ -26,9 +26,10 @@ Level              Recorded run (``--record``)  Release run (``--release``)  Ver
 ``mset_tracker``   tracker-r41, commit          tracker-r41, started at      **SIGNOFF PASS**, 30 checks;
                    ``8e4d522``: SIGNOFF PASS,   commit ``2887d4f``           record 18 of 18 figures equal
                    29 checks
-``mset_top``       top-r14 on tracker-r41:      not run                      not released
-                   full run under way when
-                   this was written
+``mset_top``       top-r14 on tracker-r41,      not run                      not released
+                   started at commit
+                   ``58d9caf``: SIGNOFF PASS,
+                   30 checks
 ================== ============================ ============================ =================================
 
 The partition's release run is in ``runs/logs/tracker-r41-release.txt``
@@ -49,24 +50,23 @@ against 2%).
 Open items
 ==========
 
-The top's full sign-off and release runs (top-r14 on tracker-r41)
-   The full run with ``--record`` was started after the partition's; every
-   check but DRC had passed when this was written (LVS 11 of 11, slack
-   60 of 60, electrical 28 of 28, antenna, clocks, IR drop, power, bench,
-   gate-level runs, coverage, mutants). ``levels`` reads the partition's
-   run, which passes. The release run follows the recorded one.
+The top's release run (top-r14 on tracker-r41)
+   The full run with ``--record`` passed (30 checks; DRC 3 of 3 in
+   10,799 s; ``runs/logs/top-r14-signoff.txt``). The release run repeats
+   it, about 3.3 hours, and was not run.
 
-Top IR drop margin (top-r13 with tracker-r39)
-   VDD 1.259% (15.1 mV) and VSS 1.168% (14.0 mV) at the virus power,
+Top IR drop margin (top-r14 with tracker-r41)
+   VDD 1.259% (15.1 mV) and VSS 1.169% (14.0 mV) at the virus power,
    under the top's share of 1.35%; VDD is short of the 10% margin that
-   closure aims for (1.215%). The worst point is the through bus's
-   second-stage clock buffer, spine centre-east, as on top-r12. The grid
-   was not changed since.
+   closure aims for (1.215%). The worst points are the through bus's
+   first-stage clock buffers on the spine (x 1,225 um). The grid was not
+   changed.
 
 Mutant survivors
    Partition: 18 (a clock gate's SCE), 27 (a result tag bit), 31 (the line
-   writer's settle count), at 90% against the bar of 85%; no test catches
-   them yet.
+   writer's settle count), at 90% against the bar of 85%. Top: 3, 13, 28
+   and the control survivors 98, 104, 106, 109, at 90% and 80% against 85%
+   and 70%. No test catches them yet.
 
 Rebuild from a clean checkout
    Not run end to end on this revision's flow. top-r14 was repaired on

@@ -13,8 +13,8 @@ through bus and memory BIST for all 18 SRAMs.
 ![Routed top: four partitions around the spine, the seed SRAM beside the central channel and the strain SRAM at the spine's east end](doc/images/mset_top_routed.png)
 
 Both levels are **signed off**. The partition, tracker-r41, reads
-**SIGNOFF PASS** in its full sign-off run (`--record`, run at commit
-`8e4d522`, 29 checks) and in its release run (`signoff run --release`,
+**SIGNOFF PASS** in its full sign-off run (`--record`, started at commit
+`8e4d522` with its pending row taken out, 29 checks) and in its release run (`signoff run --release`,
 started at commit `2887d4f`: 30 checks, its 18 recorded figures equal).
 The top, top-r14 read back onto tracker-r41, reads **SIGNOFF PASS** in its
 full sign-off run (`--record`, started at commit `58d9caf` with the
