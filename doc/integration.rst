@@ -166,9 +166,9 @@ below.
 =============================================== ======================== =====================
 Figure                                          Value                    Run
 =============================================== ======================== =====================
-Power of the whole design, virus, typical       353.8 mW                 top-r13 sign-off look
+Power of the whole design, virus, typical       353.8 mW                 top-r14 sign-off
 Power of one partition, virus, typical          79.35 mW                 tracker-r41 sign-off
-Top drop at the virus power                     VDD 1.26%, VSS 1.17%     top-r13 sign-off look
+Top drop at the virus power                     VDD 1.26%, VSS 1.17%     top-r14 sign-off
 Partition drop at the virus power               VDD 0.063%, VSS 0.070%   tracker-r41 sign-off
 Each partition instance in its placement,       VDD 20.91 to 21.86 mV,   top-r14 with
 taps to cells, 1.25 times the virus power       VSS 22.61 to 23.03 mV    tracker-r41
@@ -351,28 +351,25 @@ characterized at 1.32 V and -55 C, and the flow's fast corner reads it.
 Open items
 ==========
 
-The partition is signed off (tracker-r41, SIGNOFF PASS); the top is not
-yet, and release 1.0 is not released. The items below stand open, each
-with its figure and run.
+Both levels are signed off (tracker-r41 and top-r14 on it, SIGNOFF PASS in
+full), and the partition passes its release run; release 1.0 is not
+released. The items below stand open, each with its figure and run.
 
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-Top full sign-off on the final databases        under way when this was written;      top-r14 with
-                                                ``--only`` runs on the rewritten      tracker-r39's
-                                                views passed 13 of 13 (setup          rewritten views
-                                                +0.036 ns, hold +0.044 ns)
-Release runs of both levels                     not run                               n/a
-Top VDD drop margin                             1.259% against the 1.35% share,       top-r13 with
-                                                short of the aimed 10% margin         tracker-r39
+Top release run                                 not run (repeats the 3.3-hour run)    n/a
+Top VDD drop margin                             1.259% against the 1.35% share,       top-r14 with
+                                                short of the aimed 10% margin         tracker-r41
                                                 (1.215%)
 Rebuild from a clean checkout                   not run end to end on this            n/a
                                                 revision's flow
 =============================================== ===================================== ================
 
-tracker-r41 meets setup (+0.231 ns) and hold (+0.043 ns) in every mode and
-at every corner, and flat timing across both final databases meets them in
-every mode and corner (setup +0.036 ns slow, hold +0.037 ns fast).
+Both levels meet setup and hold in every mode and at every corner
+(partition +0.231 ns and +0.043 ns, top +0.036 ns and +0.044 ns), and flat
+timing across both final databases meets them in every mode and corner
+(setup +0.036 ns slow, hold +0.037 ns fast).
 
 Hand-off views
 ==============

@@ -439,3 +439,45 @@ The activity for the IR check came from the bench's virus run on both
 final netlists (window 26,882 to 293,439 ns): 47.1 to 48.1 mW a partition
 instance before the 1.25 scale, 35.76 mW of SRAM adders each, 20.15 mW for
 the top's own cells.
+
+The top's full sign-off run on these databases (``-j 6``, ``--record``,
+started after the partition's run had passed, DRC 10,799 s of it) reads
+**SIGNOFF PASS**: 30 checks pass; frozen, rebuilt, faults and record do not
+apply (console output in ``runs/logs/top-r14-signoff.txt``).
+
+=========================  ==============  ==============  ==============
+Mode                       Corner          Setup (ns)      Hold (ns)
+=========================  ==============  ==============  ==============
+func, mbist                slow            +0.036          +0.179
+func, mbist                typical         +1.602          +0.100
+func, mbist                fast            +2.477          +0.044
+shift                      slow            +0.612          +0.179
+shift                      typical         +1.931          +0.100
+shift                      fast            +2.684          +0.044
+=========================  ==============  ==============  ==============
+
+No endpoint fails, so TNS is 0 in every mode and corner.
+
+================================  ======================================
+Figure                            top-r14 with tracker-r41
+================================  ======================================
+slew, capacitance, fanout         none over (worst: the strain SRAM's
+                                  A_DOUT[9] 63.62 fF against 64 fF)
+clock-pin slew, typical           86.2 ps (150 ps); port skew 0.223 ns
+                                  (clk), 0.062 ns (hclk), slow
+antenna                           0 nets
+DRC, routing                      3 of 3, 862 rules, 0; 0 router
+                                  violations
+LVS                               11 of 11, 534,340 instances, 11,832
+                                  nets, 497 ports; the partition from its
+                                  own passing run
+IR drop at the virus power        VDD 1.259% (15.1 mV), VSS 1.169%
+                                  (14.0 mV), share 1.35%
+power, virus                      353.8 mW (79.35 mW each partition)
+levels                            pass (the partition's run passes)
+cells                             5,648 logic cells at the top, 12,419
+                                  placed; 217,600 over all levels
+bench, gatesim                    16 of 16; 24 of 24
+mutants, coverage                 90% and 80% (control); lines 99.8%,
+                                  branches 99.3%
+================================  ======================================
