@@ -213,29 +213,69 @@ endif
 # -----------------------------------------------------------------------------
 
 # Both levels from a clean checkout to GDS, then the sign-off command on each
-# level and the project's own checks. Every step runs even after a failure,
-# so that one run lists every miss, and the target fails if any step did.
-SIGNOFF_CORES ?= 8
+# level and the project's own checks. Each step is a target of its own, so
+# that make -j runs the partition's sign-off and the checks that need only
+# the partition while the top is built. Every step runs even after a
+# failure, so that one run lists every miss; its log, exit code and wall
+# time land in SIGNOFF_LOGS, and the target fails if any step did.
+SIGNOFF_CORES ?= 6
+SIGNOFF_LOGS   = $(BUILD)/signoff_steps
 TRACKER_FINAL  = $(TRACKER_RUN)/6_final
 TOP_FINAL      = $(TOP_RUN)/6_final
+TRACKER_VIEWS  = $(TRACKER_RUN)/mset_tracker.lef $(TRACKER_RUN)/mset_tracker_slow.lib \
+                 $(TRACKER_RUN)/mset_tracker_typ.lib $(TRACKER_RUN)/mset_tracker_fast.lib
+
+SIGNOFF_STEPS = tracker top tm2-top tm2-tracker outline-top outline-tracker scan-tracker \
+                scan-top xcheck-rtl xcheck-final flat-timing ir-instances
+
+step = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); echo "== $(1) started $$(date -u +%T)"; \
+  ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; code=$$?; \
+  echo "$(1) $$code $$start $$(date +%s)" > $(SIGNOFF_LOGS)/$(1).rc; \
+  echo "== $(1) exit $$code after $$(( $$(date +%s) - start )) s"
+
+$(SIGNOFF_LOGS)/tracker.rc: $(TRACKER_FINAL).gds $(TRACKER_VIEWS) FORCE
+	$(call step,tracker,signoff run signoff/mset_tracker.toml -j $(SIGNOFF_CORES) --record)
+
+# The top's levels check reads the partition's report.
+$(SIGNOFF_LOGS)/top.rc: $(TOP_FINAL).gds $(SIGNOFF_LOGS)/tracker.rc FORCE
+	$(call step,top,signoff run signoff/mset_top.toml -j $(SIGNOFF_CORES) --record)
+
+$(SIGNOFF_LOGS)/tm2-top.rc: $(TOP_FINAL).gds FORCE
+	$(call step,tm2-top,python3 flow/check/tm2_spacing.py $(TOP_FINAL).gds)
+
+$(SIGNOFF_LOGS)/tm2-tracker.rc: $(TRACKER_FINAL).gds FORCE
+	$(call step,tm2-tracker,python3 flow/check/tm2_spacing.py --allow-empty $(TRACKER_FINAL).gds)
+
+$(SIGNOFF_LOGS)/outline-top.rc: $(TOP_FINAL).odb FORCE
+	$(call step,outline-top,flow/check/outline_check.sh $(TOP_FINAL).odb)
+
+$(SIGNOFF_LOGS)/outline-tracker.rc: $(TRACKER_FINAL).odb FORCE
+	$(call step,outline-tracker,flow/check/outline_check.sh $(TRACKER_FINAL).odb)
+
+$(SIGNOFF_LOGS)/scan-tracker.rc: $(TRACKER_FINAL).odb FORCE
+	$(call step,scan-tracker,tb/scan/flush.sh mset_tracker $(TRACKER_FINAL).v)
+
+$(SIGNOFF_LOGS)/scan-top.rc: $(TOP_FINAL).odb $(TRACKER_FINAL).odb FORCE
+	$(call step,scan-top,tb/scan/flush.sh mset_top $(TOP_FINAL).v $(TRACKER_FINAL).v)
+
+$(SIGNOFF_LOGS)/xcheck-rtl.rc: FORCE
+	$(call step,xcheck-rtl,tb/xcheck/run.sh)
+
+$(SIGNOFF_LOGS)/xcheck-final.rc: $(TOP_FINAL).odb $(TRACKER_FINAL).odb FORCE
+	$(call step,xcheck-final,tb/xcheck/run.sh $(TOP_FINAL).v $(TRACKER_FINAL).v)
+
+# Flat timing reads the netlists and parasitics that both sign-off runs wrote.
+$(SIGNOFF_LOGS)/flat-timing.rc: $(SIGNOFF_LOGS)/tracker.rc $(SIGNOFF_LOGS)/top.rc FORCE
+	$(call step,flat-timing,flow/check/flat_timing.sh)
+
+$(SIGNOFF_LOGS)/ir-instances.rc: $(TOP_FINAL).odb $(TRACKER_FINAL).odb FORCE
+	$(call step,ir-instances,flow/check/ir_instances.sh --tracker-odb $(TRACKER_FINAL).odb \
+	  --tracker-spef $(TRACKER_FINAL).spef --top-odb $(TOP_FINAL).odb --top-spef $(TOP_FINAL).spef)
 
 .PHONY: signoff
-signoff: $(TRACKER_FINAL).gds $(TOP_FINAL).gds
-	@failed=""; \
-	run() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	run tracker      signoff run signoff/mset_tracker.toml -j $(SIGNOFF_CORES) --record; \
-	run top          signoff run signoff/mset_top.toml -j $(SIGNOFF_CORES) --record; \
-	run tm2-top      python3 flow/check/tm2_spacing.py $(TOP_FINAL).gds; \
-	run tm2-tracker  python3 flow/check/tm2_spacing.py --allow-empty $(TRACKER_FINAL).gds; \
-	run outline-top     flow/check/outline_check.sh $(TOP_FINAL).odb; \
-	run outline-tracker flow/check/outline_check.sh $(TRACKER_FINAL).odb; \
-	run scan-tracker tb/scan/flush.sh mset_tracker $(TRACKER_FINAL).v; \
-	run scan-top     tb/scan/flush.sh mset_top $(TOP_FINAL).v $(TRACKER_FINAL).v; \
-	run xcheck-rtl   tb/xcheck/run.sh; \
-	run xcheck-final tb/xcheck/run.sh $(TOP_FINAL).v $(TRACKER_FINAL).v; \
-	run flat-timing  flow/check/flat_timing.sh; \
-	run ir-instances flow/check/ir_instances.sh --tracker-odb $(TRACKER_FINAL).odb \
-	  --tracker-spef $(TRACKER_FINAL).spef --top-odb $(TOP_FINAL).odb --top-spef $(TOP_FINAL).spef; \
+signoff: $(patsubst %,$(SIGNOFF_LOGS)/%.rc,$(SIGNOFF_STEPS))
+	@python3 flow/check/wall_times.py $(BUILD) $(SIGNOFF_LOGS) | tee $(SIGNOFF_LOGS)/wall_times.txt
+	@failed=$$(awk '$$2 != 0 {printf " %s", $$1}' $^); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
