@@ -7,8 +7,9 @@ Mayenne-SET release 1.0
 Status
 ======
 
-Release 1.0 is **not released**: both levels pass sign-off in full, and
-the partition passes its release run; the top has no release run yet.
+Release 1.0 is **not released**: both levels pass sign-off in full and
+their release runs, on databases that ``make`` does not yet rebuild from a
+clean checkout in one pass (see the open items).
 This chapter records what the release runs found, on which databases, and
 what stays open. The release commit is the one that this chapter stands
 in; the figures below name the run that made each of them.
@@ -26,16 +27,21 @@ Level              Recorded run (``--record``)  Release run (``--release``)  Ver
 ``mset_tracker``   tracker-r41, commit          tracker-r41, started at      **SIGNOFF PASS**, 30 checks;
                    ``8e4d522``: SIGNOFF PASS,   commit ``2887d4f``           record 18 of 18 figures equal
                    29 checks
-``mset_top``       top-r14 on tracker-r41,      not run                      not released
-                   started at commit
-                   ``58d9caf``: SIGNOFF PASS,
+``mset_top``       top-r14 on tracker-r41,      top-r14 on tracker-r41,      **SIGNOFF PASS**, 31 checks;
+                   started at commit            started at commit            record 19 of 19 figures equal
+                   ``58d9caf``: SIGNOFF PASS,   ``4e1f776``
                    30 checks
 ================== ============================ ============================ =================================
 
 The partition's release run is in ``runs/logs/tracker-r41-release.txt``
 (``-j 6``, its own output folder); its recorded run in
-``runs/logs/tracker-r41-signoff.txt``. The top's release run repeats its
-full run, about 3.3 hours, most of it DRC, after the recorded one.
+``runs/logs/tracker-r41-signoff.txt``. The top's release run is in
+``runs/logs/top-r14-release.txt`` (``-j 6``, its own output folder, 1,605 s
+to the last check), its recorded run in ``runs/logs/top-r14-signoff.txt``.
+A release run of a level of over 10,000 cells leaves out the kit's extra
+DRC rules, which the recorded runs include (the top's runs ended their
+DRC 10,799 s after the start with them and 1,605 s without), so both
+release runs rest on the recorded runs for those rules.
 
 Hand-off
 ========
@@ -49,11 +55,6 @@ against 2%).
 
 Open items
 ==========
-
-The top's release run (top-r14 on tracker-r41)
-   The full run with ``--record`` passed (30 checks; DRC 3 of 3 in
-   10,799 s; ``runs/logs/top-r14-signoff.txt``). The release run repeats
-   it, about 3.3 hours, and was not run.
 
 Top IR drop margin (top-r14 with tracker-r41)
    VDD 1.259% (15.1 mV) and VSS 1.169% (14.0 mV) at the virus power,
