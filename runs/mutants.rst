@@ -30,7 +30,10 @@ The traces were identical in every cycle of every run for all survivors
 except top 98. Its strain values are identical, but lines end earlier from
 the first line of group 1 on (virus ``line_cycles`` 8,728 against 8,737).
 The same rebuild of tracker 27 with a plain inversion, without the
-alternation described below, fails all 13 runs.
+alternation described below, fails all 13 runs. Top 28, 106 and 109 were
+also run through BIST with stuck-at faults at the addresses and ports that
+they touch (strain buffer addresses 0, 1 and 511, port B of ``u_post_hi``
+in partition 0, both ports in partition 1), again with identical traces.
 
 Reasons
 =======
@@ -102,10 +105,10 @@ is no longer deferred until the finished line's results have settled. The
 data is the same because the seed buffer counts windows written per bank
 and slot, and window 0 of the finished line was written long before. The
 rule that the mutant breaks is stated at the partition's ``seed_req`` port
-(*Mayenne-SET tracker partition*, 3.2.2), which the
-top-level bench does not see. The RTL assertion in ``result_port`` catches
-it, but mutants run without assertions. A top-level check would have to
-take the line start cycle from the RTL itself, so none is written.
+(*Mayenne-SET tracker partition*, 3.2.2), which the top-level bench does
+not see. The RTL assertion in ``result_port`` catches it, but mutants run
+without assertions. A top-level check would have to take the line start
+cycle from the RTL itself, so none is written.
 
 The partition chapter's port table described ``seed_ok`` as "the bank and
 slot hold a complete line", while its protocol text and the RTL count the
