@@ -2,14 +2,14 @@
 Mutant survivors
 ==============================================================================
 
-The sign-off mutant check passes at both levels on the signed-off RTL: the
+The sign-off mutant check passes at both levels on this revision: the
 partition kills 27 of 30 drawn mutants and 20 of 20 control mutants, the top
 27 of 30 and 16 of 20. Every survivor was rebuilt with its mutation in a copy
 of the RTL, with the RTL assertions removed as the check runs it, and run
 through the 13 distinct bench runs of both levels with a trace of every
-output port at every edge of ``clk`` and ``hclk``. Each trace was compared
-with that of the unmutated design. The table below gives each survivor and
-its reading.
+output port at every rising edge of ``clk`` and ``hclk``. Each trace was
+compared with that of the unmutated design. The table below gives each
+survivor and its reading.
 
 ============ ================================================ ==========================
 Survivor     Mutant                                           Reading
@@ -72,9 +72,9 @@ edge of ``A_BIST_EN`` falls in the cycles in which every ``MEN`` is low. In
 BIST the macro works on the falling edge, half a cycle early, so the capture
 flop sees the data after the next operation. After every read but those of
 the last element (r0) that operation is a write with ``REN`` low, which
-leaves ``A_DOUT`` as it was. In the last element (r0) each compare sees the next
-address's data, expected 0 like its own, so only the final read of address
-0 goes unchecked. The macro model plants stuck-at faults in the cell or on
+leaves ``A_DOUT`` as it was. In the last element (r0) each compare sees the
+next address's data, expected 0 like its own, so only the final read of
+address 0 goes unchecked. The macro model plants stuck-at faults in the cell or on
 the read path, and every such fault at address 0 is already caught by the
 r0 and r1 of the second and third elements, so BIST_FAIL is the same.
 
