@@ -274,7 +274,7 @@ $(SIGNOFF_LOGS)/ir-instances.rc: $(TOP_FINAL).odb $(TRACKER_FINAL).odb FORCE
 
 .PHONY: signoff
 signoff: $(patsubst %,$(SIGNOFF_LOGS)/%.rc,$(SIGNOFF_STEPS))
-	@python3 flow/check/wall_times.py $(BUILD) $(SIGNOFF_LOGS) | tee $(SIGNOFF_LOGS)/wall_times.txt
+	@python3 flow/check/wall_times.py $(BUILD) $(SIGNOFF_LOGS) > $(SIGNOFF_LOGS)/wall_times.txt && cat $(SIGNOFF_LOGS)/wall_times.txt
 	@failed=$$(awk '$$2 != 0 {printf " %s", $$1}' $^); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
