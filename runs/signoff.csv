@@ -3,19 +3,19 @@ mset_top,bench_line_cycles,8737
 mset_top,bench_power_from_ns,26841
 mset_top,bench_power_to_ns,293398
 mset_top,bench_window_cycles,138
-mset_top,cell_area_um2,261353
+mset_top,cell_area_um2,260622
 mset_top,core_area_um2,1.1755e+07
 mset_top,die_area_um2,1.21882e+07
-mset_top,excepted_endpoints,2350
+mset_top,excepted_endpoints,2352
 mset_top,exceptions,13
-mset_top,hold_slack_ns,0.043709
+mset_top,hold_slack_ns,0.042495
 mset_top,max_delays_ns,8.333
 mset_top,period_ns,8.333
-mset_top,power_mw,353.835
-mset_top,setup_slack_ns,0.035794
+mset_top,power_mw,353.721
+mset_top,setup_slack_ns,0.030161
 mset_top,synth_cells,5981
-mset_top,timed_endpoints,17500
-mset_top,wire_length_um,2.61188e+06
+mset_top,timed_endpoints,17501
+mset_top,wire_length_um,2.61309e+06
 mset_tracker,bench_line_cycles,8737
 mset_tracker,bench_power_from_ns,26841
 mset_tracker,bench_power_to_ns,293398
