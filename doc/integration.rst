@@ -22,10 +22,9 @@ is a planned value that no run has measured. The partition's correlators
 have changed since (carry-save products and pair sums, *Mayenne-SET
 tracker partition*, correlator datapath): its pins, outline and supply pins
 are unchanged, and its scan chains hold 1,172 flops each. The partition of
-record is now tracker-r41 (signed off) and the top top-r14 (top-r12's
-routing repaired again in the router's session on the partition's views
-without output pin capacitance, and read back onto tracker-r41's abstract
-and views); the open items at the end give their figures.
+record is now tracker-r41 and the top top-r15, both signed off and both as
+``make`` builds them from a clean checkout; the open items at the end give
+their figures.
 
 Line order of the frame DMA
 ===========================
@@ -166,12 +165,12 @@ below.
 =============================================== ======================== =====================
 Figure                                          Value                    Run
 =============================================== ======================== =====================
-Power of the whole design, virus, typical       353.8 mW                 top-r14 sign-off
+Power of the whole design, virus, typical       353.7 mW                 top-r15 sign-off
 Power of one partition, virus, typical          79.35 mW                 tracker-r41 sign-off
-Top drop at the virus power                     VDD 1.26%, VSS 1.17%     top-r14 sign-off
+Top drop at the virus power                     VDD 1.26%, VSS 1.17%     top-r15 sign-off
 Partition drop at the virus power               VDD 0.063%, VSS 0.070%   tracker-r41 sign-off
-Each partition instance in its placement,       VDD 20.91 to 21.86 mV,   top-r14 with
-taps to cells, 1.25 times the virus power       VSS 22.61 to 23.03 mV    tracker-r41
+Each partition instance in its placement,       VDD 20.91 to 21.85 mV,   top-r15 with
+taps to cells, 1.25 times the virus power       VSS 22.60 to 23.02 mV    tracker-r41
 =============================================== ======================== =====================
 
 Both levels' drops are within their shares (1.35% and 0.25%), and every
@@ -351,25 +350,25 @@ characterized at 1.32 V and -55 C, and the flow's fast corner reads it.
 Open items
 ==========
 
-Both levels are signed off (tracker-r41 and top-r14 on it, SIGNOFF PASS in
-full), and the partition passes its release run; release 1.0 is not
-released. The items below stand open, each with its figure and run.
+Both levels are signed off (tracker-r41 and top-r15 on it, SIGNOFF PASS in
+full and in their release runs). The items below stand open, each with its
+figure and run.
 
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-Top release run                                 not run (repeats the 3.3-hour run)    n/a
-Top VDD drop margin                             1.259% against the 1.35% share,       top-r14 with
+``make signoff`` as one command                 not run; its steps take about 7 h     tracker-r41
+                                                10 min along the critical path,       rebuilt, top-r15
+                                                over six hours
+Top VDD drop margin                             1.258% against the 1.35% share,       top-r15 with
                                                 short of the aimed 10% margin         tracker-r41
                                                 (1.215%)
-Rebuild from a clean checkout                   not run end to end on this            n/a
-                                                revision's flow
 =============================================== ===================================== ================
 
 Both levels meet setup and hold in every mode and at every corner
-(partition +0.231 ns and +0.043 ns, top +0.036 ns and +0.044 ns), and flat
+(partition +0.231 ns and +0.043 ns, top +0.030 ns and +0.042 ns), and flat
 timing across both final databases meets them in every mode and corner
-(setup +0.036 ns slow, hold +0.037 ns fast).
+(setup +0.020 ns slow, hold +0.009 ns fast).
 
 Hand-off views
 ==============

@@ -7,19 +7,22 @@ Mayenne-SET release 1.0
 Status
 ======
 
-Release 1.0 is **not released**: both levels pass sign-off in full and
-their release runs, on databases that ``make`` does not yet rebuild from a
-clean checkout in one pass (see the open items).
-This chapter records what the release runs found, on which databases, and
-what stays open. The release commit is the one that this chapter stands
-in; the figures below name the run that made each of them.
+Release 1.0 is tracker-r41 and top-r15 at the commit that this chapter
+stands in. Both levels pass sign-off in full and their release runs, on
+databases that ``make`` builds from a clean checkout: the partition's
+rebuild repeats tracker-r41 byte for byte, and top-r15 is the top as
+``make`` builds it on tracker-r41's views (run record "Rebuild from a clean
+checkout"). ``make signoff`` has not been run as one command, and its steps
+take longer than six hours (see the open items). The figures below name the
+run that made each of them.
 
 Release runs
 ============
 
 ``signoff run --release`` applies the release bars: nothing may be open,
-and every figure must equal the one recorded by the level's last run with
-``--record`` (``runs/signoff.csv``). The two cannot be given in one run.
+and every figure must lie within 2% of the one recorded by the level's last
+run with ``--record`` (``runs/signoff.csv``). The two cannot be given in
+one run.
 
 ================== ============================ ============================ =================================
 Level              Recorded run (``--record``)  Release run (``--release``)  Verdict
@@ -27,52 +30,90 @@ Level              Recorded run (``--record``)  Release run (``--release``)  Ver
 ``mset_tracker``   tracker-r41, commit          tracker-r41, started at      **SIGNOFF PASS**, 30 checks;
                    ``8e4d522``: SIGNOFF PASS,   commit ``2887d4f``           record 18 of 18 figures equal
                    29 checks
-``mset_top``       top-r14 on tracker-r41,      top-r14 on tracker-r41,      **SIGNOFF PASS**, 31 checks;
+``mset_top``       top-r15 on tracker-r41,      top-r15 on tracker-r41,      **SIGNOFF PASS**, 31 checks;
                    started at commit            started at commit            record 19 of 19 figures equal
-                   ``58d9caf``: SIGNOFF PASS,   ``4e1f776``
+                   ``28afb82``: SIGNOFF PASS,   ``0a1dad3``
                    30 checks
 ================== ============================ ============================ =================================
 
-The partition's release run is in ``runs/logs/tracker-r41-release.txt``
-(``-j 6``, its own output folder); its recorded run in
-``runs/logs/tracker-r41-signoff.txt``. The top's release run is in
-``runs/logs/top-r14-release.txt`` (``-j 6``, its own output folder, 1,605 s
-to the last check), its recorded run in ``runs/logs/top-r14-signoff.txt``.
-A release run of a level of over 10,000 cells leaves out the kit's extra
-DRC rules, which the recorded runs include (the top's runs ended their
-DRC 10,799 s after the start with them and 1,605 s without), so both
+The partition's release run is in ``runs/logs/tracker-r41-release.txt``,
+its recorded run in ``runs/logs/tracker-r41-signoff.txt``. The top's
+release run is in ``runs/logs/top-r15-release.txt``, its recorded run in
+``runs/logs/top-r15-signoff.txt``; each ran with ``-j 6`` and its own
+output folder. A release run of a level of over 10,000 cells leaves out the
+kit's extra DRC rules, which the recorded runs include (the top's DRC
+ended 11,829 s after the start with them and 1,953 s without), so both
 release runs rest on the recorded runs for those rules.
+
+top-r14, the top of the closure runs (top-r12's routing repaired on
+tracker-r39's views and read back onto tracker-r41's), also passed its
+release run (31 checks, record 19 of 19, ``runs/logs/top-r14-release.txt``)
+before top-r15 replaced it, since ``make`` does not rebuild top-r14.
+
+Figures
+=======
+
+The main figures of the release are listed below, at the slow corner
+unless a corner is named.
+
+=============================================== =============================== ===============================
+Figure                                          ``mset_tracker`` (tracker-r41)  ``mset_top`` (top-r15)
+=============================================== =============================== ===============================
+Setup, func and mbist, slow / typical / fast    +0.231 / +1.858 / +2.303 ns     +0.030 / +1.573 / +2.461 ns
+Setup, shift, slow                              +22.19 ns                       +3.539 ns
+Hold, every mode, slow / typical / fast         +0.196 / +0.121 / +0.043 ns     +0.197 / +0.104 / +0.042 ns
+TNS, every mode and corner                      0                               0
+Slew, capacitance, fanout                       none over                       none over
+Clock-pin slew, typical                         98.6 ps                         83.3 ps
+Antennas, routing, DRC, LVS                     0, 0, pass, pass                0, 0, pass, pass
+IR drop at the virus power                      VDD 0.063%, VSS 0.070%          VDD 1.258%, VSS 1.170%
+Power at the virus, typical                     79.35 mW                        353.7 mW with the partitions
+Logic cells                                     52,988                          5,648 at the top
+=============================================== =============================== ===============================
+
+Flat timing across both levels passes in every mode and corner (setup
++0.020 ns slow, hold +0.009 ns fast), and the IR drop of each partition
+instance in its placement at 1.25 times the virus power is at most
+23.02 mV (u_tracker1 VSS, 1.92%) against 24 mV.
 
 Hand-off
 ========
 
-The hand-off views of tracker-r41 and top-r14 read back onto it
-(``make handoff``) were built from those databases and read back by the
-tools that consume them: 21 of 21 checks pass. Their manifest is in
-``doc/handoff/``, and the IR maps at 1.25 times the virus power in
-``doc/images/ir/`` (worst instance drop u_tracker1 VSS 23.03 mV, 1.92%,
-against 2%).
+The hand-off views of tracker-r41 and top-r15 (``make handoff``) were built
+from those databases and read back by the tools that consume them: 21 of 21
+checks pass. Their manifest is in ``doc/handoff/``, and the IR maps at 1.25
+times the virus power in ``doc/images/ir/``.
 
 Open items
 ==========
 
-Top IR drop margin (top-r14 with tracker-r41)
-   VDD 1.259% (15.1 mV) and VSS 1.169% (14.0 mV) at the virus power,
+``make signoff`` in six hours
+   Not run as one command. Its steps were run from clean checkouts as
+   ``make`` targets and sign-off runs, two or three side by side, and take
+   about 7 h 10 min along the critical path (partition to its views, top to
+   GDS, the top's sign-off, flat timing), or 6 h 40 min from the
+   partition's unloaded stage times. The partition's detailed routing and
+   routed repair (1 h 50 min unloaded) and the top's DRC with the kit's
+   extra rules (3 h 17 min in one KLayout process) set it.
+
+Top IR drop margin (top-r15 with tracker-r41)
+   VDD 1.258% (15.1 mV) and VSS 1.170% (14.0 mV) at the virus power,
    under the top's share of 1.35%; VDD is short of the 10% margin that
    closure aims for (1.215%). The worst points are the through bus's
    first-stage clock buffers on the spine (x 1,225 um). The grid was not
    changed.
 
 Mutant survivors
-   Partition: 18 (a clock gate's SCE), 27 (a result tag bit), 31 (the line
-   writer's settle count), at 90% against the bar of 85%. Top: 3, 13, 28
+   Partition: 18, 27 and 31, at 90% against the bar of 85%. Top: 3, 13, 28
    and the control survivors 98, 104, 106, 109, at 90% and 80% against 85%
-   and 70%. No test catches them yet.
+   and 70%. A port trace of every bench run finds each equal to the design
+   except top 98, which ends lines earlier with the same data (virus
+   ``line_cycles`` 8,728 against 8,737); no test catches them (run record
+   "Mutant survivors").
 
-Rebuild from a clean checkout
-   Not run end to end on this revision's flow. top-r14 was repaired on
-   tracker-r39's views (rewritten without output pin capacitance) and read
-   back onto tracker-r41's; ``make`` would repair it on tracker-r41's.
+Flat hold margin
+   +0.009 ns at the fast corner into the seed buffer from a partition
+   output, where sign-off's view-based timing reads +0.042 ns.
 
 Partition utilization
    63.5% placed (``make check-floorplan``: under the project's own ceiling

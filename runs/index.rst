@@ -88,6 +88,8 @@ tracker-r40               tracker   ECO      +0.283    0        +0.038    n/a   
 top-r13                   top       GDS      +0.061    0        +0.041    n/a   not run     top repair in router's session
 tracker-r41               tracker   GDS      +0.231    0        +0.043    n/a   pass        repeater at antenna pin, PASS
 top-r14                   top       GDS      +0.036    0        +0.044    n/a   see text    views without output pin cap
+tracker-r41 rebuilt       tracker   GDS      +0.231    0        +0.043    n/a   pass        make, clean checkout, same bytes
+top-r15                   top       GDS      +0.030    0        +0.042    n/a   pass        make, clean checkout, PASS
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -120,6 +122,9 @@ abstract written without the die margins' obstructions). tracker-r41 gives
 its full sign-off run (SIGNOFF PASS); top-r14 gives sign-off's look on
 tracker-r39's views rewritten without output pin capacitance (its full run
 on tracker-r41's views is in ``runs/top-closure.rst``, section 10).
+"tracker-r41 rebuilt" and top-r15 were built by ``make`` from clean
+checkouts (record "Rebuild from a clean checkout"); the first repeats
+tracker-r41 byte for byte, the second gives its full sign-off run.
 
 Records
 =======
@@ -147,3 +152,4 @@ The records below give the cause, the fix and the figures of each run.
    tracker-closure
    top-closure
    routed-repair
+   clean-rebuild

@@ -12,16 +12,21 @@ through bus and memory BIST for all 18 SRAMs.
 
 ![Routed top: four partitions around the spine, the seed SRAM beside the central channel and the strain SRAM at the spine's east end](doc/images/mset_top_routed.png)
 
-Both levels are **signed off**. The partition, tracker-r41, reads
-**SIGNOFF PASS** in its full sign-off run (`--record`, started at commit
-`8e4d522` with its pending row taken out, 29 checks) and in its release run (`signoff run --release`,
-started at commit `2887d4f`: 30 checks, its 18 recorded figures equal).
-The top, top-r14 read back onto tracker-r41, reads **SIGNOFF PASS** in its
-full sign-off run (`--record`, started at commit `58d9caf` with the
-pending rows taken out as committed in `2887d4f`, 30 checks, DRC
-10,799 s of it); figures of both in `runs/signoff.csv`. Release 1.0 is not
-released (`doc/release.rst`): the top's release run, which repeats its
-3.3-hour run after the recorded one, has not been run. The correlators were
+Both levels are **signed off** on databases that `make` builds from a clean
+checkout. The partition, tracker-r41, reads **SIGNOFF PASS** in its full
+sign-off run (`--record`, started at commit `8e4d522` with its pending row
+taken out, 29 checks) and in its release run (`signoff run --release`,
+started at commit `2887d4f`: 30 checks, its 18 recorded figures equal); its
+rebuild by `make` from a clean checkout of commit `4e1f776` gives the same
+databases, netlist, DEF, abstract and timing views byte for byte. The top,
+top-r15, is the top as `make` builds it from that clean checkout on
+tracker-r41's views; it reads **SIGNOFF PASS** in its full sign-off run
+(`--record`, started at commit `28afb82`, 30 checks, DRC ending 11,829 s
+after the start) and in its release run (started at commit `0a1dad3`: 31 checks, its 19
+recorded figures equal). Release 1.0 is these two databases (`doc/release.rst`).
+Figures of both are in `runs/signoff.csv`;
+the run record "Rebuild from a clean checkout" gives the rebuild. The
+correlators were
 redesigned for the clock (RTL changes after the freeze at `5bd6c92`, each
 with its reason: products and pair sums in carry-save form, commits
 `899a147` and `10d6966`), and both levels were placed, routed and repaired
@@ -41,10 +46,11 @@ Partition figures come from tracker-r41's full sign-off run (RTL of commit
 `10d6966`; tracker-r37's placement and routing, repaired in the router's
 own session by `flow/mset_tracker/eco_post.tcl` of commit `0f4bcd0`; views
 by `flow/common/views.tcl` of commit `615fe04`; run records "Partition
-closure runs", section 10). Top figures come from top-r14's full sign-off
-run, read back onto tracker-r41's abstract and views ("Top closure runs",
-sections 10 and 11), and from the project's own checks on those final
-databases. Timing
+closure runs", section 10; rebuilt by `make`, "Rebuild from a clean
+checkout"). Top figures come from top-r15's full sign-off run, the top built
+by `make` from a clean checkout of commit `4e1f776` on tracker-r41's
+abstract and views ("Rebuild from a clean checkout", section 2), and from
+the project's own checks on those final databases. Timing
 is at the slow corner (1.08 V, 125 C) with 5% OCV, the stated uncertainties
 and extracted parasitics, in every mode, unless a corner is named.
 
@@ -62,49 +68,56 @@ and extracted parasitics, in every mode, unless a corner is named.
 | Partition cells | at most 1.5 x 97,000 (145,500) | 52,988 logic cells, buffers and ties aside | sign-off `size`, tracker-r41 |
 | Partition utilization | plan 54% at the floorplan | 63.5% placed (project ceiling 66%), 67.4% routed | `make check-floorplan`, outline check |
 | Partition bench, gate level, mutants, coverage | all pass; 85% / 70% | 24 of 24 gate-level runs; mutants 90% and 100%; lines 100%, branches 99.2% | sign-off, tracker-r41 |
-| Top setup, func and mbist | 0 ns | +0.036 ns slow, +1.602 ns typical, +2.477 ns fast; shift +0.612 ns slow; TNS 0 | sign-off `slack`, top-r14 |
-| Top hold, every mode | 0 ns | +0.179 ns slow, +0.100 ns typical, +0.044 ns fast | sign-off `slack`, top-r14 |
-| Top slew, capacitance, fanout; antennas; clocks; routing | clean; 150 ps clock-pin slew | pass (28 of 28; 0 nets; 86.2 ps; 0 router violations) | sign-off, top-r14 |
-| Top DRC, LVS | clean | DRC 3 of 3, 862 rules, 0 (10,799 s); LVS 11 of 11, 534,340 instances | sign-off `drc`, `lvs`, top-r14 |
-| Top IR drop at the virus power | 1.35% share | VDD 1.259% (15.1 mV), VSS 1.169% (14.0 mV); VDD short of the aimed 10% margin (1.215%) | sign-off `ir`, top-r14 |
-| Top power, virus | | 353.8 mW, partitions included (79.35 mW each) | sign-off `power`, top-r14 |
-| Top cells | at most 1.5 x 22,000 (33,000) | 5,648 logic cells at the top; 217,600 over all levels | sign-off `size`, top-r14 |
-| Top bench, gate level, mutants, coverage | all pass; 85% / 70% | 16 of 16 bench runs; 24 of 24 gate-level runs; mutants 90% and 80%; lines 99.8%, branches 99.3% | sign-off, top-r14 |
-| Flat timing, both levels | 0 ns | setup +0.036 ns slow (shift +0.612 ns), hold +0.106 ns slow and +0.037 ns fast, every mode, TNS 0 (top-r13: hold -0.021 ns) | `flow/check/flat_timing.sh`, final databases |
-| IR drop of each instance in its placement, 1.25 x virus | 2% per rail (24 mV) | worst u_tracker1 VSS 23.03 mV (1.92%), VDD 21.86 mV (1.82%) | `flow/check/ir_instances.sh`, final databases; maps in `doc/images/ir/` |
+| Top setup, func and mbist | 0 ns | +0.030 ns slow, +1.573 ns typical, +2.461 ns fast; shift +3.539 ns slow; TNS 0 | sign-off `slack`, top-r15 |
+| Top hold, every mode | 0 ns | +0.197 ns slow, +0.104 ns typical, +0.042 ns fast | sign-off `slack`, top-r15 |
+| Top slew, capacitance, fanout; antennas; clocks; routing | clean; 150 ps clock-pin slew | pass (28 of 28; 0 nets; 83.3 ps; 0 router violations) | sign-off, top-r15 |
+| Top DRC, LVS | clean | DRC 3 of 3, 862 rules, 0; LVS 11 of 11, 534,503 instances | sign-off `drc`, `lvs`, top-r15 |
+| Top IR drop at the virus power | 1.35% share | VDD 1.258% (15.1 mV), VSS 1.170% (14.0 mV); VDD short of the aimed 10% margin (1.215%) | sign-off `ir`, top-r15 |
+| Top power, virus | | 353.7 mW, partitions included (79.35 mW each) | sign-off `power`, top-r15 |
+| Top cells | at most 1.5 x 22,000 (33,000) | 5,648 logic cells at the top | sign-off `size`, top-r15 |
+| Top bench, gate level, mutants, coverage | all pass; 85% / 70% | 16 of 16 bench runs; 24 of 24 gate-level runs; mutants 90% and 80%; lines 99.8%, branches 99.3% | sign-off, top-r15 |
+| Flat timing, both levels | 0 ns | setup +0.020 ns slow (shift +0.632 ns), hold +0.156 ns slow and +0.009 ns fast, every mode, TNS 0 | `flow/check/flat_timing.sh`, tracker-r41 and top-r15 |
+| IR drop of each instance in its placement, 1.25 x virus | 2% per rail (24 mV) | worst u_tracker1 VSS 23.02 mV (1.92%), VDD 21.85 mV (1.82%) | `flow/check/ir_instances.sh`, tracker-r41 and top-r15; maps in `doc/images/ir/` |
 | `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,737 and 138 | bench `test=virus`, sign-off `bench` |
 | Scan chains | flush through every chain | partition: 4 chains of 1,172 flops; top: 20 chains; both pass | `tb/scan/flush.sh`, final databases |
 | Four-state after reset | every value known | 10,400 values known, RTL and final netlists | `tb/xcheck/run.sh`, final databases |
 | TopMetal2 spacing (TM2.bR) | 0 violations | 102 wide shapes, 0 | `flow/check/tm2_spacing.py`, final top |
 | Hand-off views | read back by their tools | 21 of 21 | `make handoff`, final databases |
+| `make signoff` from a clean checkout | within six hours | about 7 h 10 min along its critical path, steps run apart on a loaded machine (6 h 40 min from unloaded stage times); not run as one command | run record "Rebuild from a clean checkout" |
 
 ## What is closed and what is open
 
 Closed: both levels by sign-off in full (SIGNOFF PASS): setup and hold in
 every mode and corner, clock-pin slew, slew, capacitance, fanout, antennas,
 DRC, LVS, IR drop, power, the RTL-to-netlist comparison, the bench, the
-gate-level runs, mutants and coverage; the partition's release run; flat
-timing across both levels in every mode and corner; the IR drop of each
-partition instance in its placement at 1.25 times the virus power, with
-its maps; scan flush, four-state simulation, outline and TopMetal2 checks
-on the final databases; the hand-off views of the final databases.
-`signoff/pending` is empty.
+gate-level runs, mutants and coverage; both levels' release runs; the
+partition's rebuild by `make` from a clean checkout (byte for byte) and the
+top as `make` builds it; flat timing across both levels in every mode and
+corner; the IR drop of each partition instance in its placement at 1.25
+times the virus power, with its maps; scan flush, four-state simulation,
+outline and TopMetal2 checks on the final databases; the hand-off views of
+the final databases. `signoff/pending` is empty.
 
 Open (listed in `doc/release.rst`):
 
-- The top's release run (`signoff run --release`), and release 1.0.
-- The top's VDD drop at the virus power: 1.259% against the 1.35% share,
+- `make signoff` as one command from a clean checkout has not been run, and
+  its steps take about 7 h 10 min along the critical path as measured
+  (6 h 40 min unloaded), over the six hours asked. The partition's detailed
+  routing and routed repair (1 h 50 min unloaded) and the top's DRC with
+  the kit's extra rules (3 h 17 min in one KLayout process) set it.
+- The top's VDD drop at the virus power: 1.258% against the 1.35% share,
   short of the 10% margin that closure aims for (1.215%), at the through
   bus's first-stage clock buffers on the spine (x 1,225 um, y 1,462 um);
   the grid was not changed.
-- Mutant survivors: partition 18, 27 and 31 (a clock gate's SCE, a result
-  tag bit, the line writer's settle count), top 3, 13, 28 and control
-  survivors 98, 104, 106, 109; no test catches them yet. The bars (85% and
-  70%) pass: partition 90% and 100%, top 90% and 80%.
-- `make` rebuilding both final databases from a clean checkout was not run
-  end to end on this revision: top-r14 was repaired on tracker-r39's
-  views and read back onto tracker-r41's, where `make` would repair it on
-  tracker-r41's.
+- Mutant survivors: partition 18, 27 and 31, top 3, 13, 28 and control
+  survivors 98, 104, 106, 109. A port trace of every bench run finds each
+  of them equal to the design except top 98, which ends lines earlier
+  with the same data (virus `line_cycles` 8,728 against 8,737); the specification fixes no line-start
+  cycle that a top-level check could hold it to (run record "Mutant
+  survivors"). The bars (85% and 70%) pass: partition 90% and 100%, top
+  90% and 80%.
+- Flat hold at the fast corner is +0.009 ns, the thinnest margin of the
+  design (sign-off's view-based hold: +0.042 ns).
 
 ## Layout
 
@@ -137,7 +150,7 @@ Verilator, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make gds-tracker` | partition from RTL to GDS |
 | `make views-tracker` | partition abstract and timing views, one corner a session |
 | `make gds-top` | top from RTL to GDS on the partition's views |
-| `make signoff` | both levels to GDS, then `signoff run` on each level and the project's own checks |
+| `make -j 4 -k signoff` | both levels to GDS, then `signoff run` on each level and the project's own checks, each a target of its own (logs, exit codes and wall times in `build/signoff_steps/`); about 7 hours |
 | `make check-floorplan` | floorplan and scan targets on the placed partition |
 | `make detour-tracker` | routed length of the nets across the near macro row |
 | `make handoff` | hand-off views, manifest and read-back checks |
