@@ -218,6 +218,15 @@ endif
 # the partition while the top is built. Every step runs even after a
 # failure, so that one run lists every miss; its log, exit code and wall
 # time land in SIGNOFF_LOGS, and the target fails if any step did.
+#
+# SIGNOFF_MODE picks the sign-off command's bars. By default each level runs
+# the release bars (--release): nothing may be open, and every figure must
+# equal the level's row in runs/signoff.csv, so that a rebuild from a clean
+# checkout is held to the recorded run. On IHP a release of over 10,000
+# cells leaves out the kit's extra DRC rules, which both levels exceed; the
+# sign-off run that wrote the record (SIGNOFF_MODE=--record) runs them too,
+# and the top's DRC then takes about three hours in one KLayout process.
+SIGNOFF_MODE  ?= --release
 SIGNOFF_CORES ?= 6
 SIGNOFF_LOGS   = $(BUILD)/signoff_steps
 TRACKER_FINAL  = $(TRACKER_RUN)/6_final
@@ -234,11 +243,11 @@ step = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); echo "== $(1) started $$(d
   echo "== $(1) exit $$code after $$(( $$(date +%s) - start )) s"
 
 $(SIGNOFF_LOGS)/tracker.rc: $(TRACKER_FINAL).gds $(TRACKER_VIEWS) FORCE
-	$(call step,tracker,signoff run signoff/mset_tracker.toml -j $(SIGNOFF_CORES) --record)
+	$(call step,tracker,signoff run signoff/mset_tracker.toml -j $(SIGNOFF_CORES) $(SIGNOFF_MODE))
 
 # The top's levels check reads the partition's report.
 $(SIGNOFF_LOGS)/top.rc: $(TOP_FINAL).gds $(SIGNOFF_LOGS)/tracker.rc FORCE
-	$(call step,top,signoff run signoff/mset_top.toml -j $(SIGNOFF_CORES) --record)
+	$(call step,top,signoff run signoff/mset_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_MODE))
 
 $(SIGNOFF_LOGS)/tm2-top.rc: $(TOP_FINAL).gds FORCE
 	$(call step,tm2-top,python3 flow/check/tm2_spacing.py $(TOP_FINAL).gds)
