@@ -39,7 +39,9 @@ early:     early-tracker
 
 TRACKER      = $(BUILD)/mset_tracker
 TRACKER_RUN  = $(TRACKER)/results/ihp-sg13g2/mset_tracker/base
-TRACKER_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's stage targets named in one call run in order: -j 1 keeps
+# make -j from starting them side by side.
+TRACKER_ORFS = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                DESIGN_CONFIG=$(PROJECT_ROOT)/flow/mset_tracker/config.mk \
                WORK_HOME=$(abspath $(TRACKER))
 

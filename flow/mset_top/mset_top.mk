@@ -5,7 +5,7 @@
 TOP           = $(BUILD)/mset_top
 TOP_RUN       = $(TOP)/results/ihp-sg13g2/mset_top/base
 TOP_TRACKER   = $(BUILD)/mset_tracker/results/ihp-sg13g2/mset_tracker/base
-TOP_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS      = $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(PROJECT_ROOT)/flow/mset_top/config.mk \
                 WORK_HOME=$(abspath $(TOP)) \
                 TRACKER_VIEWS=$(abspath $(TOP_TRACKER))
