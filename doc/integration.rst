@@ -357,9 +357,6 @@ figure and run.
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-``make signoff`` as one command                 not run; its steps take about 7 h     tracker-r41
-                                                10 min along the critical path,       rebuilt, top-r15
-                                                over six hours
 Top VDD drop margin                             1.258% against the 1.35% share,       top-r15 with
                                                 short of the aimed 10% margin         tracker-r41
                                                 (1.215%)

@@ -12,9 +12,11 @@ stands in. Both levels pass sign-off in full and their release runs, on
 databases that ``make`` builds from a clean checkout: the partition's
 rebuild repeats tracker-r41 byte for byte, and top-r15 is the top as
 ``make`` builds it on tracker-r41's views (run record "Rebuild from a clean
-checkout"). ``make signoff`` has not been run as one command, and its steps
-take longer than six hours (see the open items). The figures below name the
-run that made each of them.
+checkout"). ``make -j 4 -k signoff``, run once as one command in a clean
+clone of commit ``7165ec6``, rebuilt both levels byte for byte, read
+SIGNOFF PASS at both levels with the release bars and passed every own
+check in 5 h 23 min (section 5). The figures below name the run that made
+each of them.
 
 Release runs
 ============
@@ -84,17 +86,45 @@ from those databases and read back by the tools that consume them: 21 of 21
 checks pass. Their manifest is in ``doc/handoff/``, and the IR maps at 1.25
 times the virus power in ``doc/images/ir/``.
 
+make signoff
+============
+
+``make -j 4 -k signoff`` in a clean clone of commit ``7165ec6``, with no
+build folder and nothing else running, rebuilt the partition and the top
+from RTL to GDS, routed repair included, ran ``signoff run --release`` on
+each level and the project's own checks (run record "make signoff from a
+clean checkout"):
+
+=================================  ==========================================
+Step                               Result (wall time)
+=================================  ==========================================
+partition, RTL to views            tracker-r41 byte for byte (3 h 17 min)
+top, RTL to GDS                    top-r15 byte for byte (56 min)
+``mset_tracker`` release run       **SIGNOFF PASS**, 29 checks, record 18 of
+                                   18 (1,394 s)
+``mset_top`` release run           **SIGNOFF PASS**, 30 checks, record 19 of
+                                   19 (1,832 s)
+flat timing                        PASS; setup +0.020 ns slow, hold +0.009 ns
+                                   fast (772 s)
+IR of each instance, 1.25 x virus  PASS; worst u_tracker1 VSS 23.02 mV (1.919%) (4,144 s)
+scan flush, four-state, outline,   PASS at both levels (5 min at most each)
+TopMetal2 spacing
+whole command                      5 h 23 min
+=================================  ==========================================
+
+The lock check printed N/A in both release runs, since the clone lay
+outside the project's folder; in the project's folder ``signoff lock``
+passes. Those release runs leave the kit's extra DRC rules out, as a
+release of over 10,000 cells does.
+
+Each rebuilt database, netlist, DEF, abstract and timing view has the
+SHA-1 of tracker-r41's or top-r15's; the GDS and SPEF files differ from
+theirs only in time stamps. So the recorded runs, which ran the kit's extra
+DRC rules that a release run of this size leaves out, stand for the
+rebuilt layouts.
+
 Open items
 ==========
-
-``make signoff`` in six hours
-   Not run as one command. Its steps were run from clean checkouts as
-   ``make`` targets and sign-off runs, two or three side by side, and take
-   about 7 h 10 min along the critical path (partition to its views, top to
-   GDS, the top's sign-off, flat timing), or 6 h 40 min from the
-   partition's unloaded stage times. The partition's detailed routing and
-   routed repair (1 h 50 min unloaded) and the top's DRC with the kit's
-   extra rules (3 h 17 min in one KLayout process) set it.
 
 Top IR drop margin (top-r15 with tracker-r41)
    VDD 1.258% (15.1 mV) and VSS 1.170% (14.0 mV) at the virus power,

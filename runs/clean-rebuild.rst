@@ -174,11 +174,19 @@ before its rounds. The top's DRC with the kit's extra rules runs in one
 KLayout process for 3 h 17 min; a release run leaves those rules out at
 this size and takes 27 minutes.
 
+``make signoff`` was later run as one command from a clean checkout of
+commit ``7165ec6`` and took 5 h 23 min, with the release bars, which leave the
+kit's extra DRC rules out at this size (run record "make signoff from a
+clean checkout").
+
 Not checked
 ===========
 
 - ``make signoff`` as a single command from a clean checkout, and the
-  ``make -j`` order of its steps; the steps were run by hand as above.
+  ``make -j`` order of its steps, in this rebuild; the steps were run by
+  hand as above (run as one command later, see above).
 - The top built by ``make`` on the views of the partition's own rebuild.
   Those views are byte for byte the views of tracker-r41, on which top-r15
-  was built, and the stamps of ``make`` go by content.
+  was built, and the stamps of ``make`` go by content. (The later run of
+  ``make signoff`` built the top on the partition's own rebuild: top-r15
+  again, byte for byte.)

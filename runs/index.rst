@@ -90,6 +90,8 @@ tracker-r41               tracker   GDS      +0.231    0        +0.043    n/a   
 top-r14                   top       GDS      +0.036    0        +0.044    n/a   see text    views without output pin cap
 tracker-r41 rebuilt       tracker   GDS      +0.231    0        +0.043    n/a   pass        make, clean checkout, same bytes
 top-r15                   top       GDS      +0.030    0        +0.042    n/a   pass        make, clean checkout, PASS
+tracker-r41 make signoff  tracker   GDS      +0.231    0        +0.043    n/a   pass        one command, release bars
+top-r15 make signoff      top       GDS      +0.030    0        +0.042    n/a   pass        one command, release bars
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -124,7 +126,10 @@ tracker-r39's views rewritten without output pin capacitance (its full run
 on tracker-r41's views is in ``runs/top-closure.rst``, section 10).
 "tracker-r41 rebuilt" and top-r15 were built by ``make`` from clean
 checkouts (record "Rebuild from a clean checkout"); the first repeats
-tracker-r41 byte for byte, the second gives its full sign-off run.
+tracker-r41 byte for byte, the second gives its full sign-off run. The
+two "make signoff" rows are the release runs of ``make signoff``, run once
+as one command from a clean checkout, which rebuilt both levels byte for
+byte (record "make signoff from a clean checkout").
 
 Records
 =======
@@ -153,3 +158,4 @@ The records below give the cause, the fix and the figures of each run.
    top-closure
    routed-repair
    clean-rebuild
+   make-signoff
