@@ -103,6 +103,17 @@ So the recorded runs of tracker-r41 and top-r15, which include the kit's
 extra DRC rules (partition 2,562 s, top 11,829 s into their runs), stand for
 the layouts that this run rebuilt.
 
+Hand-off from the same clone
+============================
+
+``make handoff`` in the same clone after the run (with ``-o`` on the IR
+check's summary, which the run's own IR step had written, so that it was
+not made a second time) built the hand-off of the rebuilt databases in
+about 6 minutes: 21 of 21 read-back checks pass. Of its 48 files, 40 have
+the size and SHA-256 listed in the committed manifest of tracker-r41 and
+top-r15 (``doc/handoff/``), the IR maps and tables among them; the 8 others
+are the GDS and SPEF files of both levels, which carry time stamps.
+
 Wall time
 =========
 
