@@ -31,11 +31,14 @@ module cfg_cdc #(
   input  logic [3:0]              event_in
 );
 
+  logic [1:0]              hclk_run_q;
+  logic                    hcore_run;
+
   logic                    cfg_req_q;
   logic                    cfg_ack;
   logic                    cfg_busy;
   logic                    cfg_wait_q;
-  logic                    cfg_start;
+  logic                    cfg_start_q;
   logic                    cfg_hold_clk;
   logic [CFG_WIDTH-1:0]    cfg_hold_q;
   logic                    cfg_req_sync;
@@ -46,8 +49,8 @@ module cfg_cdc #(
 
   logic                    status_req_q;
   logic                    status_ack;
-  logic                    status_run_q;
-  logic                    status_load;
+  logic                    status_load_q;
+  logic                    status_enable;
   logic                    status_clk;
   logic [STATUS_WIDTH-1:0] status_q;
   logic                    status_req_sync;
@@ -60,27 +63,46 @@ module cfg_cdc #(
   logic                    bist_send;
 
   // ==========================================================================
+  // hclk side after an AHB reset
+  // ==========================================================================
+
+  // The acknowledge synchronizers restart from their reset value, so neither
+  // handshake starts until they show the clk side again, two edges after the
+  // release.
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      hclk_run_q <= 2'b00;
+    end else begin
+      hclk_run_q <= {hclk_run_q[0], 1'b1};
+    end
+  end
+
+  // ==========================================================================
   // Configuration, hclk to clk
   // ==========================================================================
 
   // The hold register is loaded with the request toggle and stays still until
-  // the acknowledge returns, so the clk side can take it whole.
-  assign cfg_busy  = cfg_req_q ^ cfg_ack;
-  assign cfg_start = cfg_wait_q & ~cfg_busy;
+  // the acknowledge returns, so the clk side can take it whole. The start is
+  // a flop, which an AHB reset clears without a glitch, so the hold register
+  // keeps the word in flight through the reset and until the transfer has
+  // been acknowledged after the release.
+  assign cfg_busy = cfg_req_q ^ cfg_ack;
 
   // A core reset leaves the core on its reset configuration, so the transfer
   // is repeated until the core reads as running.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
-      cfg_req_q  <= 1'b0;
-      cfg_wait_q <= 1'b1;
+      cfg_req_q   <= 1'b0;
+      cfg_wait_q  <= 1'b1;
+      cfg_start_q <= 1'b0;
     end else begin
-      if (cfg_start) begin
+      cfg_start_q <= cfg_wait_q & ~cfg_busy & hclk_run_q[1] & ~cfg_start_q;
+      if (cfg_start_q) begin
         cfg_req_q <= ~cfg_req_q;
       end
       if (cfg_write || status_q[0]) begin
         cfg_wait_q <= 1'b1;
-      end else if (cfg_start) begin
+      end else if (cfg_start_q) begin
         cfg_wait_q <= 1'b0;
       end
     end
@@ -88,7 +110,7 @@ module cfg_cdc #(
 
   clock_gate u_cfg_hold_gate (
     .clk     (hclk),
-    .enable  (cfg_start),
+    .enable  (cfg_start_q),
     .scan_en (scan_en),
     .gclk    (cfg_hold_clk)
   );
@@ -144,16 +166,15 @@ module cfg_cdc #(
   // ==========================================================================
 
   // The request toggles again as soon as each snapshot has been taken, so the
-  // snapshot repeats for as long as both sides run.
-  assign status_load = status_run_q & (status_req_q == status_ack);
-
+  // snapshot repeats for as long as both sides run. The load is a flop, like
+  // the configuration start.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
-      status_req_q <= 1'b0;
-      status_run_q <= 1'b0;
+      status_req_q  <= 1'b0;
+      status_load_q <= 1'b0;
     end else begin
-      status_run_q <= 1'b1;
-      if (status_load) begin
+      status_load_q <= hclk_run_q[1] & (status_req_q == status_ack) & ~status_load_q;
+      if (status_load_q) begin
         status_req_q <= ~status_req_q;
       end
     end
@@ -198,17 +219,28 @@ module cfg_cdc #(
     .q     (status_ack)
   );
 
-  // The status copy follows the core reset seen on hclk, not the AHB reset,
-  // so it reads as in reset exactly while the core is.
+  // The status copy is read by registers that only the AHB reset clears, so
+  // it changes only on hclk edges. It has no reset of its own: it takes the
+  // reset status on every edge while the synchronized core reset says that
+  // the core is in reset, and keeps its value through an AHB reset alone.
+  sync_2ff u_core_run_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (hcore_rst_n),
+    .q     (hcore_run)
+  );
+
+  assign status_enable = status_load_q | ~hcore_run;
+
   clock_gate u_status_gate (
     .clk     (hclk),
-    .enable  (status_load),
+    .enable  (status_enable),
     .scan_en (scan_en),
     .gclk    (status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge hcore_rst_n) begin
-    if (!hcore_rst_n) begin
+  always_ff @(posedge status_clk) begin
+    if (!hcore_run) begin
       status_q <= STATUS_RESET;
     end else begin
       status_q <= snapshot_q;

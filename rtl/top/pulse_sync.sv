@@ -18,6 +18,7 @@ module pulse_sync (
   logic src_idle;
   logic dst_toggle;
   logic dst_seen_q;
+  logic dst_pulse_q;
 
   // Source toggle, one per event
   // An event that arrives before the previous toggle is acknowledged is
@@ -46,15 +47,20 @@ module pulse_sync (
     .q     (dst_toggle)
   );
 
+  // The pulse leaves from a flop. dst_toggle and dst_seen_q are cleared with
+  // some skew between them, and their XOR would show that skew as a pulse to
+  // a consumer on another reset. A flop output only falls at a reset.
   always_ff @(posedge dst_clk or negedge dst_rst_n) begin
     if (!dst_rst_n) begin
-      dst_seen_q <= 1'b0;
+      dst_seen_q  <= 1'b0;
+      dst_pulse_q <= 1'b0;
     end else begin
-      dst_seen_q <= dst_toggle;
+      dst_seen_q  <= dst_toggle;
+      dst_pulse_q <= dst_toggle ^ dst_seen_q;
     end
   end
 
-  assign dst_pulse = dst_toggle ^ dst_seen_q;
+  assign dst_pulse = dst_pulse_q;
 
   // Acknowledge back to the source
   sync_2ff u_ack_sync (
