@@ -237,7 +237,7 @@ TRACKER_VIEWS  = $(TRACKER_RUN)/mset_tracker.lef $(TRACKER_RUN)/mset_tracker_slo
                  $(TRACKER_RUN)/mset_tracker_typ.lib $(TRACKER_RUN)/mset_tracker_fast.lib
 
 SIGNOFF_STEPS = tracker top tm2-top tm2-tracker outline-top outline-tracker scan-tracker \
-                scan-top xcheck-rtl xcheck-final flat-timing ir-instances
+                scan-top xcheck-rtl xcheck-final rdc flat-timing ir-instances
 
 step = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); echo "== $(1) started $$(date -u +%T)"; \
   ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; code=$$?; \
@@ -275,6 +275,9 @@ $(SIGNOFF_LOGS)/xcheck-rtl.rc: FORCE
 $(SIGNOFF_LOGS)/xcheck-final.rc: $(TOP_FINAL).odb $(TRACKER_FINAL).odb FORCE
 	$(call step,xcheck-final,tb/xcheck/run.sh $(TOP_FINAL).v $(TRACKER_FINAL).v)
 
+$(SIGNOFF_LOGS)/rdc.rc: FORCE
+	$(call step,rdc,tb/rdc/run.sh)
+
 # Flat timing reads the netlists and parasitics that both sign-off runs wrote.
 $(SIGNOFF_LOGS)/flat-timing.rc: $(SIGNOFF_LOGS)/tracker.rc $(SIGNOFF_LOGS)/top.rc FORCE
 	$(call step,flat-timing,flow/check/flat_timing.sh)
@@ -291,6 +294,26 @@ signoff: $(patsubst %,$(SIGNOFF_LOGS)/%.rc,$(SIGNOFF_STEPS))
 	echo "signoff: every step passed"
 
 -include flow/handoff.mk
+
+# -----------------------------------------------------------------------------
+# Reset-domain tests
+# -----------------------------------------------------------------------------
+
+# The tests on the RTL, and on the top RTL of release 1.0 (commit 47d18ce),
+# whose pulse synchronizers and configuration start they must find at fault:
+# the second target passes only when every test fails there.
+RDC_RELEASE_1_0 = $(BUILD)/rdc_release_1_0
+
+.PHONY: rdc rdc-release-1.0
+rdc:
+	tb/rdc/run.sh
+
+rdc-release-1.0:
+	mkdir -p $(RDC_RELEASE_1_0)
+	git show 47d18ce:rtl/top/pulse_sync.sv > $(RDC_RELEASE_1_0)/pulse_sync.sv
+	git show 47d18ce:rtl/top/cfg_cdc.sv > $(RDC_RELEASE_1_0)/cfg_cdc.sv
+	tb/rdc/run.sh $(RDC_RELEASE_1_0) > $(RDC_RELEASE_1_0).log 2>&1; tail -n 1 $(RDC_RELEASE_1_0).log
+	@tail -n 1 $(RDC_RELEASE_1_0).log | grep -qx '0 passed, 6 failed'
 
 # -----------------------------------------------------------------------------
 # Continuous integration

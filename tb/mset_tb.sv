@@ -1642,9 +1642,11 @@ module mset_tb;
         assert (!(status[ST_BIST_REFUSED] && !flags[IRQ_BIST_REFUSED]))
           else fail($sformatf("%s: BIST_REFUSED after the reset without its event", label));
         outcomes = {outcomes, status[ST_BIST_REFUSED] ? "H" : flags[IRQ_BIST_REFUSED] ? "J" : "D"};
-        // Step 0 falls before the request is sent, which must then wait for the reset to end
-        assert (step != 0 || outcomes == "H")
-          else fail($sformatf("%s: a request not yet sent was not held over the reset", label));
+        // The hclk side sees the reset only some edges after its assertion,
+        // so already at step 0 the request may be crossing. A later reset
+        // finds it no earlier on its way.
+        assert (step == 0 || outcomes.getc(step - 1) == "H" || outcomes.getc(step) != "H")
+          else fail($sformatf("%s: held, though it was sent at an earlier step", label));
         assert (step == 0 || outcomes.getc(step - 1) != "J" || outcomes.getc(step) == "J")
           else fail($sformatf("%s: dropped, though its event crossed at an earlier step", label));
       end
@@ -1672,6 +1674,40 @@ module mset_tb;
     poll_status(32'h1 << ST_BIST_REFUSED, 32'h1 << ST_BIST_REFUSED, 200, {label, ": request after the reset"}, status);
     wait_hclk(8);
     check_read(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED, {label, ": request after the reset"});
+  endtask
+
+  // A BIST request written in rst_n once STATUS shows the reset, so it is
+  // not yet sent: held over the reset, then refused with CTRL.ENABLE set
+  task automatic bist_request_in_reset();
+    logic [31:0] status;
+    logic [31:0] flags;
+    string       label;
+    label = "BIST request written in rst_n";
+    if (reg_copy[1][0] !== 1'b1)
+      ahb_write(REG_CTRL, 32'h1);
+    wait_config_applied(label);
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+
+    reset_assert(1'b1, 1'b0);
+    poll_status(32'h1 << ST_CORE_RESET, 32'h1 << ST_CORE_RESET, 20, {label, ": reset seen on hclk"}, status);
+    assert (status === 32'h1)
+      else fail($sformatf("%s: STATUS %08x in the reset", label, status));
+    ahb_write(REG_BIST, 32'h1);
+    wait_hclk(8);
+    read_status(status);
+    assert (status === 32'h1)
+      else fail($sformatf("%s: STATUS %08x in the reset after the request", label, status));
+    reset_release(1'b1, 1'b0, reset_min_length);
+
+    wait_core_running(label);
+    wait_hclk(STATUS_LAG + 40);
+    read_status(status);
+    ahb_read(REG_IRQ_STATUS, flags);
+    assert (status[ST_BIST_BUSY] === 1'b0 && status[ST_BIST_DONE] === 1'b0)
+      else fail($sformatf("%s: STATUS %08x, a refused request started BIST", label, status));
+    assert (status[ST_BIST_REFUSED] === 1'b1 && flags === (32'h1 << IRQ_BIST_REFUSED))
+      else fail($sformatf("%s: STATUS %08x, IRQ_STATUS %0h, a request not yet sent was not held over the reset",
+                          label, status, flags));
   endtask
 
   // Writes one a cycle across the release of hresetn: a write is taken from
@@ -1730,6 +1766,7 @@ module mset_tb;
         bist_request_point(kind, step, refused_seen, outcomes);
       note($sformatf("BIST request under %s, steps 0 to 19: %s", reset_name(kind), outcomes));
     end
+    bist_request_in_reset();
 
     // hresetn in mid-run: the run goes on and its done event is kept
     ahb_write(REG_CTRL, 32'h0);

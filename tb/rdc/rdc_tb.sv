@@ -1,0 +1,861 @@
+// ============================================================================
+// rdc_tb.sv : reset-domain crossing tests of the top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+// This testbench reaches inside the design on purpose. A zero-delay
+// simulation clears every flop of a reset in the same instant and loads every
+// bit of a register from one value, so two hazards of silicon are emulated by
+// force and release. A late clear holds one flop of a pulse synchronizer's
+// edge detect at its value from before the reset across the next edge of the
+// destination clock (force_late, clear_late). A capture of a mixed word is
+// loaded into cfg_core_q wherever cfg_hold_q changes within APERTURE of a
+// load. The handshake of the hold register is checked on internal flops. Each
+// emulation is checked to have taken effect, so no test passes because its
+// emulation missed.
+
+module rdc_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  // 50 ns hold exactly six clk and five hclk cycles, and every fifth hclk
+  // edge meets a clk edge in the same picosecond.
+  localparam real CLK_PERIOD   = 50.0 / 6.0;
+  localparam real HCLK_PERIOD  = 10.0;
+  localparam real CLOCK_PHASE  = 5.0;
+  localparam real RESET_LENGTH = 66.7;
+  localparam real APERTURE     = 0.2;
+  localparam int  MAX_PRINTED  = 40;
+
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_PASSES     = 12'h008;
+  localparam logic [11:0] REG_RANGE      = 12'h00C;
+  localparam logic [11:0] REG_THRESH     = 12'h010;
+  localparam logic [11:0] REG_INIT_LAG   = 12'h014;
+  localparam logic [11:0] REG_RECIP      = 12'h018;
+  localparam logic [11:0] REG_STATUS     = 12'h01C;
+  localparam logic [11:0] REG_BIST       = 12'h020;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h028;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h02C;
+
+  localparam int ST_CORE_RESET   = 0;
+  localparam int ST_BUSY         = 1;
+  localparam int ST_BIST_BUSY    = 2;
+  localparam int ST_BIST_DONE    = 3;
+  localparam int ST_BIST_REFUSED = 5;
+  localparam int ST_CFG_PENDING  = 8;
+
+  localparam int IRQ_BIST_REFUSED = 1;
+
+  // Configuration word of the core, {RECIP, INIT_LAG, THRESH, RANGE, PASSES,
+  // EARLY_EXIT, ENABLE}: the reset values, and a set that differs from them
+  // in every field
+  localparam logic [49:0] CFG_RESET  = {16'h0100, 8'h00, 16'h4000, 6'd16, 2'd3, 2'b00};
+  localparam logic [49:0] CFG_SET    = {16'h0202, 8'h07, 16'h1357, 6'd33, 2'd2, 2'b10};
+  localparam logic [49:0] CFG_PASS1  = {16'h0202, 8'h07, 16'h1357, 6'd33, 2'd1, 2'b10};
+  localparam logic [49:0] EVEN_BITS  = {25{2'b01}};
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         clk;
+  logic         hclk;
+  logic         rst_n;
+  logic         hresetn;
+
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic [31:0]  hrdata;
+  logic         hresp;
+  logic         irq;
+
+  logic         s_iq_tready;
+  logic         m_strain_tvalid;
+  logic [31:0]  m_strain_tdata;
+  logic         m_strain_tlast;
+  logic         m_strain_tuser;
+  logic         thru_out_valid;
+  logic [127:0] thru_out_data;
+  logic [19:0]  scan_out;
+
+  // Stream and through bus idle, functional mode
+  mset_top dut (
+    .clk             (clk),
+    .hclk            (hclk),
+    .rst_n           (rst_n),
+    .hresetn         (hresetn),
+    .s_iq_tvalid     (1'b0),
+    .s_iq_tready     (s_iq_tready),
+    .s_iq_tdata      (64'd0),
+    .s_iq_tlast      (1'b0),
+    .s_iq_tuser      (1'b0),
+    .m_strain_tvalid (m_strain_tvalid),
+    .m_strain_tready (1'b1),
+    .m_strain_tdata  (m_strain_tdata),
+    .m_strain_tlast  (m_strain_tlast),
+    .m_strain_tuser  (m_strain_tuser),
+    .thru_in_valid   (1'b0),
+    .thru_in_data    (128'd0),
+    .thru_out_valid  (thru_out_valid),
+    .thru_out_data   (thru_out_data),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hrdata          (hrdata),
+    .hresp           (hresp),
+    .irq             (irq),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  string test_name;
+  int    error_count = 0;
+  bit    status_watch = 1'b0;
+  bit    hold_watch   = 1'b0;
+
+  // Sweeps go on after a failure, so only the first messages are printed
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= MAX_PRINTED)
+      $display("RDC FAIL at %0.3f ns: %s", $realtime, message);
+  endtask
+
+  task automatic note(input string message);
+    $display("RDC NOTE at %0.3f ns: %s", $realtime, message);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Edges are placed at absolute times, so the two clocks never drift apart.
+  realtime hclk_rise_time = -1.0;
+  longint  clk_count      = 0;
+  longint  hclk_count     = 0;
+
+  initial begin
+    clk = 1'b0;
+    for (longint m = 0; ; m++) begin
+      #(CLOCK_PHASE + m * CLK_PERIOD - $realtime);
+      clk_count = m;
+      clk = 1'b1;
+      #(CLOCK_PHASE + (m + 0.5) * CLK_PERIOD - $realtime);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    for (longint n = 0; ; n++) begin
+      #(CLOCK_PHASE + n * HCLK_PERIOD - $realtime);
+      hclk_rise_time = $realtime;
+      hclk_count = n;
+      hclk = 1'b1;
+      #(CLOCK_PHASE + (n + 0.5) * HCLK_PERIOD - $realtime);
+      hclk = 1'b0;
+    end
+  end
+
+  function automatic realtime next_clk_rise();
+    return CLOCK_PHASE + (clk_count + 1) * CLK_PERIOD;
+  endfunction
+
+  function automatic realtime next_hclk_rise();
+    return CLOCK_PHASE + (hclk_count + 1) * HCLK_PERIOD;
+  endfunction
+
+  // A point at least 0.5 ns from every edge of both clocks
+  task automatic wait_quiet_point();
+    realtime clk_phase;
+    realtime hclk_phase;
+    forever begin
+      clk_phase = $realtime - CLOCK_PHASE - $floor(($realtime - CLOCK_PHASE) / (CLK_PERIOD / 2.0)) * (CLK_PERIOD / 2.0);
+      hclk_phase = $realtime - CLOCK_PHASE - $floor(($realtime - CLOCK_PHASE) / (HCLK_PERIOD / 2.0)) * (HCLK_PERIOD / 2.0);
+      if (clk_phase > 0.5 && clk_phase < CLK_PERIOD / 2.0 - 0.5 && hclk_phase > 0.5 && hclk_phase < HCLK_PERIOD / 2.0 - 0.5)
+        break;
+      #0.25;
+    end
+  endtask
+
+  task automatic wait_hclk(input int cycles);
+    repeat (cycles) @(negedge hclk);
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // Watchdog
+  initial begin
+    #2_000_000;
+    fail("watchdog after 2 ms");
+    $finish;
+  end
+
+  // ==========================================================================
+  // AHB-Lite
+  // ==========================================================================
+
+  realtime read_edge [64];
+  logic [31:0] read_data [64];
+  realtime write_end;
+
+  task automatic ahb_idle();
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwrite = 1'b0;
+    haddr = 12'h0;
+    hsize = 3'd2;
+    hready = 1'b1;
+  endtask
+
+  // Address at a falling edge of hclk, data at the next; write_end is the
+  // rising edge that ends the data phase
+  task automatic ahb_write(input logic [11:0] addr, input logic [31:0] value);
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    haddr = addr;
+    hsize = 3'd2;
+    @(negedge hclk);
+    ahb_idle();
+    hwdata = value;
+    write_end = $realtime + HCLK_PERIOD / 2.0;
+    @(negedge hclk);
+    hwdata = 32'h0;
+  endtask
+
+  task automatic ahb_read(input logic [11:0] addr, output logic [31:0] value);
+    @(negedge hclk);
+    hsel = 1'b1;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr = addr;
+    hsize = 3'd2;
+    @(negedge hclk);
+    ahb_idle();
+    value = hrdata;
+  endtask
+
+  // Back-to-back reads of one register; read_edge is the edge that samples
+  // each address phase
+  task automatic ahb_reads(input logic [11:0] addr, input int count);
+    for (int i = 0; i <= count; i++) begin
+      @(negedge hclk);
+      if (i > 0)
+        read_data[i - 1] = hrdata;
+      if (i < count) begin
+        hsel = 1'b1;
+        htrans = 2'b10;
+        hwrite = 1'b0;
+        haddr = addr;
+        read_edge[i] = $realtime + HCLK_PERIOD / 2.0;
+      end else begin
+        ahb_idle();
+      end
+    end
+  endtask
+
+  task automatic check_read(input logic [11:0] addr, input logic [31:0] expected, input string label);
+    logic [31:0] value;
+    ahb_read(addr, value);
+    if (value !== expected)
+      fail($sformatf("%s: register %03x reads %08x, expected %08x", label, addr, value, expected));
+  endtask
+
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] match, input int limit,
+                             input string label, output logic [31:0] value);
+    longint start;
+    start = hclk_count;
+    forever begin
+      ahb_read(REG_STATUS, value);
+      if ((value & mask) === match)
+        break;
+      if (hclk_count - start > limit) begin
+        fail($sformatf("%s: STATUS %08x after %0d hclk cycles", label, value, limit));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic wait_core_running(input string label);
+    logic [31:0] value;
+    poll_status(32'h1 << ST_CORE_RESET, 32'h0, 400, {label, ": core leaves reset"}, value);
+  endtask
+
+  task automatic wait_config_applied(input string label);
+    logic [31:0] value;
+    wait_hclk(40);
+    poll_status(32'h1 << ST_CFG_PENDING, 32'h0, 400, {label, ": configuration transfer"}, value);
+  endtask
+
+  task automatic program_set(input string label);
+    ahb_write(REG_PASSES, 32'h2);
+    ahb_write(REG_RANGE, 32'h21);
+    ahb_write(REG_THRESH, 32'h1357);
+    ahb_write(REG_INIT_LAG, 32'h7);
+    ahb_write(REG_RECIP, 32'h0202);
+    ahb_write(REG_CTRL, 32'h2);
+    wait_config_applied(label);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  realtime reset_asserted_at;
+  realtime reset_released_at;
+  realtime hresetn_fall_time = -1.0;
+
+  always @(negedge hresetn)
+    hresetn_fall_time = $realtime;
+
+  task automatic reset_release(input bit core, input bit ahb);
+    if ($realtime < reset_asserted_at + RESET_LENGTH)
+      #(reset_asserted_at + RESET_LENGTH - $realtime);
+    wait_quiet_point();
+    if (core)
+      rst_n = 1'b1;
+    if (ahb)
+      hresetn = 1'b1;
+    reset_released_at = $realtime;
+  endtask
+
+  task automatic power_on();
+    ahb_idle();
+    hwdata = 32'h0;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    reset_asserted_at = 0.0;
+    #(4 * RESET_LENGTH);
+    reset_release(1'b1, 1'b1);
+    wait_core_running("power-on");
+  endtask
+
+  task automatic core_reset(input string label);
+    wait_quiet_point();
+    rst_n = 1'b0;
+    reset_asserted_at = $realtime;
+    reset_release(1'b1, 1'b0);
+    wait_core_running(label);
+    wait_config_applied(label);
+  endtask
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  // hrdata and the hclk copy of the core status are read by logic that only
+  // the AHB reset clears, so they change at rising edges of hclk alone, and
+  // hrdata also at the assertion of hresetn.
+  int status_copy_changes = 0;
+
+  always @(hrdata) begin
+    if (status_watch && $realtime != hclk_rise_time && $realtime != hresetn_fall_time)
+      fail($sformatf("hrdata changes to %08x away from a rising edge of hclk", hrdata));
+  end
+
+  always @(dut.u_cfg_cdc.status_out) begin
+    if (status_watch) begin
+      status_copy_changes++;
+      if ($realtime != hclk_rise_time)
+        fail($sformatf("cfg_cdc status_out changes to %013x away from a rising edge of hclk",
+                       dut.u_cfg_cdc.status_out));
+    end
+  end
+
+  // Configuration hold register: it may change only while the clk side has
+  // no request left to take, meaning the request toggle, both stages of its
+  // synchronizer and the seen flop agree or the clk side is in reset, and
+  // never within the capture window of a load of cfg_core_q. The state is
+  // sampled 0.1 ns before each hclk edge, since only such an edge moves the
+  // hold register.
+  bit          clk_side_settled = 1'b1;
+  int          hold_violations  = 0;
+  int          hold_changes     = 0;
+  realtime     hold_change_time = -100.0;
+  logic [49:0] hold_before;
+  logic [49:0] hold_after;
+  realtime     load_time        = -100.0;
+  int          loads            = 0;
+  int          mixes            = 0;
+
+  function automatic bit settled_now();
+    logic req;
+    req = dut.u_cfg_cdc.cfg_req_q;
+    return (dut.u_cfg_cdc.rst_n !== 1'b1) ||
+           (dut.u_cfg_cdc.u_cfg_req_sync.sync_stage1 === req &&
+            dut.u_cfg_cdc.u_cfg_req_sync.sync_stage2 === req &&
+            dut.u_cfg_cdc.cfg_seen_q === req);
+  endfunction
+
+  initial begin
+    forever begin
+      #(next_hclk_rise() - 0.1 - $realtime);
+      clk_side_settled = settled_now();
+      #0.2;
+    end
+  end
+
+  logic [49:0] hold_last;
+
+  always @(dut.u_cfg_cdc.cfg_hold_q) begin
+    hold_before = hold_last;
+    hold_after = dut.u_cfg_cdc.cfg_hold_q;
+    hold_last = hold_after;
+    hold_change_time = $realtime;
+    if (hold_watch) begin
+      hold_changes++;
+      if (!clk_side_settled) begin
+        hold_violations++;
+        fail($sformatf("cfg_hold_q changes from %013x to %013x while the clk side has a request to take",
+                       hold_before, hold_after));
+      end
+    end
+  end
+
+  // Each bit of cfg_core_q samples its own bit of cfg_hold_q. Where the hold
+  // register changes within APERTURE of the loading edge, the bench loads
+  // cfg_core_q with the old value in its odd bits and the new in its even
+  // bits, one of the captures that silicon can make.
+  always @(posedge dut.u_cfg_cdc.cfg_core_clk) begin
+    if (dut.u_cfg_cdc.rst_n === 1'b1) begin
+      load_time = $realtime;
+      loads++;
+      #(APERTURE);
+      if (hold_watch && hold_change_time >= load_time - APERTURE && hold_change_time <= load_time + APERTURE &&
+          hold_before !== hold_after) begin
+        mixes++;
+        hold_violations++;
+        fail($sformatf("cfg_hold_q changes %0.3f ns from the load of cfg_core_q at %0.3f ns, a mix is emulated",
+                       hold_change_time - load_time, load_time));
+        force dut.u_cfg_cdc.cfg_core_q = (hold_before & ~EVEN_BITS) | (hold_after & EVEN_BITS);
+        release dut.u_cfg_cdc.cfg_core_q;
+      end
+    end
+  end
+
+  // Every value of the core configuration since the count was cleared
+  logic [49:0] core_values [64];
+  int          core_value_count = 0;
+
+  always @(dut.u_cfg_cdc.cfg_core_q) begin
+    if (core_value_count < 64)
+      core_values[core_value_count] = dut.u_cfg_cdc.cfg_core_q;
+    core_value_count++;
+  end
+
+  // Interrupt and BIST controller watch
+  bit irq_watch  = 1'b0;
+  bit bist_watch = 1'b0;
+
+  always @(posedge irq)
+    if (irq_watch)
+      fail("irq rises with no event raised");
+
+  always @(dut.u_ahb_regs.irq_status_q)
+    if (irq_watch && dut.u_ahb_regs.irq_status_q !== 4'h0)
+      fail($sformatf("IRQ_STATUS becomes %0h with no event raised", dut.u_ahb_regs.irq_status_q));
+
+  always @(dut.u_mbist_ctrl.state_q or dut.u_mbist_ctrl.busy_q or dut.u_mbist_ctrl.done_q or
+           dut.u_mbist_ctrl.refused_q)
+    if (bist_watch)
+      fail($sformatf("BIST controller moves with no request: state %0d, busy %b, done %b, refused %b",
+                     dut.u_mbist_ctrl.state_q, dut.u_mbist_ctrl.busy_q, dut.u_mbist_ctrl.done_q,
+                     dut.u_mbist_ctrl.refused_q));
+
+  // ==========================================================================
+  // Late clear of one pulse synchronizer flop
+  // ==========================================================================
+
+  // The reset is asserted 2 ns before a rising edge of the destination
+  // clock. The named flop keeps its value until 1 ns after that edge, then
+  // clears, while its partner clears at the assertion.
+  typedef enum {
+    EVENT_SEEN,
+    EVENT_TOGGLE,
+    START_SEEN,
+    START_TOGGLE
+  } late_flop_t;
+
+  function automatic string late_name(input late_flop_t which);
+    case (which)
+      EVENT_SEEN:   return "event dst_seen_q";
+      EVENT_TOGGLE: return "event toggle stage 2";
+      START_SEEN:   return "start dst_seen_q";
+      default:      return "start toggle stage 2";
+    endcase
+  endfunction
+
+  task automatic force_late(input late_flop_t which);
+    case (which)
+      EVENT_SEEN:   force dut.u_cfg_cdc.gen_event[1].u_event_sync.dst_seen_q = 1'b1;
+      EVENT_TOGGLE: force dut.u_cfg_cdc.gen_event[1].u_event_sync.u_toggle_sync.sync_stage2 = 1'b1;
+      START_SEEN:   force dut.u_cfg_cdc.u_bist_start_sync.dst_seen_q = 1'b1;
+      START_TOGGLE: force dut.u_cfg_cdc.u_bist_start_sync.u_toggle_sync.sync_stage2 = 1'b1;
+    endcase
+  endtask
+
+  task automatic clear_late(input late_flop_t which);
+    case (which)
+      EVENT_SEEN: begin
+        force dut.u_cfg_cdc.gen_event[1].u_event_sync.dst_seen_q = 1'b0;
+        release dut.u_cfg_cdc.gen_event[1].u_event_sync.dst_seen_q;
+      end
+      EVENT_TOGGLE: begin
+        force dut.u_cfg_cdc.gen_event[1].u_event_sync.u_toggle_sync.sync_stage2 = 1'b0;
+        release dut.u_cfg_cdc.gen_event[1].u_event_sync.u_toggle_sync.sync_stage2;
+      end
+      START_SEEN: begin
+        force dut.u_cfg_cdc.u_bist_start_sync.dst_seen_q = 1'b0;
+        release dut.u_cfg_cdc.u_bist_start_sync.dst_seen_q;
+      end
+      START_TOGGLE: begin
+        force dut.u_cfg_cdc.u_bist_start_sync.u_toggle_sync.sync_stage2 = 1'b0;
+        release dut.u_cfg_cdc.u_bist_start_sync.u_toggle_sync.sync_stage2;
+      end
+    endcase
+  endtask
+
+  // Both flops of the edge detect, and their XOR as the old pulse was made
+  function automatic logic [1:0] edge_flops(input late_flop_t which);
+    if (which == EVENT_SEEN || which == EVENT_TOGGLE)
+      return {dut.u_cfg_cdc.gen_event[1].u_event_sync.u_toggle_sync.sync_stage2,
+              dut.u_cfg_cdc.gen_event[1].u_event_sync.dst_seen_q};
+    return {dut.u_cfg_cdc.u_bist_start_sync.u_toggle_sync.sync_stage2,
+            dut.u_cfg_cdc.u_bist_start_sync.dst_seen_q};
+  endfunction
+
+  task automatic skewed_reset(input late_flop_t which);
+    bit      core;
+    realtime edge_time;
+    core = (which == EVENT_SEEN || which == EVENT_TOGGLE);
+    if (edge_flops(which) !== 2'b11)
+      fail($sformatf("%s: edge_time detect flops %b before the reset, expected 11", late_name(which), edge_flops(which)));
+
+    // Assertion with one flop late
+    edge_time = core ? next_hclk_rise() : next_clk_rise();
+    if (edge_time - $realtime < 3.0)
+      edge_time = edge_time + (core ? HCLK_PERIOD : CLK_PERIOD);
+    #(edge_time - 2.0 - $realtime);
+    force_late(which);
+    if (core)
+      rst_n = 1'b0;
+    else
+      hresetn = 1'b0;
+    reset_asserted_at = $realtime;
+    #1.0;
+    if (^edge_flops(which) !== 1'b1)
+      fail($sformatf("%s: the late clear left flops %b, no skew to test", late_name(which), edge_flops(which)));
+    #2.0;
+    clear_late(which);
+    if (edge_flops(which) !== 2'b00)
+      fail($sformatf("%s: flops %b after the late clear", late_name(which), edge_flops(which)));
+    note($sformatf("%s: flop held 3.0 ns over the reset assertion, across the edge at %0.3f ns",
+                   late_name(which), edge_time));
+
+    reset_release(core, !core);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // A refused request sets BIST_REFUSED and its event, so that the event
+  // synchronizer and the start synchronizer both rest with their edge
+  // detect at 1
+  task automatic refused_request(input string label);
+    logic [31:0] value;
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config_applied(label);
+    ahb_write(REG_BIST, 32'h1);
+    poll_status(32'h1 << ST_BIST_REFUSED, 32'h1 << ST_BIST_REFUSED, 200, {label, ": refusal"}, value);
+    wait_hclk(8);
+    check_read(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED, {label, ": refusal event"});
+    ahb_write(REG_CTRL, 32'h0);
+    wait_config_applied(label);
+  endtask
+
+  // rst_n alone with the event synchronizer's edge detect at 1
+  task automatic test_event(input late_flop_t which);
+    logic [31:0] value;
+    refused_request("event");
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    ahb_write(REG_IRQ_ENABLE, 32'hF);
+    check_read(REG_IRQ_STATUS, 32'h0, "event: IRQ_STATUS cleared");
+    if (irq !== 1'b0)
+      fail("event: irq set before the reset");
+
+    irq_watch = 1'b1;
+    skewed_reset(which);
+    wait_core_running("event");
+    wait_config_applied("event");
+    wait_hclk(40);
+    check_read(REG_IRQ_STATUS, 32'h0, "event: IRQ_STATUS after rst_n");
+    check_read(REG_IRQ_ENABLE, 32'hF, "event: IRQ_ENABLE after rst_n");
+    ahb_read(REG_STATUS, value);
+    if (value[8:1] !== 8'h0)
+      fail($sformatf("event: STATUS %08x after rst_n", value));
+    if (irq !== 1'b0)
+      fail("event: irq after rst_n");
+    if (dut.u_mbist_ctrl.state_q !== 0 || dut.u_mbist_ctrl.busy_q !== 1'b0)
+      fail($sformatf("event: BIST controller in state %0d", dut.u_mbist_ctrl.state_q));
+    irq_watch = 1'b0;
+
+    // The path still carries a real event
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config_applied("event");
+    ahb_write(REG_BIST, 32'h1);
+    wait_hclk(60);
+    check_read(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED, "event: a refusal after the reset");
+    if (irq !== 1'b1)
+      fail("event: irq low after a refusal");
+  endtask
+
+  // hresetn alone with the start synchronizer's edge detect at 1, the core
+  // idle with CTRL.ENABLE 0 and no flag set
+  task automatic test_start(input late_flop_t which);
+    logic [31:0] value;
+    refused_request("start");
+    core_reset("start: clearing BIST_REFUSED");
+    check_read(REG_STATUS, 32'h0, "start: STATUS before hresetn");
+
+    bist_watch = 1'b1;
+    skewed_reset(which);
+    wait_hclk(8);
+    wait_config_applied("start");
+    wait_clk(200);
+    ahb_read(REG_STATUS, value);
+    if (value[ST_BIST_BUSY] !== 1'b0 || value[ST_BIST_DONE] !== 1'b0 || value[ST_BIST_REFUSED] !== 1'b0)
+      fail($sformatf("start: STATUS %08x after hresetn, no BIST was requested", value));
+    check_read(REG_IRQ_STATUS, 32'h0, "start: IRQ_STATUS after hresetn");
+    if (dut.u_mbist_ctrl.state_q !== 0)
+      fail($sformatf("start: BIST controller in state %0d", dut.u_mbist_ctrl.state_q));
+    bist_watch = 1'b0;
+
+    // The path still carries a real request
+    ahb_write(REG_BIST, 32'h1);
+    poll_status(32'h1 << ST_BIST_BUSY, 32'h1 << ST_BIST_BUSY, 200, "start: a request after the reset", value);
+  endtask
+
+  // One configuration transfer, hresetn in each half cycle of hclk from the
+  // write's data phase to the end of the transfer, with the write ending at
+  // each of the five hclk edges of the 50 ns pattern in turn
+  task automatic test_cfg_transfer();
+    realtime     length;
+    realtime     offset;
+    int          points;
+    int          stage;
+    int          moved_points;
+    int          mixed_points;
+    int          broken_points;
+    int          violations_before;
+    int          mixes_before;
+    bit          broken;
+    logic [49:0] value;
+    string       label;
+
+    // Length of an undisturbed transfer
+    program_set("transfer");
+    ahb_write(REG_PASSES, 32'h1);
+    if (dut.u_cfg_cdc.cfg_pending !== 1'b1)
+      fail("transfer: no transfer pending after the write");
+    wait (dut.u_cfg_cdc.cfg_pending === 1'b0);
+    length = $realtime - write_end;
+    note($sformatf("configuration transfer ends %0.1f ns after the write's data phase", length));
+    if (dut.u_cfg_cdc.cfg_core_q !== CFG_PASS1)
+      fail($sformatf("transfer: cfg_core_q %013x, expected %013x", dut.u_cfg_cdc.cfg_core_q, CFG_PASS1));
+
+    // The reset clears the request toggle, which is a change for the clk
+    // side only when the write left it at 1, so both parities are run.
+    hold_watch = 1'b1;
+    points = 0;
+    moved_points = 0;
+    mixed_points = 0;
+    broken_points = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        for (offset = -7.5; offset < length + 10.0; offset += 5.0) begin
+          label = $sformatf("transfer, toggle to %0d, edge %0d of 5, hresetn at %0.1f ns", parity, phase, offset);
+          program_set(label);
+          if (dut.u_cfg_cdc.cfg_req_q === 1'(parity)) begin
+            ahb_write(REG_PASSES, 32'h2);
+            wait_config_applied(label);
+          end
+          if (dut.u_cfg_cdc.cfg_core_q !== CFG_SET || dut.u_cfg_cdc.cfg_req_q !== 1'(!parity))
+            fail($sformatf("%s: cfg_core_q %013x, cfg_req_q %b before the write", label, dut.u_cfg_cdc.cfg_core_q,
+                           dut.u_cfg_cdc.cfg_req_q));
+
+          // The write's data phase ends at an edge n with n mod 5 = phase
+          while ((hclk_count + 3) % 5 != phase)
+            @(negedge hclk);
+          core_value_count = 0;
+          violations_before = hold_violations;
+          mixes_before = mixes;
+          fork
+            ahb_write(REG_PASSES, 32'h1);
+            begin
+              #(2.5 * HCLK_PERIOD + offset);
+              hresetn = 1'b0;
+              reset_asserted_at = $realtime;
+            end
+          join
+          if ($rtoi((write_end - CLOCK_PHASE) / HCLK_PERIOD + 0.5) % 5 != phase)
+            fail($sformatf("%s: write ended at %0.3f ns", label, write_end));
+          if (reset_asserted_at - write_end - offset > 0.001 || reset_asserted_at - write_end - offset < -0.001)
+            fail($sformatf("%s: reset asserted %0.3f ns after the write", label, reset_asserted_at - write_end));
+          reset_release(1'b0, 1'b1);
+          wait_hclk(4);
+          wait_config_applied(label);
+          points++;
+
+          // Configuration kept, then the one in flight, then the reset values
+          if (dut.u_cfg_cdc.cfg_core_q !== CFG_RESET)
+            fail($sformatf("%s: cfg_core_q %013x after the reset, expected %013x", label,
+                           dut.u_cfg_cdc.cfg_core_q, CFG_RESET));
+          stage = 0;
+          broken = 1'b0;
+          if (core_value_count > 64)
+            fail($sformatf("%s: cfg_core_q changes %0d times", label, core_value_count));
+          for (int i = 0; i < core_value_count && i < 64; i++) begin
+            value = core_values[i];
+            if (value === CFG_RESET) begin
+              stage = 2;
+            end else if (value === CFG_PASS1 && stage < 2) begin
+              stage = 1;
+            end else if (value === CFG_PASS1) begin
+              broken = 1'b1;
+              fail($sformatf("%s: cfg_core_q takes the configuration in flight after the reset values", label));
+            end else begin
+              broken = 1'b1;
+              fail($sformatf("%s: cfg_core_q takes %013x, which is not the configuration kept, in flight or reset",
+                             label, value));
+            end
+          end
+          if (hold_violations != violations_before)
+            moved_points++;
+          if (mixes != mixes_before)
+            mixed_points++;
+          if (broken)
+            broken_points++;
+        end
+      end
+    end
+    hold_watch = 1'b0;
+    note($sformatf("%0d reset points, %0d loads of cfg_core_q, %0d changes of cfg_hold_q", points, loads,
+                   hold_changes));
+    note($sformatf("points with cfg_hold_q moving under a request %0d, with a mix emulated %0d, with a configuration not whole %0d",
+                   moved_points, mixed_points, broken_points));
+    if (points < 10 * $rtoi(length / 5.0))
+      fail($sformatf("only %0d reset points", points));
+  endtask
+
+  // rst_n alone at five points of an hclk cycle, STATUS read in every cycle
+  // across the assertion
+  task automatic test_status_copy();
+    realtime delay;
+    int      edges;
+    int      reset_reads;
+    int      changes;
+    ahb_write(REG_CTRL, 32'h0);
+    wait_config_applied("status");
+    check_read(REG_STATUS, 32'h0, "status: STATUS before rst_n");
+    reset_reads = 0;
+    changes = status_copy_changes;
+    status_watch = 1'b1;
+
+    for (int point = 0; point < 5; point++) begin
+      delay = 1.0 + 2.0 * point;
+      fork
+        ahb_reads(REG_STATUS, 20);
+        begin
+          wait_hclk(4);
+          #(HCLK_PERIOD / 2.0 + delay);
+          rst_n = 1'b0;
+          reset_asserted_at = $realtime;
+          #(4 * RESET_LENGTH);
+          wait_quiet_point();
+          rst_n = 1'b1;
+          reset_released_at = $realtime;
+        end
+      join
+
+      // Reads sampled before the assertion see a running core; from the
+      // fifth edge after it until the release they see the core in reset.
+      for (int i = 0; i < 20; i++) begin
+        edges = $rtoi($ceil((read_edge[i] - reset_asserted_at) / HCLK_PERIOD));
+        if (read_edge[i] < reset_asserted_at && read_data[i] !== 32'h0)
+          fail($sformatf("status, point %0d: read %0d before rst_n reads %08x", point, i, read_data[i]));
+        if (edges >= 5 && read_edge[i] < reset_released_at) begin
+          reset_reads++;
+          if (read_data[i] !== 32'h1)
+            fail($sformatf("status, point %0d: read %0d, edge %0d of rst_n, reads %08x", point, i, edges,
+                           read_data[i]));
+        end
+      end
+      wait_core_running("status");
+      wait_config_applied("status");
+    end
+    status_watch = 1'b0;
+    note($sformatf("%0d reads in rst_n, %0d changes of the status copy", reset_reads,
+                   status_copy_changes - changes));
+    if (reset_reads == 0 || status_copy_changes == changes)
+      fail("status: no read or no status change in rst_n");
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "event_seen";
+    $display("RDC NOTE test %s", test_name);
+    power_on();
+
+    if (test_name == "event_seen")
+      test_event(EVENT_SEEN);
+    else if (test_name == "event_toggle")
+      test_event(EVENT_TOGGLE);
+    else if (test_name == "start_seen")
+      test_start(START_SEEN);
+    else if (test_name == "start_toggle")
+      test_start(START_TOGGLE);
+    else if (test_name == "cfg_transfer")
+      test_cfg_transfer();
+    else if (test_name == "status_copy")
+      test_status_copy();
+    else
+      fail($sformatf("unknown test %s", test_name));
+
+    wait_hclk(10);
+    if (error_count == 0)
+      $display("RDC PASS");
+    else
+      $display("RDC FAIL with %0d errors", error_count);
+    $finish(0);
+  end
+
+endmodule
