@@ -159,3 +159,4 @@ The records below give the cause, the fix and the figures of each run.
    routed-repair
    clean-rebuild
    make-signoff
+   reset-domains
