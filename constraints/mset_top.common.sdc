@@ -93,12 +93,42 @@ budget $fabric {scan_en test_mode} $fabric_scan $fabric_scan -add_delay
 # The AHB reset arrives with the AHB-Lite signals.
 budget $fabric {hresetn} 4.0 4.0
 
-# Both resets are asynchronous at the pins and enter through reset
-# synchronizers in each clock, so they keep only a bound on their delay.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
-# Removal at the synchronizers is not a timed relation for an asynchronous
-# reset.
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+# Scan capture (capture_resets, set by the capture SDC alone) bypasses the
+# reset synchronizers, so every clear follows its pin. The tester holds both
+# resets still around the capture edge, so they are timed as inputs, with
+# recovery and removal, against both clocks whose flops they clear. Each
+# reset's late arrival stays on its own clock, since on the other clock's
+# flops it is a crossing under the bound below, and that bound counts the
+# mean clock arrival too. The other clock takes the early arrival alone, for
+# removal. rst_n gets 0.5 ns for the same reason: its path to the fabric
+# clock's clears (about 2 ns), their recovery time (0.4 ns) and the core
+# clock's mean arrival (up to 5.4 ns at the slow corner) leave no more of
+# the 8.333 ns bound.
+if {[info exists ::capture_resets] && $::capture_resets} {
+  budget $core {rst_n} 0.5 0.5
+  set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports rst_n]
+  set_input_delay {*}$core   -min 0.0 -add_delay [get_ports hresetn]
+} else {
+  # Both resets are asynchronous at the pins and enter through reset
+  # synchronizers in each clock, so they keep only a bound on their delay.
+  set_max_delay 8.333 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+  if {[info exists ::env(SCAN_CONTROLS_FREE)]} {
+    # The flow's hold repair, with test_mode free, must see removal from the
+    # reset pins as capture times it, so both pins take capture's early
+    # arrival on both clocks. OpenSTA keeps one reference pin for both
+    # arrivals on a clock, and a late arrival counted from the mean clock
+    # arrival would cut rst_n's bound above by the tree's latency, so the
+    # late arrival of rst_n is on an ideal virtual clock instead.
+    create_clock -name reset_pin -period $clk_period
+    set_input_delay -clock reset_pin -max 0.0 -add_delay [get_ports rst_n]
+    set_input_delay {*}$core   -min 0.0 -add_delay [get_ports {rst_n hresetn}]
+    set_input_delay {*}$fabric -min 0.0 -add_delay [get_ports rst_n]
+  } else {
+    # Removal at the synchronizers is not a timed relation for an
+    # asynchronous reset.
+    set_false_path -hold -from [get_ports {rst_n hresetn}]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Crossings between clk and hclk

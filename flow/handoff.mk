@@ -11,7 +11,7 @@ PYTHON_EXE    ?= /opt/eda/bin/python3
 H_TRACKER     = $(HANDOFF)/mset_tracker
 H_TOP         = $(HANDOFF)/mset_top
 H_CORNERS     = slow typ fast
-H_MODES       = func mbist shift
+H_MODES       = func mbist shift capture
 H_IR_MAPS     = $(foreach map,top u_tracker0 u_tracker1 u_tracker2 u_tracker3, \
                   $(foreach rail,VDD VSS,ir/ir_$(map)_$(rail).png ir/ir_$(map)_$(rail).md))
 
@@ -52,10 +52,10 @@ H_FILES       = $(call H_LEVEL_FILES,$(H_TRACKER),mset_tracker) $(call H_LEVEL_F
 
 # The package, its manifest and the read-back of every file
 handoff: $(HANDOFF)/MANIFEST
-	flow/handoff/readback.sh $(HANDOFF)
+	HANDOFF_MODES="$(H_MODES)" flow/handoff/readback.sh $(HANDOFF)
 
 handoff-check:
-	flow/handoff/readback.sh $(HANDOFF)
+	HANDOFF_MODES="$(H_MODES)" flow/handoff/readback.sh $(HANDOFF)
 
 $(HANDOFF)/MANIFEST: $(H_FILES) flow/handoff/manifest.py
 	$(PYTHON_EXE) flow/handoff/manifest.py --root $(HANDOFF) --run $(HANDOFF_RUN) \

@@ -35,51 +35,51 @@ modes          = ["func", "mbist"]
 period_ns      = 10.0
 uncertainty_ns = [0.05, 0.3]
 
-# Scan shift
+# Scan shift, and scan capture at the shift clock (stuck-at test)
 [[timing.clock]]
 name           = "clk"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
 
 [[timing.clock]]
 name           = "hclk"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.3]
 
 # IQ input stream
 [[timing.port]]
 name      = ["s_iq_*"]
-modes     = ["func", "mbist", "shift"]
+modes     = ["func", "mbist", "shift", "capture"]
 input_ns  = [0.0, 3.3]
 output_ns = [0.0, 3.3]
 
 # Strain output stream
 [[timing.port]]
 name      = ["m_strain_*"]
-modes     = ["func", "mbist", "shift"]
+modes     = ["func", "mbist", "shift", "capture"]
 input_ns  = [0.0, 3.8]
 output_ns = [0.0, 3.8]
 
 # Through bus
 [[timing.port]]
 name      = ["thru_*"]
-modes     = ["func", "mbist", "shift"]
+modes     = ["func", "mbist", "shift", "capture"]
 input_ns  = [0.0, 4.6]
 output_ns = [0.0, 4.6]
 
 # AHB-Lite and its interrupt
 [[timing.port]]
 name      = ["h*", "irq"]
-modes     = ["func", "mbist", "shift"]
+modes     = ["func", "mbist", "shift", "capture"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # Scan ports, 40% of the clock period
 [[timing.port]]
 name       = ["scan_*", "test_mode"]
-modes      = ["func", "mbist", "shift"]
+modes      = ["func", "mbist", "shift", "capture"]
 input_pct  = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

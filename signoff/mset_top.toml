@@ -48,6 +48,21 @@ sdc  = ["constraints/mset_top.mbist.sdc"]
 name = "shift"
 sdc  = ["constraints/mset_top.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mset_top.capture.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The core reset is timed as an input in scan capture alone (budget derived
+# in constraints/mset_top.common.sdc)
+[[timing.port]]
+name     = ["rst_n"]
+modes    = ["capture"]
+input_ns = [0.0, 0.5]
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
@@ -101,11 +116,13 @@ to     = ["u_cfg_cdc.status_out"]
 reason = "status snapshot held on clk while its acknowledge toggle crosses to hclk"
 
 # Asynchronous resets, each released through a synchronizer in each domain
+# while test_mode is low
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset_sync.sync_stage1", "u_core_reset_sync.sync_stage2",
           "u_core_reset_hclk_sync.sync_stage1", "u_core_reset_hclk_sync.sync_stage2"]
+modes  = ["func", "mbist"]
 reason = "core reset, released on clk and on hclk"
 
 [[crossing]]
@@ -113,7 +130,16 @@ scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_ahb_reset_sync.sync_stage1", "u_ahb_reset_sync.sync_stage2",
           "u_ahb_reset_clk_sync.sync_stage1", "u_ahb_reset_clk_sync.sync_stage2"]
+modes  = ["func", "mbist"]
 reason = "AHB reset, released on hclk and on clk"
+
+# In scan, test_mode bypasses the synchronizers, so each reset reaches every
+# clear of its domains straight from its pin
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers; the tester holds both resets inactive through shift and still around each capture edge, where the capture constraints time them as inputs of clk and hclk with recovery and removal"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -27,10 +27,10 @@ modes          = ["func", "mbist"]
 period_ns      = 8.333
 uncertainty_ns = [0.05, 0.25]
 
-# Scan shift
+# Scan shift, and scan capture at the shift clock (stuck-at test)
 [[timing.clock]]
 name           = "clk"
-modes          = ["shift"]
+modes          = ["shift", "capture"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
 

@@ -40,6 +40,10 @@ sdc  = ["constraints/mset_tracker.mbist.sdc"]
 name = "shift"
 sdc  = ["constraints/mset_tracker.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/mset_tracker.capture.sdc"]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

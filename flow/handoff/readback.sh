@@ -163,7 +163,7 @@ for check in $checks; do
       ;;
 
     sdc)
-      for mode in func mbist shift; do
+      for mode in ${HANDOFF_MODES:-func mbist shift capture}; do
         sdc=$tracker/mset_tracker.$mode.sdc
         run_step sdc_tracker_$mode sta "$tracker/mset_tracker.v $sdc" \
           RB_STEP=sdc RB_DESIGN=mset_tracker RB_LIBS="$(kit_libs slow)" \
