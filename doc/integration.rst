@@ -182,7 +182,7 @@ Clocks, modes and resets
 ``clk`` clocks the IQ input, the strain output and the through bus, so the
 DMA, the scan converter, the beamformer and the Doppler processor must be on
 the same clock at these ports. ``hclk`` needs no phase relation to ``clk``,
-and ``irq`` is on ``hclk``. The clocks of the three modes follow.
+and ``irq`` is on ``hclk``. The clocks of the four modes follow.
 
 ======== ================ ================ ============================================
 Mode     ``clk``          ``hclk``         Port settings
@@ -190,6 +190,7 @@ Mode     ``clk``          ``hclk``         Port settings
 func     8.333 ns         10.0 ns          ``scan_en`` 0, ``test_mode`` 0
 mbist    8.333 ns         10.0 ns          as func, BIST started from the BIST register
 shift    40 ns            40 ns            ``scan_en`` 1, ``test_mode`` 1
+capture  40 ns            40 ns            ``scan_en`` 0, ``test_mode`` 1
 ======== ================ ================ ============================================
 
 Sign-off times the clocks with 0.25 ns of setup uncertainty on ``clk``,
@@ -251,7 +252,17 @@ AHB-Lite, ``irq`` and ``hresetn``      ``hclk``   4.0 ns                 4.0 ns
 ``scan_in[19]``, ``scan_out[19]``      ``hclk``   40% of the period      40% of the period
 ``scan_en``, ``test_mode``             both       40% of each period     none
 ``rst_n``, ``hresetn``                 none       8.333 ns maximum delay none
+``rst_n`` in capture                   ``clk``    0.5 ns                 none
+``hresetn`` in capture                 ``hclk``   4.0 ns                 none
 ====================================== ========== ====================== ======================
+
+In scan capture ``test_mode`` bypasses the reset synchronizers, so each
+reset acts on every clear of its domains straight from its pin. A tester
+must then drive ``rst_n`` and ``hresetn`` as inputs of the clock given in
+the table, with a minimum delay of 0 ns on both clocks, and hold them still
+around each capture edge. The small budget of ``rst_n`` follows from the
+8.333 ns bound on its path into the ``hclk`` clears, which counts the mean
+``clk`` arrival too.
 
 In the functional and BIST modes 40% of the period is 3.33 ns on ``clk``
 and 4.0 ns on ``hclk``, and in scan shift 16 ns on both. Every functional
@@ -312,8 +323,9 @@ Chains     Level            Clock    Flops per chain
 
 The longest chain takes 1,059 shift cycles, 42.4 us at 25 MHz. In shift
 ``scan_en`` and ``test_mode`` are 1, which opens every clock gate and
-bypasses the reset synchronizers, and both clocks run at 25 MHz. Of the test
-modes, sign-off times scan shift only, so capture timing is not covered.
+bypasses the reset synchronizers, and both clocks run at 25 MHz. Sign-off
+times scan shift and scan capture, in which ``scan_en`` is 0 and every flop
+takes its functional input at the 25 MHz clock.
 
 Memory BIST
 ===========
@@ -384,7 +396,8 @@ LEF abstract                   used by the top          for the chip
 Liberty timing model           slow, typical and fast   slow, typical and fast
 netlist (Verilog)              yes                      yes
 SPEF                           slow, typical and fast   slow, typical and fast
-SDC                            func, mbist, shift       func, mbist, shift
+SDC                            func, mbist, shift,      func, mbist, shift,
+                               capture                  capture
 IR map, virus at 1.25 times    each instance in its     whole die
                                placement
 ============================== ======================== ========================
