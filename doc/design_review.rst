@@ -9,8 +9,9 @@ The plan of Mayenne-SET was reviewed against the requirements before design
 work began. The review worked concrete cases through the plan, recomputed its
 budgets and reported only faults that it could show with a failing case. Rows 1
 to 13 are its findings. A second review of the specification found the cases
-in rows 14 to 19. Every fix below is in the specification as it stands, and no
-requirement was eased.
+in rows 14 to 19. A review of the reset domains and test modes of release 1.0
+found rows 20 to 23. Every fix below is in the specification as it stands,
+and no requirement was eased.
 
 A finding is serious when it gives a wrong result, lost data, a hang or a
 failed sign-off check, and minor when it gives a wrong figure or fails only in
@@ -216,3 +217,44 @@ The findings are listed below with their fixes.
        next line (*Mayenne-SET interface*, 4.1 and 4.5.2).
      - ``reset_ahb`` with ``hresetn`` alone while four lines are in progress,
        against the model (passes).
+   * - 20
+     - A core reset alone could raise an event. The event synchronizers'
+       output was the XOR of two flops that the core reset clears with
+       skew, and IRQ_STATUS, which only the AHB reset clears, could take
+       that skew as an event (``irq`` rises with no event).
+     - serious
+     - The synchronizer's output pulse is a flop cleared by its own reset
+       (*Mayenne-SET interface*, 4.1.1).
+     - ``tb/rdc`` tests ``event_seen`` and ``event_toggle``, with one flop's
+       clear delayed across an ``hclk`` edge (pass; both fail on release
+       1.0).
+   * - 21
+     - An AHB reset alone could start a BIST run that nobody requested, by
+       the same skew in the BIST start synchronizer, whose consumer only
+       the core reset clears.
+     - serious
+     - As in row 20 (*Mayenne-SET interface*, 4.5.3).
+     - ``tb/rdc`` tests ``start_seen`` and ``start_toggle`` (pass; both fail
+       on release 1.0).
+   * - 22
+     - An AHB reset during a configuration transfer reloaded the hold
+       register while the ``clk`` side was loading the core configuration
+       from it, so the core could take a mix of the written word and the
+       reset word.
+     - serious
+     - The transfer start is a flop held low in the AHB reset and for two
+       ``hclk`` edges after the release. The status copy, read by
+       registers of the AHB reset, changes only on ``hclk`` edges
+       (*Mayenne-SET interface*, 4.1.2 and 4.5.2).
+     - ``tb/rdc`` tests ``cfg_transfer`` (``hresetn`` every 5 ns over a
+       transfer) and ``status_copy`` (pass; both fail on release 1.0).
+   * - 23
+     - Scan capture was timed by no mode. With ``test_mode`` 1 the reset
+       pins drive every clear directly and the test muxes are live, so
+       capture patterns could fail on good silicon.
+     - serious
+     - A capture mode at both levels, with the resets timed as tester
+       inputs (*Mayenne-SET specification*, 1.5, and *Mayenne-SET
+       integration notes*, 5.5 and 5.6).
+     - Sign-off ``slack`` in mode ``capture`` at every corner, both levels
+       (planned).
