@@ -10,7 +10,7 @@ tracker_netlist=build/signoff/mset_tracker/layout/final.v
 # CORNER stands for the corner's name: slow_1p08V_125C or fast_1p32V_m40C
 top_spef=build/signoff/mset_top/parasitics/CORNER.spef
 tracker_spef=build/signoff/mset_tracker/parasitics/CORNER.spef
-modes="func mbist shift"
+modes="func mbist shift capture"
 corners="slow fast"
 clocks=propagated
 dry_run=0
