@@ -233,7 +233,7 @@ The findings are listed below with their fixes.
        the same skew in the BIST start synchronizer, whose consumer only
        the core reset clears.
      - serious
-     - As in row 20 (*Mayenne-SET interface*, 4.5.3).
+     - As in row 20 (*Mayenne-SET interface*, 4.1.2).
      - ``tb/rdc`` tests ``start_seen`` and ``start_toggle`` (pass; both fail
        on release 1.0).
    * - 22

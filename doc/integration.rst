@@ -64,9 +64,9 @@ lines of a frame. A frame of another size is padded by the DMA to the next
 multiple of four with lines of zero samples at the end of the last quarter.
 Such a line fails every quality test and gives strain values of 0, which the
 scan converter discards. Frames may follow each other without a gap. In
-steady state a group of four lines takes one line time, 8,737 cycles in the
-``virus`` run, and the DMA should send at full rate whenever ``s_iq_tready``
-is 1.
+steady state a group of four lines takes one line time, 8,774 cycles at full
+rate with three passes, and the DMA should send at full rate whenever
+``s_iq_tready`` is 1.
 
 Outline, orientation and keep-outs
 ==================================

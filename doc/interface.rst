@@ -16,7 +16,9 @@ Clocks and resets
 =================
 
 The design has two clocks, which are asynchronous to each other, and one
-reset for each.
+reset for each. Either clock may run at any frequency up to its rated one,
+which is listed below, and every bound in this chapter that crosses the
+clocks is given in cycles of both. Both clocks run without stopping.
 
 ========== ========= ========== ==============================================
 Port       Direction Frequency  Use
@@ -29,19 +31,21 @@ hresetn    in        async      AHB-Lite reset, active low
 
 Both resets assert asynchronously and are released through two-stage
 synchronizers. Each reset reaches both clock domains. ``rst_n`` clears the
-core, the ``hclk`` copy of the core status and both ends of the event
-handshakes. ``hresetn`` clears the registers, the ``hclk`` end of the
-configuration and status handshakes and both ends of the BIST request
-handshake. A reset must stay asserted
-for the minimum length below with both clocks running. The length covers both
-synchronizers of the reset and the handshakes between the clocks that it
-clears. At the nominal clocks it is 66.7 ns for either reset.
+core and both ends of the event handshakes, and the ``hclk`` copy of the
+core status takes the reset status while the core is in reset (4.1.1).
+``hresetn`` clears the registers, the ``hclk`` end of the configuration and
+status handshakes and both ends of the BIST request handshake. A reset must
+stay asserted for the minimum length below with both clocks running. The
+length covers both synchronizers of the reset and the handshakes between the
+clocks that it clears, including a BIST request sent to the core before the
+``hclk`` side sees a core reset. At the nominal clocks it is 116.7 ns for
+either reset.
 
 ========== =====================================================
 Reset      Minimum length while asserted
 ========== =====================================================
-rst_n      8 cycles of clk and 4 cycles of hclk
-hresetn    8 cycles of clk and 4 cycles of hclk
+rst_n      8 cycles of clk plus 5 cycles of hclk
+hresetn    8 cycles of clk plus 5 cycles of hclk
 ========== =====================================================
 
 No port accepts a transfer while the logic behind it is in reset. During
@@ -59,19 +63,32 @@ is withdrawn without a handshake. A BIST run in progress stops and leaves
 BIST_DONE at 0, BIST_FAIL at 0 and no BIST_DONE event. The contents of every
 macro are undefined after it, and the seed banks read as empty.
 
-The AHB-Lite port keeps working and the registers keep their values. From
-the assertion on, STATUS reads 0x00000001 (CORE_RESET only, CFG_PENDING
-included at 0), and BIST_FAIL, LINES and WINDOW_CYCLES read 0, until the
-first status snapshot after the release has arrived. IRQ_STATUS keeps its
-bits, and an event that is crossing at the assertion is dropped, so a reset
-never raises an event. The through bus keeps running.
+The AHB-Lite port keeps working and the registers keep their values. The
+``hclk`` copy of the core status changes only on ``hclk`` edges and sees the
+reset through a two-stage synchronizer. It holds the reset status from the
+third rising edge of ``hclk`` after the assertion, or from the fourth when
+the synchronizer's first stage resolves late. A read whose address phase is
+sampled on the next edge or later returns STATUS 0x00000001 (CORE_RESET
+only, CFG_PENDING included at 0), and BIST_FAIL, LINES and WINDOW_CYCLES at
+0, until the first status snapshot after the release has arrived. An earlier
+read returns the status from before the assertion, or the reset status in
+some or all of its bits, since a snapshot taken as the reset arrives may
+already hold reset values. From the edge on which reads return the reset
+status, a BIST request that is still waiting is held over the reset (4.7),
+and the configuration transfer is repeated until the core runs. IRQ_STATUS
+keeps its bits, and an event that is crossing at the assertion is dropped,
+so a reset never raises an event. The through bus keeps running.
 
-After the release the core takes the configuration from the registers by a
-new transfer. With CTRL.ENABLE at 1, ``s_iq_tready`` rises between the third
-and the eighth rising edge of ``clk`` after the release. The input
-distribution then accepts and discards every beat until one with
-``s_iq_tuser`` set, which starts group 0, slot 0. A frame DMA that keeps
-sending in mid-line is therefore realigned at the next frame start.
+After the release the core takes the configuration from the registers by
+that transfer. With CTRL.ENABLE at 1, ``s_iq_tready`` is first 1 just after
+one of the sixth to eighth rising edges of ``clk`` after the release. After
+a reset shorter than 7 cycles of ``hclk`` the transfer may reach the core
+later than that, and ``s_iq_tready`` is then first 1 within 7 cycles of
+``hclk`` plus 5 cycles of ``clk`` of the assertion. The input distribution
+then accepts and discards every beat until one with ``s_iq_tuser`` set,
+which starts group 0, slot 0. Discarded beats raise no error and are not
+counted. A frame DMA that keeps sending in mid-line is therefore realigned
+at the next frame start.
 
 AHB reset alone
 ---------------
@@ -85,17 +102,21 @@ third rising edge of ``hclk`` after the release, or on the fourth when the
 release falls so close to the first edge that the synchronizer's first stage
 resolves late. Earlier transfers complete with no effect and read 0.
 
-The core is not reset and STATUS keeps showing it. The reset values go to
-the core by a configuration transfer that starts at the release. Until it
-completes the core keeps its configuration, or takes the configuration of a
-transfer that was under way at the assertion. Once CTRL.ENABLE at 0 has
-reached the core, ``s_iq_tready`` is 0, also in mid-line. Lines that a
-partition has started to track finish with their own configuration. A line
-that a partition starts while the core holds the reset values is tracked
-with them, and its window results seed the lines of its slot in the later
-groups of the frame. Events that the core raises while ``hresetn`` or its
-synchronizer holds the registers in reset are lost. A BIST run goes on, and
-its BIST_DONE event is kept if it arrives after the release.
+The core is not reset. The ``hclk`` copy of the core status keeps its value
+through the reset, so STATUS shows the core as it was at the assertion until
+a snapshot taken after the release has arrived, within 12 cycles of ``hclk``
+plus 4 cycles of ``clk`` of the release. The reset values go to the core by
+a configuration transfer that reaches it within 7 cycles of ``hclk`` plus 4
+cycles of ``clk`` of the release. Until then the core keeps its
+configuration, or takes the configuration of a transfer that was under way
+at the assertion. Once CTRL.ENABLE at 0 has reached the core,
+``s_iq_tready`` is 0, also in mid-line. Lines that a partition has started
+to track finish with their own configuration. A line that a partition starts
+while the core holds the reset values is tracked with them, and its window
+results seed the lines of its slot in the later groups of the frame. Events
+that the core raises while ``hresetn`` or its synchronizer holds the
+registers in reset are lost. A BIST run goes on, and its BIST_DONE event is
+kept if it arrives after the release.
 
 Both resets
 -----------
@@ -146,8 +167,7 @@ the core, also in mid-line, and the line goes on from the same beat once
 CTRL.ENABLE is set again. While a partition tracks a line, it takes sample
 ``j`` of its next line only once the window that it tracks starts above
 ``j + R + 4``, and it takes the rest of the next line once the current line
-ends. A line start also waits while 16 lines are waiting for their strain
-values to leave (4.3).
+ends. A line start also waits while 16 lines are waiting (4.3).
 
 Strain output stream
 ====================
@@ -175,7 +195,8 @@ four lines. A partition whose first value of a line would go into a buffer
 slot that still holds unsent values of an older line waits with that value
 until the slot has been sent. No value is dropped or replaced. The input
 stream then stops once the partitions cannot take their next lines, and at a
-line start while 16 lines are waiting for output.
+line start while 16 lines are waiting for output. A line waits from its first
+beat until its last value has been read for the output.
 
 Through bus
 ===========
@@ -279,31 +300,39 @@ IRQ_STATUS     2       FRAME_ERR     0      a frame start came in mid-line
 IRQ_STATUS     3       LINE_ERR      0      ``s_iq_tlast`` disagreed with the line count
 IRQ_ENABLE     3:0     same bits     0      ``irq`` is the OR of the enabled IRQ_STATUS bits
 LINES          15:0    LINES         0      counted at each line's last beat, wraps
-WINDOW_CYCLES  7:0     WINDOW_CYCLES 0      saturates at 255
+WINDOW_CYCLES  7:0     WINDOW_CYCLES 0      from a window's first read to the next window's
+                                            first read, waits included, saturates at 255
 ============== ======= ============= ====== ==================================================
 
 In BIST_FAIL, macro ``k`` is 0 for the pre-line samples 0 to 511, 1 for
 pre 512 to 1023, 2 for post 0 to 511 and 3 for post 512 to 1023. A write of
 1 to an IRQ_STATUS bit in lane 0 clears it. An event in the cycle of the
-clearing write sets the bit, so no event is lost.
+clearing write sets the bit, so no event is lost. An event sets its bit
+within 5 cycles of ``hclk`` plus 1 cycle of ``clk`` of the ``clk`` edge that
+raises it, or within 9 cycles of ``hclk`` plus 4 cycles of ``clk`` while the
+previous event of the same kind is still crossing.
 
 The STATUS bits are listed below. Bits 1 to 7 are core status and read 0
 while the core is in reset. A core reset clears BIST_DONE, BIST_FAIL,
 BIST_REFUSED, FRAME_ERR and LINE_ERR.
 
-===== =============== =====================================================
+===== =============== ============================================================
 Bit   Name            Meaning
-===== =============== =====================================================
+===== =============== ============================================================
 0     CORE_RESET      the core is in reset
-1     BUSY            a line is being received or tracked, or values are unsent
+1     BUSY            a line is being received or tracked, or values are unsent,
+                      and for up to 62 cycles of ``clk`` after the line's last
+                      value has left
 2     BIST_BUSY       a BIST run is in progress
 3     BIST_DONE       the last BIST run has completed
 4     BIST_FAIL       some BIST_FAIL flag is set
 5     BIST_REFUSED    the last BIST request was refused
 6     FRAME_ERR       a frame start came in mid-line, sticky until core reset
 7     LINE_ERR        ``s_iq_tlast`` disagreed with the count, sticky until core reset
-8     CFG_PENDING     a configuration transfer to the core is in progress (0 in core reset)
-===== =============== =====================================================
+8     CFG_PENDING     a configuration transfer to the core is in progress (0 in core
+                      reset), 1 also in a read whose address phase is in the data
+                      phase of the write
+===== =============== ============================================================
 
 Configuration and status between the clocks
 -------------------------------------------
@@ -311,32 +340,38 @@ Configuration and status between the clocks
 The configuration registers live on ``hclk``. A write to CTRL, PASSES,
 RANGE, THRESH, INIT_LAG or RECIP starts a transfer of the whole
 configuration to the core, which completes within 16 cycles of ``clk`` plus
-8 cycles of ``hclk``. A further write during a transfer is sent by a second
-transfer when the first completes. STATUS.CFG_PENDING is 1 from the write
-until the last transfer has completed. While the core is in reset the
-transfer is repeated until the core runs.
+8 cycles of ``hclk`` of the write. A further write during a transfer is sent
+by a second transfer when the first completes. STATUS.CFG_PENDING is 1 from
+the write until the last transfer has completed. While the core is in reset
+the transfer is repeated until the core runs.
 
 CTRL.ENABLE acts on the stream as soon as it reaches the core. Every other
-field is taken by a partition when it starts to track a line, which is once
-the first 32 + R samples of the line are written and the partition has
-ended its previous line. A write that arrives while a line is tracked
-applies from the next line of that partition. The order of a configuration
-transfer and a line start that fall in the same cycle is free: the line
-takes either the old or the new configuration whole, never a mix.
+field is taken by a partition when it starts a line, which is once the first
+sample of the line is written and every result of its previous line has left
+the partition. A write that arrives while a line is tracked applies from the
+next line of that partition. The order of a configuration transfer and a
+line start that fall in the same cycle is free: the line takes either the
+old or the new configuration whole, never a mix.
 
 Core status reaches ``hclk`` by a snapshot that repeats continuously, so a
-status read reflects the core at most 32 ``hclk`` cycles earlier.
+status read reflects the core at most 10 cycles of ``hclk`` plus 4 cycles of
+``clk`` earlier than the read's address phase, except after an AHB reset
+(4.1.2). The core's status follows a beat or value at the ports within 2
+cycles of ``clk``.
 
 Memory BIST
 -----------
 
 A write of 1 to BIST.START requests a run. The request waits for a
 configuration transfer that is in progress, so the core judges it against
-the CTRL.ENABLE written before it. It is accepted only when CTRL.ENABLE is 0,
-every partition and buffer is idle (STATUS.BUSY 0) and no run is in
-progress. Otherwise it is refused: STATUS.BIST_REFUSED and
-IRQ_STATUS.BIST_REFUSED are set and nothing else changes. An accepted request
-clears BIST_DONE, BIST_REFUSED and BIST_FAIL.
+the CTRL.ENABLE written before it. A request is judged within 2 cycles of
+``hclk`` plus 5 cycles of ``clk`` of its write, or of the end of the
+transfer that it waits for. While an earlier request is not yet judged, the
+bound is 5 cycles of ``hclk`` plus 9 cycles of ``clk`` (4.7). A request is
+accepted only when CTRL.ENABLE is 0, every partition and buffer is idle
+(STATUS.BUSY 0) and no run is in progress. Otherwise it is refused:
+STATUS.BIST_REFUSED and IRQ_STATUS.BIST_REFUSED are set and nothing else
+changes. An accepted request clears BIST_DONE, BIST_REFUSED and BIST_FAIL.
 
 A run tests all 18 macros with March C-, both ports of every two-port macro,
 and holds ``s_iq_tready`` at 0. It takes 10,273 cycles of ``clk`` from its
@@ -346,7 +381,8 @@ low around the changes of the BIST enable and while the last compares
 drain. BIST_DONE and IRQ_STATUS.BIST_DONE are set when the last compare has
 reached the fail flags, and BIST_FAIL holds the result until the next run
 starts or a core reset. After a run the seed banks read as empty and the
-strain buffer is empty, so the next frame starts clean.
+strain buffer is empty, so the next frame starts clean. The line and group
+count are kept.
 
 Test port
 =========
@@ -379,8 +415,8 @@ Case                                                Outcome
 =================================================== ==========================================================
 AHB write then read of one register, back to back   the read returns the new value
 Two AHB writes to one register, back to back        the second wins; the core gets both values or the second
-AHB read of IRQ_STATUS in the data phase of a       the read returns the cleared value; an event in the same
-clearing write                                      cycle sets its bit
+AHB read of IRQ_STATUS in the data phase of a       the read returns the cleared value with the bits of events
+clearing write                                      in the same cycle set
 Configuration transfer and a line start in one      order free; the line takes the old or the new
 cycle                                               configuration whole
 CTRL.ENABLE cleared in mid-line                     ``s_iq_tready`` falls, the line continues when set again
@@ -388,10 +424,15 @@ BIST request while CTRL.ENABLE is 1 or a line is    refused, BIST_REFUSED set, n
 received, tracked or unsent
 BIST request during a run                           refused, the run goes on
 BIST request during a configuration transfer        judged after the transfer
-BIST request and ``rst_n``                          held and judged after the reset if not yet sent to the
-                                                    core; dropped if crossing or judged with its event not
-                                                    yet across; BIST_REFUSED cleared, its IRQ_STATUS bit
-                                                    kept, if the event has crossed
+BIST request before an earlier one is judged        judged after it; two that wait for the same configuration
+                                                    transfer, or behind the same earlier request, count as one
+BIST request and ``rst_n``                          held and judged after the reset if still waiting on the
+                                                    fourth rising edge of ``hclk`` after the assertion (fifth
+                                                    when the synchronizer resolves late), as one written on
+                                                    the third edge or later is; one written earlier is
+                                                    dropped or held; one judged before the reset leaves
+                                                    BIST_REFUSED cleared and its IRQ_STATUS bit set only if
+                                                    its event has crossed
 BIST request and ``hresetn``                        dropped if not yet judged; if judged, BIST_REFUSED
                                                     stays set and the event is lost in the reset
 ``rst_n`` during a beat offered on ``s_iq``         not accepted; beats are discarded until a frame start
@@ -432,12 +473,14 @@ full for this comparison.
                                                  read back 1) and never wrote such a value
 3   first transfer after ``hresetn`` on the      RTL as stated; the testbench also accepted   testbench tightened, every run
     third ``hclk`` edge                          the value on the second edge                 with reads across a release
-4   configuration taken at the line start        taken when tracking starts, after the first  this chapter states it; a line
-                                                 32 + R samples and the previous line; under  started under an AHB reset takes
-                                                 an AHB reset a line can take the reset       the reset values
-                                                 values
-5   transfer within 16 clk plus 8 hclk cycles,   the testbench waits for both bounds but      not checked
-    status at most 32 hclk cycles old            asserts neither
-6   configuration transfer and line start in     holds by construction (one word, loaded in   not checked by the testbench
-    one cycle never mix                          one edge); no run distinguishes old and new
+4   transfer within 16 clk plus 8 hclk cycles,   the testbench waits for both bounds but      not checked
+    status at most 10 hclk plus 4 clk cycles old asserts neither
+5   configuration transfer and line start in     holds by construction (one word, loaded in   the reset-domain testbench
+    one cycle never mix                          one edge)                                    (``tb/rdc``) checks that the core
+                                                                                              takes whole words, also under
+                                                                                              ``hresetn``; no run tells the old
+                                                                                              and the new word apart at a line
+                                                                                              start
+6   a reset never raises an event                both ends of every event handshake follow    the reset-domain testbench
+                                                 ``rst_n``, and the pulse leaves from a flop  (``tb/rdc``) checks it
 === ============================================ ============================================ ==================================

@@ -78,8 +78,8 @@ sample. The order in which the DMA must send the lines of a frame is given in
 A partition writes the pre samples into two macros and the post samples into
 two others, with sample address bit 9 selecting the macro. It writes its next
 line behind the line that it tracks. A sample of the old line is overwritten
-only once no later window or pass can read it. The tracker starts a line as
-soon as the samples of its first window are written. Each window runs up to
+only once no later window or pass can read it. The tracker starts the first
+window of a line as soon as its samples are written. Each window runs up to
 three passes of the pass loop (1.3). Its first pass is seeded from the window
 above when that window passed its quality test, and otherwise, as for window
 0, from the lateral seed. The lateral seed is the displacement of the same window in the previous
@@ -165,6 +165,17 @@ passes takes 3 x (33 + 13) = 138 cycles, 2 under the bound of 140. The pre
 samples of a window do not depend on the loop, so their reads are issued
 ahead.
 
+A window starts only once every window result that has reached the strain
+fit has left it, with its strain value written to the strain buffer. After a
+window of two or three passes the next window never waits for this, so such
+a window takes 92 or 138 cycles. After a window of one pass the next window
+waits for the result of the window two above it, and at times also for that
+of the window just ended, so a window that ends after one pass takes at
+least 46 and at most 138 cycles. These times hold while no strain value
+waits for its buffer slot (*Mayenne-SET interface*, 4.3). At PASSES 1, with
+the input at full rate and the output always ready, the input stream sets
+the rate at 4,096 cycles a group.
+
 The budget does not carry over to other values of ``LAGS``. At ``LAGS = 3`` a
 pass reads 34 samples and a window would take 3 x 47 = 141 cycles, so such a
 build needs a 12-cycle turnaround. ``LAGS = 1`` replaces the second lag by a
@@ -172,8 +183,9 @@ Newton step on the programmed centre frequency, which costs about a third more
 cycles per window and does not fit 140 cycles at three passes.
 
 With CTRL.EARLY_EXIT set, a window ends after its first bracketed pass and
-takes 46, 92 or 138 cycles. The power virus and the throughput figure run with
-early exit off, so every window takes three passes.
+takes one of the times above for its number of passes. The power virus and
+the throughput figure run with early exit off, so every window takes three
+passes.
 
 Line time and throughput
 ========================
@@ -199,20 +211,26 @@ of a frame is written at full rate into idle partitions, so the four start
 1,024 cycles apart. After that, the next line of slot 0 is written behind its
 tracker and holds the stream until slot 0 ends its current line. Slots 1 to 3
 then receive their next lines in turn, each about 970 cycles before its own
-line ends, which is ample, because a line can start once the 32 + R samples of
-its first window are written. The offsets therefore persist, and every
+line ends, which is ample, because the first window of a line can start once
+its 32 + R samples are written. The offsets therefore persist, and every
 partition starts its next line as soon as it ends the current one, provided
 the DMA keeps up with the stream. An output stall shorter than about one line time fills the
 strain buffer's other bank and never reaches the trackers.
 
-The virus run measures the two figures below.
+The virus run measures the two figures below. ``line_cycles`` is the number
+of ``clk`` cycles between the last values of one partition's consecutive
+lines in steady state, which is 8,774 at full rate with three passes. The
+virus run reports it as the mean of eight spans, from the last value of line
+n to that of line n + 4 for n from 4 to 11. Four of them end at a line of
+group 0 after the run's second frame start, which takes no lateral seed and
+8,699 cycles.
 
-================== ========= =============== ==========================
+================== ========= =============== ===============================
 Figure             Goal      First estimate  Measured
-================== ========= =============== ==========================
-``line_cycles``    8,820     8,700 to 8,780  8,737 (``virus``)
+================== ========= =============== ===============================
+``line_cycles``    8,820     8,700 to 8,780  8,774, virus mean 8,737
 ``window_cycles``  140       138             138 (``virus``)
-================== ========= =============== ==========================
+================== ========= =============== ===============================
 
 Clocks, resets and modes
 ========================
@@ -247,9 +265,10 @@ the status snapshot and the BIST start and done, all through ``sync_2ff``.
 They are constrained by a maximum delay of 8.333 ns without clock skew,
 because each crossing is either a synchronized handshake or a bus that is held
 stable until the handshake has passed, so only its delay within one receiving
-period matters. The asynchronous reset inputs carry the same constraint.
+period matters. The asynchronous reset inputs carry the same constraint outside
+scan capture.
 
-The design is timed in three modes, each with its own SDC set, as listed
+The design is timed in four modes, each with its own SDC set, as listed
 below.
 
 ======== ====================== ============================================ =======================
@@ -260,7 +279,14 @@ func     ``clk`` 8.333 ns,      ``scan_en`` = 0, ``test_mode`` = 0           nor
 mbist    as func                BIST enable flop in ``mbist_ctrl`` = 1,      memory BIST, functional
                                 ``scan_en`` = 0, ``test_mode`` = 0           ports idle but timed
 shift    both 40 ns             ``scan_en`` = 1, ``test_mode`` = 1           scan shift
+capture  both 40 ns             ``scan_en`` = 0, ``test_mode`` = 1           stuck-at scan capture
 ======== ====================== ============================================ =======================
+
+In capture the reset synchronizers are bypassed, so each reset clears its
+flops straight from its pin. The tester holds both resets still around each
+capture edge, and the capture SDC times them as inputs of the clocks whose
+flops they clear, with recovery and removal (*Mayenne-SET integration
+notes*, 5.6).
 
 Memories
 ========
@@ -426,7 +452,7 @@ top standard-cell area               167,000 um²       183,648 um²     1.7.2
 top placed cells                     11,000            8,270           1.11
 lowest virus power, 2P macro         1.80 mW           planned         1.8
 lowest virus power, 1P macro         0.25 mW           planned         1.8
-cycles per line                      8,700 to 8,780    8,737           1.4
+cycles per line                      8,700 to 8,780    8,774           1.4
 ==================================== ================= =============== ===========
 
 RTL freeze

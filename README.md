@@ -82,7 +82,7 @@ and extracted parasitics, in every mode, unless a corner is named.
 | Top bench, gate level, mutants, coverage | all pass; 85% / 70% | 16 of 16 bench runs; 24 of 24 gate-level runs; mutants 90% and 80%; lines 99.8%, branches 99.3% | sign-off, top-r15 |
 | Flat timing, both levels | 0 ns | setup +0.020 ns slow (shift +0.632 ns), hold +0.156 ns slow and +0.009 ns fast, every mode, TNS 0 | `flow/check/flat_timing.sh`, tracker-r41 and top-r15 |
 | IR drop of each instance in its placement, 1.25 x virus | 2% per rail (24 mV) | worst u_tracker1 VSS 23.02 mV (1.92%), VDD 21.85 mV (1.82%) | `flow/check/ir_instances.sh`, tracker-r41 and top-r15; maps in `doc/images/ir/` |
-| `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,737 and 138 | bench `test=virus`, sign-off `bench` |
+| `line_cycles`, `window_cycles` (virus) | 8,820 and 140 | 8,774 clk cycles between the last values of one partition's consecutive lines in steady state (the run reports 8,737, the mean of eight spans that include a frame start), and 138 | bench `test=virus`, sign-off `bench` |
 | Scan chains | flush through every chain | partition: 4 chains of 1,172 flops; top: 20 chains; both pass | `tb/scan/flush.sh`, final databases |
 | Four-state after reset | every value known | 10,400 values known, RTL and final netlists | `tb/xcheck/run.sh`, final databases |
 | TopMetal2 spacing (TM2.bR) | 0 violations | 102 wide shapes, 0 | `flow/check/tm2_spacing.py`, final top |
