@@ -193,7 +193,7 @@ module mset_tb;
     period_ps = $rtoi(clk_period * 1000.0 + 0.5);
     clk_high = (period_ps / 2) / 1000.0;
     clk_low = (period_ps - period_ps / 2) / 1000.0;
-    reset_min_length = (8.0 * clk_period > 4.0 * HCLK_PERIOD) ? 8.0 * clk_period : 4.0 * HCLK_PERIOD;
+    reset_min_length = 8.0 * clk_period + 5.0 * HCLK_PERIOD;
     transfer_bound = 16.0 * clk_period + 8.0 * HCLK_PERIOD;
     fork
       forever begin

@@ -26,7 +26,7 @@ module rdc_tb;
   localparam real CLK_PERIOD   = 50.0 / 6.0;
   localparam real HCLK_PERIOD  = 10.0;
   localparam real CLOCK_PHASE  = 5.0;
-  localparam real RESET_LENGTH = 66.7;
+  localparam real RESET_LENGTH = 8.0 * CLK_PERIOD + 5.0 * HCLK_PERIOD;
   localparam real APERTURE     = 0.2;
   localparam int  MAX_PRINTED  = 40;
 
