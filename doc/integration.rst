@@ -210,9 +210,9 @@ synchronizers inside the design, so the chip may drive them from any source.
 Each must be held for at least 8 cycles of ``clk`` plus 5 of ``hclk`` with
 both clocks running (*Mayenne-SET interface*, 4.1). Outside scan capture
 neither reset has a timed relation to a clock: each is held to a maximum
-delay of 8.333 ns from its pin, and ``hresetn`` also arrives with the AHB-Lite signals within their
-4.0 ns. With ``test_mode`` at 1 the synchronizers are bypassed and both
-resets act straight from their pins.
+delay of 8.333 ns from its pin, and ``hresetn`` also arrives with the
+AHB-Lite signals within their 4.0 ns. With ``test_mode`` at 1 the
+synchronizers are bypassed and both resets act straight from their pins.
 
 A core reset alone leaves the AHB-Lite port working and the through bus
 running. It clears every line in progress, and afterwards the design
