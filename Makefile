@@ -300,8 +300,10 @@ signoff: $(patsubst %,$(SIGNOFF_LOGS)/%.rc,$(SIGNOFF_STEPS))
 # -----------------------------------------------------------------------------
 
 # The tests on the RTL, and on the top RTL of release 1.0 (commit 47d18ce),
-# whose pulse synchronizers and configuration start they must find at fault:
-# the second target passes only when every test fails there.
+# whose pulse synchronizers, configuration start and status copy they must
+# find at fault: the second target passes only when those six tests fail
+# there. The seventh, bist_in_reset, passes on release 1.0, whose status
+# copy took a core reset at once.
 RDC_RELEASE_1_0 = $(BUILD)/rdc_release_1_0
 
 .PHONY: rdc rdc-release-1.0
@@ -313,7 +315,8 @@ rdc-release-1.0:
 	git show 47d18ce:rtl/top/pulse_sync.sv > $(RDC_RELEASE_1_0)/pulse_sync.sv
 	git show 47d18ce:rtl/top/cfg_cdc.sv > $(RDC_RELEASE_1_0)/cfg_cdc.sv
 	tb/rdc/run.sh $(RDC_RELEASE_1_0) > $(RDC_RELEASE_1_0).log 2>&1; tail -n 1 $(RDC_RELEASE_1_0).log
-	@tail -n 1 $(RDC_RELEASE_1_0).log | grep -qx '0 passed, 6 failed'
+	@tail -n 1 $(RDC_RELEASE_1_0).log | grep -qx '1 passed, 6 failed'
+	@grep -qx 'PASS  bist_in_reset' $(RDC_RELEASE_1_0).log
 
 # -----------------------------------------------------------------------------
 # Continuous integration

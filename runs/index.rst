@@ -160,3 +160,4 @@ The records below give the cause, the fix and the figures of each run.
    clean-rebuild
    make-signoff
    reset-domains
+   capture-mode

@@ -63,8 +63,8 @@ wherever the hold register changes within 0.2 ns of a load. Each emulation
 is checked to have taken effect. ``make rdc-release-1.0`` runs it on the top
 RTL of commit ``47d18ce``, ``make rdc`` on the current RTL.
 
-The results are listed below (logs ``build/rdc/rtl`` and
-``build/rdc_release_1_0.log``).
+The results of the first six tests are listed below (logs
+``build/rdc/rtl`` and ``build/rdc_release_1_0.log``).
 
 ================= ================================================== ==================
 Test              47d18ce                                            cf72077
@@ -93,6 +93,40 @@ the release (run ``reset_cross``). The bench's twelve runs pass, as do
 coverage (lines 99.76%, branches 99.26%) and mutants (26 of 30 and 16 of
 20; none of the mutants drawn in ``cfg_cdc`` or ``pulse_sync`` survives) in
 ``signoff run --only design,bench,coverage,mutants`` on the top.
+
+Minimum reset length
+====================
+
+Since the ``hclk`` side now sees a core reset only from the third ``hclk``
+edge after its assertion, a BIST request written in the first edges is
+still sent to the core. Counting the synchronizers with a late resolution
+each, it can reach the BIST controller up to 5 ``hclk`` plus 4 ``clk``
+cycles after the assertion, and the controller leaves reset 2 to 3 ``clk``
+cycles after the release, so the reset must last at least 5 ``hclk`` plus 2
+``clk`` cycles or the request is judged after the release against the
+core's reset configuration (CTRL.ENABLE 0), and accepted. Release 1.0's
+minimum, the larger of 8 ``clk`` and 4 ``hclk`` cycles, covers that only
+while ``hclk`` is faster than 1.5 ``clk`` periods. Each reset's minimum is
+now 8 ``clk`` plus 5 ``hclk`` cycles (116.7 ns at the nominal clocks).
+
+The seventh test, ``bist_in_reset``, writes the request on each ``hclk``
+edge 0 to 12 after the assertion of a minimum-length ``rst_n``, at five
+phases, both parities of the configuration toggle and with two
+synchronizers forced to resolve one edge late in half of the points:
+
+============================== ======== ============= ====================
+Clocks                         Points   Dropped       Held and refused
+============================== ======== ============= ====================
+``clk`` 8.333 ns, ``hclk`` 10  260      56            204
+``clk`` 8.333 ns, ``hclk`` 25  288      90            198
+============================== ======== ============= ====================
+
+No point started a BIST run. The closest drop met the controller 5.0
+``clk`` cycles before its release at the nominal clocks and 9.0 at
+``hclk`` 25 ns. With the core reset cut to about three ``hclk`` cycles in a
+scratch copy, a request met the core after the release and started a run,
+which the test failed. On release 1.0 the test passes, since its status
+copy took the core reset at once.
 
 What stays
 ==========

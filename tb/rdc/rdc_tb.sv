@@ -28,6 +28,7 @@ module rdc_tb;
   localparam real CLOCK_PHASE  = 5.0;
   localparam real RESET_LENGTH = 8.0 * CLK_PERIOD + 5.0 * HCLK_PERIOD;
   localparam real APERTURE     = 0.2;
+  localparam real SLOW_HCLK    = 25.0;
   localparam int  MAX_PRINTED  = 40;
 
   localparam logic [11:0] REG_CTRL       = 12'h004;
@@ -150,6 +151,14 @@ module rdc_tb;
   // ==========================================================================
 
   // Edges are placed at absolute times, so the two clocks never drift apart.
+  // A change of period starts a new origin at the next rising edge.
+  realtime clk_period     = CLK_PERIOD;
+  realtime hclk_period    = HCLK_PERIOD;
+  realtime reset_length   = RESET_LENGTH;
+  realtime clk_origin     = CLOCK_PHASE;
+  realtime hclk_origin    = CLOCK_PHASE;
+  longint  clk_first      = 0;
+  longint  hclk_first     = 0;
   realtime hclk_rise_time = -1.0;
   longint  clk_count      = 0;
   longint  hclk_count     = 0;
@@ -157,10 +166,10 @@ module rdc_tb;
   initial begin
     clk = 1'b0;
     for (longint m = 0; ; m++) begin
-      #(CLOCK_PHASE + m * CLK_PERIOD - $realtime);
+      #(clk_origin + (m - clk_first) * clk_period - $realtime);
       clk_count = m;
       clk = 1'b1;
-      #(CLOCK_PHASE + (m + 0.5) * CLK_PERIOD - $realtime);
+      #(clk_origin + (m - clk_first + 0.5) * clk_period - $realtime);
       clk = 1'b0;
     end
   end
@@ -168,31 +177,47 @@ module rdc_tb;
   initial begin
     hclk = 1'b0;
     for (longint n = 0; ; n++) begin
-      #(CLOCK_PHASE + n * HCLK_PERIOD - $realtime);
+      #(hclk_origin + (n - hclk_first) * hclk_period - $realtime);
       hclk_rise_time = $realtime;
       hclk_count = n;
       hclk = 1'b1;
-      #(CLOCK_PHASE + (n + 0.5) * HCLK_PERIOD - $realtime);
+      #(hclk_origin + (n - hclk_first + 0.5) * hclk_period - $realtime);
       hclk = 1'b0;
     end
   end
 
   function automatic realtime next_clk_rise();
-    return CLOCK_PHASE + (clk_count + 1) * CLK_PERIOD;
+    return clk_origin + (clk_count + 1 - clk_first) * clk_period;
   endfunction
 
   function automatic realtime next_hclk_rise();
-    return CLOCK_PHASE + (hclk_count + 1) * HCLK_PERIOD;
+    return hclk_origin + (hclk_count + 1 - hclk_first) * hclk_period;
   endfunction
+
+  // Each generator has already timed its next rising edge when the falling
+  // edge wakes this task, so the new period starts from that edge.
+  task automatic set_clocks(input realtime clk_new, input realtime hclk_new, input int hclk_slot);
+    @(negedge clk);
+    clk_origin = next_clk_rise();
+    clk_first = clk_count + 1;
+    clk_period = clk_new;
+    do
+      @(negedge hclk);
+    while ((hclk_count + 1) % 5 != hclk_slot);
+    hclk_origin = next_hclk_rise();
+    hclk_first = hclk_count + 1;
+    hclk_period = hclk_new;
+    reset_length = 8.0 * clk_period + 5.0 * hclk_period;
+  endtask
 
   // A point at least 0.5 ns from every edge of both clocks
   task automatic wait_quiet_point();
     realtime clk_phase;
     realtime hclk_phase;
     forever begin
-      clk_phase = $realtime - CLOCK_PHASE - $floor(($realtime - CLOCK_PHASE) / (CLK_PERIOD / 2.0)) * (CLK_PERIOD / 2.0);
-      hclk_phase = $realtime - CLOCK_PHASE - $floor(($realtime - CLOCK_PHASE) / (HCLK_PERIOD / 2.0)) * (HCLK_PERIOD / 2.0);
-      if (clk_phase > 0.5 && clk_phase < CLK_PERIOD / 2.0 - 0.5 && hclk_phase > 0.5 && hclk_phase < HCLK_PERIOD / 2.0 - 0.5)
+      clk_phase = $realtime - clk_origin - $floor(($realtime - clk_origin) / (clk_period / 2.0)) * (clk_period / 2.0);
+      hclk_phase = $realtime - hclk_origin - $floor(($realtime - hclk_origin) / (hclk_period / 2.0)) * (hclk_period / 2.0);
+      if (clk_phase > 0.5 && clk_phase < clk_period / 2.0 - 0.5 && hclk_phase > 0.5 && hclk_phase < hclk_period / 2.0 - 0.5)
         break;
       #0.25;
     end
@@ -207,9 +232,12 @@ module rdc_tb;
   endtask
 
   // Watchdog
+  realtime watchdog_limit = 2_000_000.0;
+
   initial begin
-    #2_000_000;
-    fail("watchdog after 2 ms");
+    while ($realtime < watchdog_limit)
+      #(watchdog_limit - $realtime);
+    fail($sformatf("watchdog after %0.1f us", watchdog_limit / 1000.0));
     $finish;
   end
 
@@ -242,7 +270,7 @@ module rdc_tb;
     @(negedge hclk);
     ahb_idle();
     hwdata = value;
-    write_end = $realtime + HCLK_PERIOD / 2.0;
+    write_end = $realtime + hclk_period / 2.0;
     @(negedge hclk);
     hwdata = 32'h0;
   endtask
@@ -271,7 +299,7 @@ module rdc_tb;
         htrans = 2'b10;
         hwrite = 1'b0;
         haddr = addr;
-        read_edge[i] = $realtime + HCLK_PERIOD / 2.0;
+        read_edge[i] = $realtime + hclk_period / 2.0;
       end else begin
         ahb_idle();
       end
@@ -333,8 +361,8 @@ module rdc_tb;
     hresetn_fall_time = $realtime;
 
   task automatic reset_release(input bit core, input bit ahb);
-    if ($realtime < reset_asserted_at + RESET_LENGTH)
-      #(reset_asserted_at + RESET_LENGTH - $realtime);
+    if ($realtime < reset_asserted_at + reset_length)
+      #(reset_asserted_at + reset_length - $realtime);
     wait_quiet_point();
     if (core)
       rst_n = 1'b1;
@@ -349,7 +377,7 @@ module rdc_tb;
     rst_n = 1'b0;
     hresetn = 1'b0;
     reset_asserted_at = 0.0;
-    #(4 * RESET_LENGTH);
+    #(4 * reset_length);
     reset_release(1'b1, 1'b1);
     wait_core_running("power-on");
   endtask
@@ -486,6 +514,62 @@ module rdc_tb;
                      dut.u_mbist_ctrl.state_q, dut.u_mbist_ctrl.busy_q, dut.u_mbist_ctrl.done_q,
                      dut.u_mbist_ctrl.refused_q));
 
+  // BIST start at the controller, sampled at falling edges of clk so that
+  // it is seen as the controller's rising edge will see it
+  bit      start_watch     = 1'b0;
+  int      starts_in_reset = 0;
+  int      starts_judged   = 0;
+  int      starts_enabled  = 0;
+  realtime start_drop_time = -1.0;
+  realtime core_release    = -1.0;
+  int      idle_breaks     = 0;
+
+  always @(posedge dut.u_mbist_ctrl.rst_n)
+    core_release = $realtime;
+
+  always @(negedge clk) begin
+    if (start_watch && dut.u_mbist_ctrl.start === 1'b1) begin
+      if (dut.u_mbist_ctrl.rst_n !== 1'b1) begin
+        starts_in_reset++;
+        start_drop_time = $realtime + clk_period / 2.0;
+      end else begin
+        starts_judged++;
+        if (dut.u_mbist_ctrl.cfg_enable === 1'b1)
+          starts_enabled++;
+      end
+    end
+  end
+
+  always @(dut.u_mbist_ctrl.state_q or dut.u_mbist_ctrl.busy_q or dut.u_mbist_ctrl.done_q or
+           dut.u_mbist_ctrl.bist_en)
+    if (start_watch && (dut.u_mbist_ctrl.state_q !== 0 || dut.u_mbist_ctrl.busy_q !== 1'b0 ||
+                        dut.u_mbist_ctrl.done_q !== 1'b0 || dut.u_mbist_ctrl.bist_en !== 1'b0)) begin
+      idle_breaks++;
+      fail($sformatf("BIST controller leaves idle: state %0d, busy %b, done %b, bist_en %b, cfg_enable %b",
+                     dut.u_mbist_ctrl.state_q, dut.u_mbist_ctrl.busy_q, dut.u_mbist_ctrl.done_q,
+                     dut.u_mbist_ctrl.bist_en, dut.u_mbist_ctrl.cfg_enable));
+    end
+
+  // Late first stage of the BIST start synchronizer on clk. The stage keeps
+  // the old toggle across the first clk edge after the toggle changes.
+  bit   late_toggle_armed = 1'b0;
+  int   late_toggles      = 0;
+  logic toggle_new;
+
+  always @(dut.u_cfg_cdc.u_bist_start_sync.src_toggle_q) begin
+    if (late_toggle_armed) begin
+      late_toggle_armed = 1'b0;
+      toggle_new = dut.u_cfg_cdc.u_bist_start_sync.src_toggle_q;
+      force dut.u_cfg_cdc.u_bist_start_sync.u_toggle_sync.sync_stage1 = ~toggle_new;
+      @(posedge clk);
+      #0.1;
+      release dut.u_cfg_cdc.u_bist_start_sync.u_toggle_sync.sync_stage1;
+      if (dut.u_cfg_cdc.u_bist_start_sync.u_toggle_sync.sync_stage1 === ~toggle_new &&
+          dut.u_cfg_cdc.u_bist_start_sync.src_toggle_q === toggle_new)
+        late_toggles++;
+    end
+  end
+
   // ==========================================================================
   // Late clear of one pulse synchronizer flop
   // ==========================================================================
@@ -558,7 +642,7 @@ module rdc_tb;
     // Assertion with one flop late
     edge_time = core ? next_hclk_rise() : next_clk_rise();
     if (edge_time - $realtime < 3.0)
-      edge_time = edge_time + (core ? HCLK_PERIOD : CLK_PERIOD);
+      edge_time = edge_time + (core ? hclk_period : clk_period);
     #(edge_time - 2.0 - $realtime);
     force_late(which);
     if (core)
@@ -717,12 +801,12 @@ module rdc_tb;
           fork
             ahb_write(REG_PASSES, 32'h1);
             begin
-              #(2.5 * HCLK_PERIOD + offset);
+              #(2.5 * hclk_period + offset);
               hresetn = 1'b0;
               reset_asserted_at = $realtime;
             end
           join
-          if ($rtoi((write_end - CLOCK_PHASE) / HCLK_PERIOD + 0.5) % 5 != phase)
+          if ($rtoi((write_end - hclk_origin) / hclk_period + 0.5) % 5 != phase)
             fail($sformatf("%s: write ended at %0.3f ns", label, write_end));
           if (reset_asserted_at - write_end - offset > 0.001 || reset_asserted_at - write_end - offset < -0.001)
             fail($sformatf("%s: reset asserted %0.3f ns after the write", label, reset_asserted_at - write_end));
@@ -792,10 +876,10 @@ module rdc_tb;
         ahb_reads(REG_STATUS, 20);
         begin
           wait_hclk(4);
-          #(HCLK_PERIOD / 2.0 + delay);
+          #(hclk_period / 2.0 + delay);
           rst_n = 1'b0;
           reset_asserted_at = $realtime;
-          #(4 * RESET_LENGTH);
+          #(4 * reset_length);
           wait_quiet_point();
           rst_n = 1'b1;
           reset_released_at = $realtime;
@@ -805,7 +889,7 @@ module rdc_tb;
       // Reads sampled before the assertion see a running core; from the
       // fifth edge after it until the release they see the core in reset.
       for (int i = 0; i < 20; i++) begin
-        edges = $rtoi($ceil((read_edge[i] - reset_asserted_at) / HCLK_PERIOD));
+        edges = $rtoi($ceil((read_edge[i] - reset_asserted_at) / hclk_period));
         if (read_edge[i] < reset_asserted_at && read_data[i] !== 32'h0)
           fail($sformatf("status, point %0d: read %0d before rst_n reads %08x", point, i, read_data[i]));
         if (edges >= 5 && read_edge[i] < reset_released_at) begin
@@ -823,6 +907,229 @@ module rdc_tb;
                    status_copy_changes - changes));
     if (reset_reads == 0 || status_copy_changes == changes)
       fail("status: no read or no status change in rst_n");
+  endtask
+
+  // One BIST.START write with its data phase ending on edge k of hclk after
+  // a core reset of minimum length, the reset asserted phase ns after edge
+  // 0. The late point also emulates a late first stage in the status copy's
+  // synchronizer of the core reset and in the start synchronizer on clk.
+  // Returns 0 for a request dropped in the reset, 1 for one refused after
+  // the release and 2 for anything else.
+  //
+  // With the configuration request toggle at 1 the core reset clears the
+  // seen flop, and the falling acknowledge blocks the request from edge 2.
+  // With the toggle at 0 only the status copy blocks it, so both are run.
+  realtime drop_margin;
+  int      late_status_points;
+  int      status_edges [6];
+
+  task automatic bist_point(input int k, input realtime phase, input bit late, input bit parity,
+                            input string label, output int outcome);
+    realtime     edge_zero;
+    realtime     status_time;
+    int          status_edge;
+    int          in_reset_before;
+    int          judged_before;
+    int          enabled_before;
+    int          late_before;
+    int          held_from;
+    logic [31:0] status;
+    logic [31:0] events;
+
+    // Before the point
+    if (dut.u_cfg_cdc.cfg_req_q !== parity) begin
+      ahb_write(REG_CTRL, 32'h1);
+      wait_config_applied(label);
+    end
+    if (dut.u_cfg_cdc.cfg_req_q !== parity)
+      fail($sformatf("%s: configuration request toggle %b before the reset", label, dut.u_cfg_cdc.cfg_req_q));
+    ahb_read(REG_STATUS, status);
+    if ((status & ~(32'h1 << ST_BIST_REFUSED)) !== 32'h0)
+      fail($sformatf("%s: STATUS %08x before the reset", label, status));
+    check_read(REG_IRQ_STATUS, 32'h0, {label, ": IRQ_STATUS before the reset"});
+    if (dut.u_cfg_cdc.cfg_core_q[0] !== 1'b1 || dut.u_cfg_cdc.bist_wait_q !== 1'b0)
+      fail($sformatf("%s: core CTRL.ENABLE %b, BIST request waiting %b before the reset", label,
+                     dut.u_cfg_cdc.cfg_core_q[0], dut.u_cfg_cdc.bist_wait_q));
+    in_reset_before = starts_in_reset;
+    judged_before = starts_judged;
+    enabled_before = starts_enabled;
+    late_before = late_toggles;
+    status_time = -1.0;
+
+    // Write and reset
+    edge_zero = next_hclk_rise() + 3.0 * hclk_period;
+    late_toggle_armed = late;
+    fork
+      begin
+        #(edge_zero + (k - 1.5) * hclk_period - 1.0 - $realtime);
+        ahb_write(REG_BIST, 32'h1);
+      end
+      begin
+        #(edge_zero + phase - $realtime);
+`ifdef CORE_RUN_SYNC
+        if (late)
+          force dut.u_cfg_cdc.u_core_run_sync.sync_stage1 = 1'b1;
+`endif
+        rst_n = 1'b0;
+        reset_asserted_at = $realtime;
+`ifdef CORE_RUN_SYNC
+        if (late) begin
+          @(posedge hclk);
+          #0.1;
+          release dut.u_cfg_cdc.u_core_run_sync.sync_stage1;
+          if (dut.u_cfg_cdc.u_core_run_sync.sync_stage1 === 1'b1 && dut.u_cfg_cdc.hcore_rst_n === 1'b0)
+            late_status_points++;
+        end
+`endif
+        reset_release(1'b1, 1'b0);
+      end
+      begin
+        wait (dut.u_cfg_cdc.status_out[0] === 1'b1);
+        status_time = $realtime;
+      end
+    join
+    if (write_end - edge_zero - k * hclk_period > 0.001 || write_end - edge_zero - k * hclk_period < -0.001)
+      fail($sformatf("%s: write ended %0.3f ns after edge 0", label, write_end - edge_zero));
+    if (reset_released_at - reset_asserted_at < reset_length)
+      fail($sformatf("%s: reset %0.3f ns long", label, reset_released_at - reset_asserted_at));
+    wait (dut.u_mbist_ctrl.rst_n === 1'b1);
+
+    // A snapshot taken as the reset arrives can bring the reset status
+    // before the synchronizer does, so edge 3 (4 when late) is the latest.
+    // Edge 0 stands for a copy that took it at the assertion.
+    status_edge = $rtoi($floor((status_time - edge_zero) / hclk_period + 0.001));
+    status_edges[status_edge > 5 ? 5 : (status_edge < 0 ? 0 : status_edge)]++;
+    if (status_edge > (late ? 4 : 3))
+      fail($sformatf("%s: status copy shows the reset from edge %0d", label, status_edge));
+
+    // Core running, the configuration repeated and any request judged
+    wait_core_running(label);
+    wait_config_applied(label);
+    wait_hclk(20);
+    wait_clk(20);
+    late_toggle_armed = 1'b0;
+
+    ahb_read(REG_STATUS, status);
+    ahb_read(REG_IRQ_STATUS, events);
+    if (status[ST_BIST_BUSY] !== 1'b0 || status[ST_BIST_DONE] !== 1'b0)
+      fail($sformatf("%s: STATUS %08x, a BIST run started", label, status));
+    if (dut.u_cfg_cdc.bist_wait_q !== 1'b0 || dut.u_cfg_cdc.u_bist_start_sync.src_pending_q !== 1'b0 ||
+        dut.u_cfg_cdc.u_bist_start_sync.src_toggle_q !== dut.u_cfg_cdc.u_bist_start_sync.src_ack)
+      fail($sformatf("%s: the BIST request is still in flight", label));
+    if (late && late_toggles == late_before)
+      fail($sformatf("%s: no late start synchronizer stage emulated", label));
+
+    // Dropped in the reset, or held and refused after the release
+    if (status === 32'h0 && events === 32'h0 && starts_in_reset == in_reset_before + 1 &&
+        starts_judged == judged_before) begin
+      outcome = 0;
+      if (core_release - start_drop_time < drop_margin)
+        drop_margin = core_release - start_drop_time;
+    end else if (status === (32'h1 << ST_BIST_REFUSED) && events === (32'h1 << IRQ_BIST_REFUSED) &&
+                 starts_in_reset == in_reset_before && starts_judged == judged_before + 1 &&
+                 starts_enabled == enabled_before + 1) begin
+      outcome = 1;
+    end else begin
+      outcome = 2;
+      fail($sformatf("%s: STATUS %08x, IRQ_STATUS %08x, %0d starts in the reset, %0d judged (%0d with ENABLE 1)",
+                     label, status, events, starts_in_reset - in_reset_before, starts_judged - judged_before,
+                     starts_enabled - enabled_before));
+    end
+
+    // A request still waiting after edge 4 (5 when late) must be held
+    held_from = late ? 5 : 4;
+    if (k >= held_from && outcome != 1)
+      fail($sformatf("%s: a request written on edge %0d is not held over the reset", label, k));
+
+    ahb_write(REG_IRQ_STATUS, 32'h1 << IRQ_BIST_REFUSED);
+  endtask
+
+  // Every point of one clock setup, with a one-line summary
+  task automatic bist_sweep(input realtime phase_step, input int last_edge);
+    int      outcome;
+    int      counts [3];
+    int      points;
+    int      last_dropped [2];
+    int      first_held [2];
+    int      last_dropped_free;
+    realtime phase;
+    string   label;
+    string   setup;
+
+    setup = $sformatf("hclk %0.3f ns, clk %0.3f ns, rst_n %0.3f ns", hclk_period, clk_period, reset_length);
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config_applied(setup);
+    check_read(REG_CTRL, 32'h1, {setup, ": CTRL"});
+    ahb_write(REG_IRQ_STATUS, 32'hF);
+    check_read(REG_IRQ_STATUS, 32'h0, {setup, ": IRQ_STATUS cleared"});
+
+    counts = '{0, 0, 0};
+    last_dropped = '{-1, -1};
+    first_held = '{-1, -1};
+    last_dropped_free = -1;
+    points = 0;
+    drop_margin = 1.0e9;
+    late_status_points = 0;
+    late_toggles = 0;
+    for (int i = 0; i < 6; i++)
+      status_edges[i] = 0;
+    start_watch = 1'b1;
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int late = 0; late < 2; late++) begin
+        for (phase = 1.0; phase < hclk_period; phase += phase_step) begin
+          for (int k = 0; k <= last_edge; k++) begin
+            label = $sformatf("%s, toggle at %0d, %s, reset %0.1f ns after edge 0, write ending on edge %0d", setup,
+                              parity, late ? "late" : "not late", phase, k);
+            bist_point(k, phase, 1'(late), 1'(parity), label, outcome);
+            counts[outcome]++;
+            points++;
+            if (outcome == 0 && k > last_dropped[late])
+              last_dropped[late] = k;
+            if (outcome == 1 && (first_held[late] < 0 || k < first_held[late]))
+              first_held[late] = k;
+            if (parity == 0 && outcome == 0 && k > last_dropped_free)
+              last_dropped_free = k;
+          end
+        end
+      end
+    end
+    start_watch = 1'b0;
+
+    note($sformatf("%s: %0d points, %0d dropped in reset, %0d held and refused, %0d other; dropped up to edge %0d (%0d late), held from edge %0d (%0d late); closest drop %0.1f clk cycles before the core release; status copy in reset at the assertion/edge 1/2/3/4 in %0d/%0d/%0d/%0d/%0d points; late stages %0d status, %0d start",
+                   setup, points, counts[0], counts[1], counts[2], last_dropped[0], last_dropped[1], first_held[0],
+                   first_held[1], drop_margin / clk_period, status_edges[0], status_edges[1], status_edges[2],
+                   status_edges[3], status_edges[4], late_status_points, late_toggles));
+    if (counts[0] == 0)
+      fail($sformatf("%s: no request reached the core in reset", setup));
+    if (counts[1] == 0)
+      fail($sformatf("%s: no request was held over the reset", setup));
+`ifdef CORE_RUN_SYNC
+    if (late_status_points != points / 2)
+      fail($sformatf("%s: late status stage emulated in %0d of %0d points", setup, late_status_points, points / 2));
+
+    // The synchronizer leaves a window in which a request is still sent
+    if (last_dropped_free < 3)
+      fail($sformatf("%s: with the toggle at 0 no request written after edge %0d reached the core in reset", setup,
+                     last_dropped_free));
+`else
+    note("no status copy synchronizer of the core reset, its late stage is not emulated");
+`endif
+  endtask
+
+  // Nominal clocks, then hclk at 25 ns, every hclk edge 3.333 ns after a clk
+  // edge
+  task automatic test_bist_in_reset();
+    watchdog_limit = 6_000_000.0;
+    bist_sweep(2.0, $rtoi($ceil(reset_length / hclk_period)));
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    reset_asserted_at = $realtime;
+    set_clocks(CLK_PERIOD, SLOW_HCLK, 2);
+    #(4 * reset_length);
+    reset_release(1'b1, 1'b1);
+    wait_core_running("slow hclk");
+    bist_sweep(3.0, $rtoi($ceil(reset_length / hclk_period)));
   endtask
 
   // ==========================================================================
@@ -847,6 +1154,8 @@ module rdc_tb;
       test_cfg_transfer();
     else if (test_name == "status_copy")
       test_status_copy();
+    else if (test_name == "bist_in_reset")
+      test_bist_in_reset();
     else
       fail($sformatf("unknown test %s", test_name));
 

@@ -16,7 +16,7 @@ usage() {
 root=$(cd "$(dirname "$0")/../.." && pwd)
 timeout=${RDC_TIMEOUT:-900}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=(event_seen event_toggle start_seen start_toggle cfg_transfer status_copy)
+tests=(event_seen event_toggle start_seen start_toggle cfg_transfer status_copy bist_in_reset)
 
 # -----------------------------------------------------------------------------
 # Sources
@@ -63,11 +63,20 @@ for model in "${models[@]}"; do
   [ -f "$model" ] || give_up "model $model is missing"
 done
 
+# Older top RTL has no synchronizer of the core reset for the status copy, so
+# the late resolution of its first stage is emulated only where it exists.
+defines=()
+for file in "${top_rtl[@]}"; do
+  if [ "$(basename "$file")" = cfg_cdc.sv ] && grep -q u_core_run_sync "$file"; then
+    defines+=(-DCORE_RUN_SYNC)
+  fi
+done
+
 out=$(realpath -m "${BUILD:-$root/build}/rdc/$name")
 rm -rf "$out"
 mkdir -p "$out"
 
-iverilog -g2012 -DFUNCTIONAL -o "$out/rdc.vvp" -s rdc_tb "${models[@]}" \
+iverilog -g2012 -DFUNCTIONAL "${defines[@]}" -o "$out/rdc.vvp" -s rdc_tb "${models[@]}" \
   "$root"/rtl/common/*.sv "$root"/rtl/tracker/*.sv "${top_rtl[@]}" "$root/tb/rdc/rdc_tb.sv" \
   > "$out/compile.log" 2>&1 \
   || { grep -i ': error' "$out/compile.log" | head -n 20; give_up "iverilog could not compile (see $out/compile.log)"; }
