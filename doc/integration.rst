@@ -362,9 +362,12 @@ characterized at 1.32 V and -55 C, and the flow's fast corner reads it.
 Open items
 ==========
 
-Both levels are signed off (tracker-r41 and top-r15 on it, SIGNOFF PASS in
-full and in their release runs). The items below stand open, each with its
-figure and run.
+Release 1.0 (tracker-r41 and top-r15 on it) is signed off, SIGNOFF PASS in
+full and in its release runs. Since then the top's RTL has changed (the
+reset-domain fixes) and scan capture is timed at both levels: the
+partition, unchanged, is signed off again in four modes, and the top,
+top-r16, has not completed its sign-off runs yet. The items below stand
+open, each with its figure and run.
 
 =============================================== ===================================== ================
 Item                                            Figure                                Run
@@ -374,10 +377,11 @@ Top VDD drop margin                             1.258% against the 1.35% share, 
                                                 (1.215%)
 =============================================== ===================================== ================
 
-Both levels meet setup and hold in every mode and at every corner
-(partition +0.231 ns and +0.043 ns, top +0.030 ns and +0.042 ns), and flat
-timing across both final databases meets them in every mode and corner
-(setup +0.020 ns slow, hold +0.009 ns fast).
+In release 1.0 both levels meet setup and hold in every mode and at every
+corner (partition +0.231 ns and +0.043 ns, top +0.030 ns and +0.042 ns), and
+flat timing across both final databases meets them in every mode and corner
+(setup +0.020 ns slow, hold +0.009 ns fast). The partition meets them in
+capture too (setup +22.19 ns, hold +0.043 ns fast).
 
 Hand-off views
 ==============

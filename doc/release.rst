@@ -149,3 +149,27 @@ Partition utilization
    63.5% placed (``make check-floorplan``: under the project's own ceiling
    of 66%), 67.4% after routing and repair (tracker-r41). The partition
    routes without violations at that density.
+
+Work towards release 1.1
+========================
+
+The commits after release 1.0 fix the reset-domain faults of the clock
+crossings in the top's RTL (commit ``cf72077``), add the reset-domain
+testbench ``tb/rdc``, time scan capture at both levels as the locked limits
+now require, lengthen each reset's minimum to 8 ``clk`` plus 5 ``hclk``
+cycles and correct the specification. They are not released. The state of
+each level at this commit is listed below.
+
+================ ============================================== ================================
+Level            Run                                            Result
+================ ============================================== ================================
+``mset_tracker`` tracker-r41 rebuilt by ``make`` from commit    same bytes as release 1.0;
+                 ``13790a0``, full sign-off with ``--record``   **SIGNOFF PASS**, 29 checks,
+                 in four modes                                  record renewed
+``mset_top``     top-r16, laid out by ``make`` from the         TOP_RELEASE_RESULT
+                 changed RTL at commit ``13790a0``
+================ ============================================== ================================
+
+Release 1.1 needs the top's full and release runs, the partition's release
+run in four modes, flat timing and the IR drop of each instance on top-r16,
+the hand-off and ``make signoff`` from a clean checkout.

@@ -12,41 +12,49 @@ through bus and memory BIST for all 18 SRAMs.
 
 ![Routed top: four partitions around the spine, the seed SRAM beside the central channel and the strain SRAM at the spine's east end](doc/images/mset_top_routed.png)
 
-Both levels are **signed off** on databases that `make` builds from a clean
-checkout. The partition, tracker-r41, reads **SIGNOFF PASS** in its full
-sign-off run (`--record`, started at commit `8e4d522` with its pending row
-taken out, 29 checks) and in its release run (`signoff run --release`,
-started at commit `2887d4f`: 30 checks, its 18 recorded figures equal); its
-rebuild by `make` from a clean checkout of commit `4e1f776` gives the same
-databases, netlist, DEF, abstract and timing views byte for byte. The top,
-top-r15, is the top as `make` builds it from that clean checkout on
-tracker-r41's views; it reads **SIGNOFF PASS** in its full sign-off run
-(`--record`, started at commit `28afb82`, 30 checks, DRC ending 11,829 s
-after the start) and in its release run (started at commit `0a1dad3`: 31 checks, its 19
-recorded figures equal). Release 1.0 is these two databases (`doc/release.rst`).
-`make -j 4 -k signoff`, run once as one command in a clean clone of commit
-`7165ec6`, rebuilt both levels byte for byte, read SIGNOFF PASS at both
-levels with the release bars and passed every own check in 5 h 23 min
-(run record "make signoff from a clean checkout").
-Figures of both are in `runs/signoff.csv`;
-the run record "Rebuild from a clean checkout" gives the rebuild. The
-correlators were
-redesigned for the clock (RTL changes after the freeze at `5bd6c92`, each
-with its reason: products and pair sums in carry-save form, commits
-`899a147` and `10d6966`), and both levels were placed, routed and repaired
-again.
+Release 1.0 (commit `47d18ce`, the partition tracker-r41 and the top
+top-r15) is **signed off** at both levels (`doc/release.rst`). This commit
+carries the work towards release 1.1, which is not yet released:
 
-What closed the last items: the routed repair puts a repeater beside a
-gate pin that its antenna rounds leave over the ratio (the partition's
-last antenna net, commit `0f4bcd0`), and the partition's timing views give
-their output pins no capacitance, which the top had counted twice on top
-of the view's own delay (the 62 ps between flat and view-based hold, commit
-`615fe04`). With those, flat timing across both levels passes in every
-mode and corner.
+- The reset-domain faults of release 1.0 in the clock crossings are fixed
+  in the RTL (commit `cf72077`, run record "Reset domains of the clock
+  crossings"): a reset of one side alone could raise an event or start a
+  BIST run that nobody requested, and an AHB reset during a configuration
+  transfer could give the core a mix of two configurations. The
+  reset-domain testbench (`tb/rdc`, 7 tests) passes all seven now
+  (`make rdc`), and six of them fail on release 1.0 (`make
+  rdc-release-1.0`). With the fix the `hclk` side sees a core reset from
+  the third `hclk` edge after its assertion, and each reset's minimum
+  length is 8 `clk` plus 5 `hclk` cycles (116.7 ns), so that a BIST request
+  sent before then still meets the core in reset.
+- Scan capture is a fourth timed mode at both levels, as the locked limits
+  now require (run record "Scan capture mode"); the locked limits are
+  copied as they are (`signoff lock`: LOCK PASS).
+- The specification is corrected where it was false of the design and
+  completed where a reader had to guess.
 
-## Targets and results
+The partition's RTL and flow are unchanged, and `make` rebuilt tracker-r41
+from this checkout byte for byte (databases, netlist, DEF, abstract and
+timing views). Its full sign-off run in the four modes (`--record`, the
+kit's extra DRC rules included, started at commit `13790a0`) reads
+**SIGNOFF PASS**, 29 checks: setup +0.231 ns slow in func and mbist,
++22.19 ns in shift and capture, hold +0.196 / +0.121 / +0.043 ns at the
+slow, typical and fast corners in every mode, the other figures as release
+1.0's (`runs/logs/tracker-r41-capture-signoff.txt`). The top is laid out again from the
+changed RTL by `make` as top-r16 (routed and repaired in the router's
+session, built from commit `13790a0`, whose RTL, constraints and flow are
+this commit's). TOP_RESULT
 
-Partition figures come from tracker-r41's full sign-off run (RTL of commit
+Still open for release 1.1: the top's full sign-off with the kit's extra
+DRC rules and its release run on top-r16, the partition's release run in
+four modes, flat timing and the IR drop of each instance on top-r16, the
+hand-off views with the capture SDCs, and `make signoff` from a clean
+checkout. The targets table below gives release 1.0's figures until then.
+
+## Release 1.0 targets and results
+
+The table gives release 1.0's figures, of the databases of commit
+`47d18ce`. Partition figures come from tracker-r41's full sign-off run (RTL of commit
 `10d6966`; tracker-r37's placement and routing, repaired in the router's
 own session by `flow/mset_tracker/eco_post.tcl` of commit `0f4bcd0`; views
 by `flow/common/views.tcl` of commit `615fe04`; run records "Partition
@@ -91,33 +99,35 @@ and extracted parasitics, in every mode, unless a corner is named.
 
 ## What is closed and what is open
 
-Closed: both levels by sign-off in full (SIGNOFF PASS): setup and hold in
-every mode and corner, clock-pin slew, slew, capacitance, fanout, antennas,
-DRC, LVS, IR drop, power, the RTL-to-netlist comparison, the bench, the
-gate-level runs, mutants and coverage; both levels' release runs;
-`make signoff` as one command from a clean checkout (5 h 23 min), which
-rebuilt both levels byte for byte and signed both off with the release
-bars; flat timing across both levels in every mode and
-corner; the IR drop of each partition instance in its placement at 1.25
-times the virus power, with its maps; scan flush, four-state simulation,
-outline and TopMetal2 checks on the final databases; the hand-off views of
-the final databases. `signoff/pending` is empty.
+Closed at this commit: the reset-domain faults of release 1.0, fixed in the
+RTL and tested by `tb/rdc` (7 of 7, and 6 of 7 failing on release 1.0);
+the sign-off bench, coverage and mutants on the changed RTL (top 12 bench
+runs, lines 99.76%, branches 99.26%, mutants 86.7% and 80% against 85% and
+70%); the locked limits copied as they are; capture timed at both levels;
+the partition signed off in four modes (SIGNOFF PASS, record renewed); its
+scan flush, TopMetal2 and outline checks on the rebuilt database; the
+specification made true of the design. `signoff/pending` is empty.
 
-Open (listed in `doc/release.rst`):
+Open:
 
-- The top's VDD drop at the virus power: 1.258% against the 1.35% share,
-  short of the 10% margin that closure aims for (1.215%), at the through
-  bus's first-stage clock buffers on the spine (x 1,225 um, y 1,462 um);
-  the grid was not changed.
-- Mutant survivors: partition 18, 27 and 31, top 3, 13, 28 and control
-  survivors 98, 104, 106, 109. A port trace of every bench run finds each
-  of them equal to the design except top 98, which ends lines earlier
-  with the same data (virus `line_cycles` 8,728 against 8,737); the specification fixes no line-start
-  cycle that a top-level check could hold it to (run record "Mutant
-  survivors"). The bars (85% and 70%) pass: partition 90% and 100%, top
-  90% and 80%.
-- Flat hold at the fast corner is +0.009 ns, the thinnest margin of the
-  design (sign-off's view-based hold: +0.042 ns).
+- Release 1.1 is not released; the items listed above stand open, and
+  `make signoff` has not been run from a clean checkout since the change.
+  The top's figures in the targets table are release 1.0's (top-r15).
+- The top's VDD drop margin of release 1.0 (1.258% against the 1.35% share,
+  short of the aimed 1.215%); top-r16 has not been judged yet.
+- Mutant survivors, top (this RTL): 4 of 30 and 4 of 20 control mutants,
+  none in `cfg_cdc` or `pulse_sync` (bars pass); partition: 18, 27 and 31.
+  A port trace of release 1.0's survivors found each equal to the design
+  except top 98, which ends lines earlier with the same data; the
+  specification gives no cycle bound on a line start that a top-level
+  check could hold it to (run record "Mutant survivors").
+- A reset assertion that falls within a flop's setup and hold window of a
+  sampling edge can still leave that flop metastable or a sampled word
+  with some bits from before the reset; no simulation covers it (run
+  record "Reset domains of the clock crossings").
+- The sign-off bench's BIST request sweep asserts the reset after the
+  request's write only; requests written after the assertion are swept by
+  `tb/rdc` (`bist_in_reset`), not by the sign-off bench.
 
 ## Layout
 
@@ -125,7 +135,9 @@ Open (listed in `doc/release.rst`):
 rtl/common/   wrappers: SRAMs, clock gate, synchronizers
 rtl/tracker/  partition mset_tracker
 rtl/top/      top mset_top
-tb/           self-checking testbench and its cell and memory models
+tb/           self-checking testbench and its cell and memory models;
+              tb/rdc reset-domain tests, tb/scan scan flush, tb/xcheck
+              four-state simulation
 model/        bit-accurate reference model and case generator
 tests/cases/  generated bench cases (model/gen_cases.py)
 constraints/  SDC by level and mode
@@ -159,5 +171,13 @@ Verilator, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make gds-tracker TRACKER_ECO=1` | the partition with the older routed repair stage that routes every net again (`runs/routed-repair.rst`); the default, `post`, repairs in the router's own session |
 | `tb/scan/flush.sh LEVEL NETLIST [PARTITION_NETLIST]` | scan flush through every chain |
 | `tb/xcheck/run.sh [TOP_NETLIST PARTITION_NETLIST]` | four-state simulation after reset |
+| `make rdc` | reset-domain tests of the top RTL (`tb/rdc/run.sh`) |
+| `make rdc-release-1.0` | the same tests on the top RTL of release 1.0, which must fail the six that its faults break |
 | `flow/check/func_timing.sh ODB SDC [CTS] [OUT]` | functional-mode slack of a flow database by unit, scan controls held |
 | `bash .ci/run` | the landing checks |
+
+The default build uses neither the older repair stages (`TRACKER_ECO=1`,
+`TOP_ECO=1`) nor the route fix (`TOP_ROUTE_FIX=1`), which stay as make
+options, and `flow/mset_top/eco_close.tcl`, which finished top-r12's routed
+repair by hand, is outside the build and CI; it runs at commit `cda2dac`,
+its last change.
