@@ -43,7 +43,10 @@ slow, typical and fast corners in every mode, the other figures as release
 1.0's (`runs/logs/tracker-r41-capture-signoff.txt`). The top is laid out again from the
 changed RTL by `make` as top-r16 (routed and repaired in the router's
 session, built from commit `13790a0`, whose RTL, constraints and flow are
-this commit's). TOP_RESULT
+this commit's). Its routed repair ended at setup +0.100 ns and hold
++0.035 ns on its own extraction, with no slew or capacitance over
+(`doc/images/mset_top_r16_routed.png`); its sign-off runs had not ended at
+this commit.
 
 Still open for release 1.1: the top's full sign-off with the kit's extra
 DRC rules and its release run on top-r16, the partition's release run in
