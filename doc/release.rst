@@ -166,9 +166,9 @@ Level            Run                                            Result
 ``mset_tracker`` tracker-r41 rebuilt by ``make`` from commit    same bytes as release 1.0;
                  ``13790a0``, full sign-off with ``--record``   **SIGNOFF PASS**, 29 checks,
                  in four modes                                  record renewed
-``mset_top``     top-r16, laid out by ``make`` from the         routed; repair at setup +0.100
-                 changed RTL at commit ``13790a0``              ns, hold +0.035 ns; sign-off
-                                                                not ended
+``mset_top``     top-r16, laid out by ``make`` from the         every check but DRC with
+                 changed RTL at commit ``13790a0``, sign-off    ``--record``: 29 of 29 pass;
+                 with ``--record`` and ``--only``               DRC not run
 ================ ============================================== ================================
 
 Release 1.1 needs the top's full and release runs, the partition's release

@@ -93,7 +93,7 @@ top-r15                   top       GDS      +0.030    0        +0.042    n/a   
 tracker-r41 make signoff  tracker   GDS      +0.231    0        +0.043    n/a   pass        one command, release bars
 top-r15 make signoff      top       GDS      +0.030    0        +0.042    n/a   pass        one command, release bars
 tracker-r41 four modes    tracker   GDS      +0.231    0        +0.043    n/a   pass        make, same bytes, capture, PASS
-top-r16                   top       GDS      +0.100    0        +0.035    n/a   not run     reset-domain RTL, flow figures
+top-r16                   top       GDS      +0.100    0        +0.032    n/a   not run     reset-domain RTL, 29 of 29 pass
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,

@@ -45,11 +45,16 @@ changed RTL by `make` as top-r16 (routed and repaired in the router's
 session, built from commit `13790a0`, whose RTL, constraints and flow are
 this commit's). Its routed repair ended at setup +0.100 ns and hold
 +0.035 ns on its own extraction, with no slew or capacitance over
-(`doc/images/mset_top_r16_routed.png`); its sign-off runs had not ended at
-this commit.
+(`doc/images/mset_top_r16_routed.png`). Its sign-off run with `--record`
+and every check but DRC (`runs/logs/top-r16-signoff.txt`) passed all 29:
+setup +0.100 / +1.700 / +2.326 ns slow / typical / fast in func and mbist,
++0.826 ns slow in shift and +1.041 ns in capture, hold +0.301 / +0.128 /
++0.032 ns in every mode; IR VDD 1.256%, VSS 1.173% against 1.35%; power
+353.2 mW; 5,761 logic cells; clock-pin slew 72.7 ps; LVS 11 of 11; mutants
+86.7% and 80%. Its DRC was not run at this commit.
 
-Still open for release 1.1: the top's full sign-off with the kit's extra
-DRC rules and its release run on top-r16, the partition's release run in
+Still open for release 1.1: the top's DRC (with the kit's extra rules) and
+its release run on top-r16, the partition's release run in
 four modes, flat timing and the IR drop of each instance on top-r16, the
 hand-off views with the capture SDCs, and `make signoff` from a clean
 checkout. The targets table below gives release 1.0's figures until then.
