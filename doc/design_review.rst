@@ -257,4 +257,5 @@ The findings are listed below with their fixes.
        inputs (*Mayenne-SET specification*, 1.5, and *Mayenne-SET
        integration notes*, 5.5 and 5.6).
      - Sign-off ``slack`` in mode ``capture`` at every corner, both levels
-       (planned).
+       (pass: tracker-r41 setup +22.19 ns, top-r16 +1.041 ns slow, hold
+       +0.043 and +0.032 ns fast).

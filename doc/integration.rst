@@ -364,15 +364,19 @@ Open items
 
 Release 1.0 (tracker-r41 and top-r15 on it) is signed off, SIGNOFF PASS in
 full and in its release runs. Since then the top's RTL has changed (the
-reset-domain fixes) and scan capture is timed at both levels: the
-partition, unchanged, is signed off again in four modes, and the top,
-top-r16, has not completed its sign-off runs yet. The items below stand
-open, each with its figure and run.
+reset-domain fixes) and scan capture is timed at both levels. The
+partition, unchanged, and the top, top-r16, pass their full sign-off runs
+in four modes, but flat timing of the two final netlists fails, so the
+change is not released. The items below stand open, each with its figure
+and run.
 
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-Top VDD drop margin                             1.258% against the 1.35% share,       top-r15 with
+Flat timing, core reset recovery into           -0.077 ns slow in func and mbist,     top-r16 with
+``u_tracker2``                                  TNS -0.845 ns (sign-off on the        tracker-r41
+                                                partition's views: +0.382 ns)
+Top VDD drop margin                             1.256% against the 1.35% share,       top-r16 with
                                                 short of the aimed 10% margin         tracker-r41
                                                 (1.215%)
 =============================================== ===================================== ================

@@ -166,11 +166,21 @@ Level            Run                                            Result
 ``mset_tracker`` tracker-r41 rebuilt by ``make`` from commit    same bytes as release 1.0;
                  ``13790a0``, full sign-off with ``--record``   **SIGNOFF PASS**, 29 checks,
                  in four modes                                  record renewed
-``mset_top``     top-r16, laid out by ``make`` from the         every check but DRC with
-                 changed RTL at commit ``13790a0``, sign-off    ``--record``: 29 of 29 pass;
-                 with ``--record`` and ``--only``               DRC not run
+``mset_top``     top-r16, laid out by ``make`` from the         **SIGNOFF PASS**, 30 checks,
+                 changed RTL at commit ``13790a0``, full        DRC 3 of 3 (14,543 s), record
+                 sign-off with ``--record`` started at commit   figures unchanged
+                 ``2efd78c``
+both             project's own checks on top-r16 with           scan flush, four-state, outline,
+                 tracker-r41                                    TopMetal2, IR of each instance
+                                                                (worst 23.00 mV) and hand-off
+                                                                (23 of 23) pass; flat timing
+                                                                fails, -0.077 ns
 ================ ============================================== ================================
 
-Release 1.1 needs the top's full and release runs, the partition's release
-run in four modes, flat timing and the IR drop of each instance on top-r16,
-the hand-off and ``make signoff`` from a clean checkout.
+Flat timing of both final netlists fails at the slow corner in func and
+mbist, on the recovery of ``u_tracker2``'s clears from the top's core
+reset synchronizer (-0.077 ns, TNS -0.845 ns), where the top's sign-off on
+the partition's views reads +0.382 ns; every other mode and corner passes
+(run record "Core reset recovery into the partitions, flat"). Release 1.1
+needs that path fixed at the top, the top's sign-off and flat timing
+again, and ``make signoff`` from a clean checkout.

@@ -93,7 +93,8 @@ top-r15                   top       GDS      +0.030    0        +0.042    n/a   
 tracker-r41 make signoff  tracker   GDS      +0.231    0        +0.043    n/a   pass        one command, release bars
 top-r15 make signoff      top       GDS      +0.030    0        +0.042    n/a   pass        one command, release bars
 tracker-r41 four modes    tracker   GDS      +0.231    0        +0.043    n/a   pass        make, same bytes, capture, PASS
-top-r16                   top       GDS      +0.100    0        +0.032    n/a   not run     reset-domain RTL, 29 of 29 pass
+top-r16                   top       GDS      +0.100    0        +0.032    n/a   pass        reset-domain RTL, PASS, 30 checks
+top-r16 flat              top       GDS      -0.077    -0.845   +0.033    n/a   pass        flat timing with tracker-r41, fails
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -131,7 +132,10 @@ checkouts (record "Rebuild from a clean checkout"); the first repeats
 tracker-r41 byte for byte, the second gives its full sign-off run. The
 two "make signoff" rows are the release runs of ``make signoff``, run once
 as one command from a clean checkout, which rebuilt both levels byte for
-byte (record "make signoff from a clean checkout").
+byte (record "make signoff from a clean checkout"). top-r16 gives its full
+sign-off run on tracker-r41's views; "top-r16 flat" gives flat timing
+of both final netlists (record "Core reset recovery into the partitions,
+flat").
 
 Records
 =======
@@ -163,3 +167,4 @@ The records below give the cause, the fix and the figures of each run.
    make-signoff
    reset-domains
    capture-mode
+   flat-reset-recovery

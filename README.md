@@ -33,31 +33,39 @@ carries the work towards release 1.1, which is not yet released:
 - The specification is corrected where it was false of the design and
   completed where a reader had to guess.
 
-The partition's RTL and flow are unchanged, and `make` rebuilt tracker-r41
-from this checkout byte for byte (databases, netlist, DEF, abstract and
+The partition's RTL and flow are unchanged, and `make` rebuilds tracker-r41
+from a clean checkout byte for byte (databases, netlist, DEF, abstract and
 timing views). Its full sign-off run in the four modes (`--record`, the
 kit's extra DRC rules included, started at commit `13790a0`) reads
 **SIGNOFF PASS**, 29 checks: setup +0.231 ns slow in func and mbist,
 +22.19 ns in shift and capture, hold +0.196 / +0.121 / +0.043 ns at the
 slow, typical and fast corners in every mode, the other figures as release
-1.0's (`runs/logs/tracker-r41-capture-signoff.txt`). The top is laid out again from the
-changed RTL by `make` as top-r16 (routed and repaired in the router's
-session, built from commit `13790a0`, whose RTL, constraints and flow are
-this commit's). Its routed repair ended at setup +0.100 ns and hold
-+0.035 ns on its own extraction, with no slew or capacitance over
-(`doc/images/mset_top_r16_routed.png`). Its sign-off run with `--record`
-and every check but DRC (`runs/logs/top-r16-signoff.txt`) passed all 29:
-setup +0.100 / +1.700 / +2.326 ns slow / typical / fast in func and mbist,
-+0.826 ns slow in shift and +1.041 ns in capture, hold +0.301 / +0.128 /
-+0.032 ns in every mode; IR VDD 1.256%, VSS 1.173% against 1.35%; power
-353.2 mW; 5,761 logic cells; clock-pin slew 72.7 ps; LVS 11 of 11; mutants
-86.7% and 80%. Its DRC was not run at this commit.
+1.0's (`runs/logs/tracker-r41-capture-signoff.txt`).
 
-Still open for release 1.1: the top's DRC (with the kit's extra rules) and
-its release run on top-r16, the partition's release run in
-four modes, flat timing and the IR drop of each instance on top-r16, the
-hand-off views with the capture SDCs, and `make signoff` from a clean
-checkout. The targets table below gives release 1.0's figures until then.
+The top is laid out again from the changed RTL by `make` as top-r16 (built
+from commit `13790a0`, whose RTL, constraints and flow are this commit's;
+`doc/images/mset_top_r16_routed.png`). Its full sign-off run with
+`--record` on tracker-r41's views, the kit's extra DRC rules included
+(started at commit `2efd78c`, `runs/logs/top-r16-record.txt`), reads
+**SIGNOFF PASS**, 30 checks: setup +0.100 / +1.700 / +2.326 ns slow /
+typical / fast in func and mbist, +0.826 ns slow in shift and +1.041 ns in
+capture, hold +0.301 / +0.128 / +0.032 ns in every mode; IR VDD 1.256%,
+VSS 1.173% against 1.35%; power 353.2 mW; 5,761 logic cells; clock-pin slew
+72.7 ps; DRC 3 of 3 (14,543 s); LVS 11 of 11; mutants 86.7% and 80%.
+
+The project's own checks on top-r16 with tracker-r41
+(`runs/logs/top-r16-checks.txt`): scan flush through 20 chains, four-state
+(10,400 values known), outline (10 of 10) and TopMetal2 spacing (102 wide
+shapes, 0 violations) pass; the IR drop of each instance at 1.25 times the
+virus power passes, worst u_tracker1 VSS 23.00 mV (1.916%) against 24 mV;
+the hand-off views (four modes' SDCs at both levels) read back 23 of 23.
+**Flat timing fails**: -0.077 ns (TNS -0.845 ns) at the slow corner in func
+and mbist, on the recovery of `u_tracker2`'s clears from the top's core
+reset synchronizer, which the top's sign-off on the partition's views reads
+at +0.382 ns (run record "Core reset recovery into the partitions, flat";
+listed in `signoff/pending`). Every other mode and corner passes, hold
++0.033 ns fast. Release 1.1 therefore is not released; the targets table
+below gives release 1.0's figures.
 
 ## Release 1.0 targets and results
 
@@ -112,17 +120,23 @@ RTL and tested by `tb/rdc` (7 of 7, and 6 of 7 failing on release 1.0);
 the sign-off bench, coverage and mutants on the changed RTL (top 12 bench
 runs, lines 99.76%, branches 99.26%, mutants 86.7% and 80% against 85% and
 70%); the locked limits copied as they are; capture timed at both levels;
-the partition signed off in four modes (SIGNOFF PASS, record renewed); its
-scan flush, TopMetal2 and outline checks on the rebuilt database; the
-specification made true of the design. `signoff/pending` is empty.
+both levels' full sign-off runs in four modes (SIGNOFF PASS, records
+renewed); the project's own checks on both final databases except flat
+timing; the hand-off views; the specification made true of the design.
 
 Open:
 
-- Release 1.1 is not released; the items listed above stand open, and
-  `make signoff` has not been run from a clean checkout since the change.
-  The top's figures in the targets table are release 1.0's (top-r15).
-- The top's VDD drop margin of release 1.0 (1.258% against the 1.35% share,
-  short of the aimed 1.215%); top-r16 has not been judged yet.
+- Flat timing of top-r16 with tracker-r41: -0.077 ns on the core reset's
+  recovery into `u_tracker2` (`signoff/pending`, row `flat-timing`). The
+  partition's views give scalar input constraints at an ideal input slew,
+  and the top drives `rst_n` through four `sg13g2_buf_1` fanout buffers
+  (0.82 ns of slew at the pin). The fix, an ECO that sizes those buffers
+  up or a slew limit at the partitions' inputs in the top's flow, has not
+  been made, so release 1.1 is not released.
+- `make signoff` has not completed from a clean checkout since the RTL
+  change.
+- The top's VDD drop margin: 1.256% on top-r16 (1.258% in release 1.0)
+  against the 1.35% share, short of the aimed 1.215%.
 - Mutant survivors, top (this RTL): 4 of 30 and 4 of 20 control mutants,
   none in `cfg_cdc` or `pulse_sync` (bars pass); partition: 18, 27 and 31.
   A port trace of release 1.0's survivors found each equal to the design
