@@ -55,13 +55,41 @@ limit. The partition's own input buffer and reset tree are then about
 top's flow, both timed on the views, cannot see. ``u_tracker2`` is the
 farthest instance from the synchronizer, so it alone fails.
 
+Trial on a scratch copy
+=======================
+
+A scratch copy of top-r16's work folder took the routed repair's database
+(``5_5_eco_post.odb``), swapped the six ``sg13g2_buf_1`` buffers between
+the core reset gate and the four ``rst_n`` pins (``fanout1986``,
+``fanout1987``, ``fanout2019``, ``fanout2037``, ``fanout2042``,
+``fanout2043``) for ``sg13g2_buf_4``, legalised them (three moved, at most
+7.62 um), routed the 7 changed nets in the same session (0 violations, every
+net routed) and extracted each corner as the views are extracted (via cuts
+20 ohm, capacitance x1.12 slow and x0.88 fast). On the unchanged database
+that extraction gives the same flat figure as sign-off's, -0.077 ns slow,
+and hold 4 ps better at the fast corner. Flat timing then reads as below.
+
+=================================== ==================== ====================
+Figure (own extraction)             top-r16              trial
+=================================== ==================== ====================
+Worst clear of ``u_tracker2``,      -0.077 ns            +1.789 ns
+func slow
+Flat setup, func and mbist, slow    -0.077 ns            +0.100 ns
+Flat setup, shift / capture, slow   not run              +0.827 / +1.045 ns
+Flat hold, fast                     +0.037 ns            +0.037 ns
+=================================== ==================== ====================
+
+The trial is not in the build and was not signed off, so no figure of it
+stands for the design.
+
 Next step
 =========
 
-The fix belongs at the top: either an ECO on the routed database that
-sizes the four fanout buffers of the core reset net up, or a transition
-limit in the top's flow constraints on the nets into the partitions' input
-pins, so that the repair holds them near the slew at which the views are
-written. Either needs the top's sign-off, flat timing and ``make signoff``
-again. Neither was run here, and ``signoff/pending`` lists the miss under
-``flat-timing``.
+The fix belongs at the top, as a scripted stage after the routed repair
+that sizes the buffers on the core reset's path into the partitions up, as
+in the trial. A transition limit at the partitions' input pins in the
+top's constraints would hold every such net near the slew at which the
+views are written, but it reruns the top from synthesis. Either needs the
+top's sign-off, flat timing and ``make signoff`` again. Until then
+``signoff/pending`` lists the miss under ``flat-timing``. The trial's flat timing
+is in ``runs/logs/top-r16-reset-trial.txt``.

@@ -130,9 +130,10 @@ Open:
   recovery into `u_tracker2` (`signoff/pending`, row `flat-timing`). The
   partition's views give scalar input constraints at an ideal input slew,
   and the top drives `rst_n` through four `sg13g2_buf_1` fanout buffers
-  (0.82 ns of slew at the pin). The fix, an ECO that sizes those buffers
-  up or a slew limit at the partitions' inputs in the top's flow, has not
-  been made, so release 1.1 is not released.
+  (0.82 ns of slew at the pin). On a scratch copy, six of those buffers
+  sized up to `sg13g2_buf_4` and rerouted took flat timing to +0.100 ns
+  in func and mbist, but that ECO is not yet a stage of the build, so
+  release 1.1 is not released.
 - `make signoff` has not completed from a clean checkout since the RTL
   change.
 - The top's VDD drop margin: 1.256% on top-r16 (1.258% in release 1.0)
