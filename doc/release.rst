@@ -183,4 +183,8 @@ reset synchronizer (-0.077 ns, TNS -0.845 ns), where the top's sign-off on
 the partition's views reads +0.382 ns; every other mode and corner passes
 (run record "Core reset recovery into the partitions, flat"). Release 1.1
 needs that path fixed at the top, the top's sign-off and flat timing
-again, and ``make signoff`` from a clean checkout.
+again, and ``make signoff`` from a clean checkout. ``make signoff`` from a
+clean checkout of commit ``2efd78c`` repeated tracker-r41 byte for byte
+and passed its release run, but its top parted from top-r16 at detailed
+placement and failed the record check and flat timing (run record "make
+signoff from a clean checkout", section "Run at the reset-domain RTL").

@@ -95,6 +95,8 @@ top-r15 make signoff      top       GDS      +0.030    0        +0.042    n/a   
 tracker-r41 four modes    tracker   GDS      +0.231    0        +0.043    n/a   pass        make, same bytes, capture, PASS
 top-r16                   top       GDS      +0.100    0        +0.032    n/a   pass        reset-domain RTL, PASS, 30 checks
 top-r16 flat              top       GDS      -0.077    -0.845   +0.033    n/a   pass        flat timing with tracker-r41, fails
+tracker-r41 make signoff2 tracker   GDS      +0.231    0        +0.043    n/a   pass        commit 2efd78c, same bytes, PASS
+top make signoff 2efd78c  top       GDS      +0.038    0        +0.056    n/a   pass        not top-r16, record 18 of 19
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -135,7 +137,9 @@ as one command from a clean checkout, which rebuilt both levels byte for
 byte (record "make signoff from a clean checkout"). top-r16 gives its full
 sign-off run on tracker-r41's views; "top-r16 flat" gives flat timing
 of both final netlists (record "Core reset recovery into the partitions,
-flat").
+flat"). The last two rows are the release runs of ``make signoff``
+from a clean checkout of commit ``2efd78c`` (record "make signoff from a
+clean checkout", section "Run at the reset-domain RTL").
 
 Records
 =======

@@ -137,3 +137,47 @@ an hour.
 With ``SIGNOFF_MODE=--record`` the top's sign-off takes about 3 h 17 min
 (top-r15's recorded run), which puts the whole command at about 7 h 40 min
 along the same path; the release bars are the default for that reason.
+
+Run at the reset-domain RTL
+===========================
+
+``make -j 4 -k signoff`` ran once more, in a clean clone of commit
+``2efd78c`` (the RTL of the reset-domain fixes and the capture mode), from
+10:52:41 UTC. The machine was shared with the top-r16 sign-off run with
+``--record`` (its DRC in one KLayout process), the hand-off and, later, a
+scratch ECO trial. The step lines are in ``runs/logs/make-signoff-2efd78c.txt``.
+
+================================  ===========  =====================================
+Step                              Wall         Result
+================================  ===========  =====================================
+partition, RTL to views           3 h 32 min   tracker-r41 byte for byte
+partition release run             1,024 s      **SIGNOFF PASS**, 29 checks, record
+                                               18 of 18
+top, RTL to GDS                   1 h 05 min   not top-r16: the databases part at
+                                               detailed placement
+top release run                   1,669 s      **SIGNOFF FAIL**: 29 checks pass,
+                                               record 18 of 19 (excepted endpoints
+                                               4,016 against 4,020)
+flat timing                       850 s        FAIL: -0.105 ns slow in func and
+                                               mbist, the core reset into
+                                               ``u_tracker2``
+scan flush, four-state, outline,  6 min at     PASS at both levels
+TopMetal2, reset-domain tests     most
+================================  ===========  =====================================
+
+The rebuilt top is not top-r16. Both read the same ``3_4_place_resized.odb``
+(SHA-1 ``9fcf178fcf8d``), and the detailed placement stage legalised it to
+the same HPWL, but after its mirroring pass it reported 2,380,435.5 um
+against top-r16's 2,380,447.1 um, and every later database differs. The
+partition, whose flow has no such stage difference, repeated tracker-r41.
+top-r16 was built in the project's own folder and the clone under
+``/var/cache``. The work folder's path changed a stage's result once
+before, through a sort of object handles (run record "Repeatability of the
+partition build"), and the same kind of cause is suspected here but was
+not traced. The rebuilt top passes every check of its own (setup
++0.038 ns slow, hold +0.056 ns), but the release bars hold it to
+top-r16's record, and one count is off.
+
+Flat timing fails on the rebuilt top at the same place as on top-r16 (run
+record "Core reset recovery into the partitions, flat"). The IR check of
+each instance had not ended when this record was written.

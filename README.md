@@ -134,8 +134,14 @@ Open:
   sized up to `sg13g2_buf_4` and rerouted took flat timing to +0.100 ns
   in func and mbist, but that ECO is not yet a stage of the build, so
   release 1.1 is not released.
-- `make signoff` has not completed from a clean checkout since the RTL
-  change.
+- `make -j 4 -k signoff` from a clean checkout of commit `2efd78c`:
+  the partition repeats tracker-r41 byte for byte and passes its release
+  run, but the rebuilt top parts from top-r16 at detailed placement, so
+  its release run fails the record check (excepted endpoints 4,016
+  against 4,020; every other check passes, setup +0.038 ns), and flat
+  timing fails on it too (-0.105 ns, the same reset path). The cause of
+  the placement difference was not traced (run record "make signoff from
+  a clean checkout", section "Run at the reset-domain RTL").
 - The top's VDD drop margin: 1.256% on top-r16 (1.258% in release 1.0)
   against the 1.35% share, short of the aimed 1.215%.
 - Mutant survivors, top (this RTL): 4 of 30 and 4 of 20 control mutants,
