@@ -163,6 +163,9 @@ flat timing                       850 s        FAIL: -0.105 ns slow in func and
                                                ``u_tracker2``
 scan flush, four-state, outline,  6 min at     PASS at both levels
 TopMetal2, reset-domain tests     most
+IR of each instance, 1.25 x       4,043 s      PASS; worst u_tracker1 VSS 22.99 mV
+virus                                          (1.916%)
+whole command                     5 h 45 min   "signoff: failed: top flat-timing"
 ================================  ===========  =====================================
 
 The rebuilt top is not top-r16. Both read the same ``3_4_place_resized.odb``
@@ -179,5 +182,9 @@ not traced. The rebuilt top passes every check of its own (setup
 top-r16's record, and one count is off.
 
 Flat timing fails on the rebuilt top at the same place as on top-r16 (run
-record "Core reset recovery into the partitions, flat"). The IR check of
-each instance had not ended when this record was written.
+record "Core reset recovery into the partitions, flat"). ``make`` ended
+after 20,700 s with exit 2, naming the top's release run and flat timing;
+the wall times of every stage and step are in
+``runs/logs/make-signoff-2efd78c-wall.txt``. The partition's flow took
+3 h 32 min here against 3 h 17 min alone, with the top's DRC and the
+hand-off running beside it.

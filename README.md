@@ -141,7 +141,9 @@ Open:
   against 4,020; every other check passes, setup +0.038 ns), and flat
   timing fails on it too (-0.105 ns, the same reset path). The cause of
   the placement difference was not traced (run record "make signoff from
-  a clean checkout", section "Run at the reset-domain RTL").
+  a clean checkout", section "Run at the reset-domain RTL"). The IR drop
+  of each instance passes there (worst 22.99 mV); the command took
+  5 h 45 min.
 - The top's VDD drop margin: 1.256% on top-r16 (1.258% in release 1.0)
   against the 1.35% share, short of the aimed 1.215%.
 - Mutant survivors, top (this RTL): 4 of 30 and 4 of 20 control mutants,
