@@ -31,8 +31,9 @@ hresetn    in        async      AHB-Lite reset, active low
 
 Both resets assert asynchronously and are released through two-stage
 synchronizers. Each reset reaches both clock domains. ``rst_n`` clears the
-core and both ends of the event handshakes, and the ``hclk`` copy of the
-core status takes the reset status while the core is in reset (4.1.1).
+core, both ends of the event handshakes and the request of the
+configuration handshake, and the ``hclk`` copy of the core status takes the
+reset status while the core is in reset (4.1.1).
 ``hresetn`` clears the registers, the ``hclk`` end of the configuration and
 status handshakes and both ends of the BIST request handshake. A reset must
 stay asserted for the minimum length below with both clocks running. The
@@ -74,21 +75,27 @@ only, CFG_PENDING included at 0), and BIST_FAIL, LINES and WINDOW_CYCLES at
 read returns the status from before the assertion, or the reset status in
 some or all of its bits, since a snapshot taken as the reset arrives may
 already hold reset values. From the edge on which reads return the reset
-status, a BIST request that is still waiting is held over the reset (4.7),
-and the configuration transfer is repeated until the core runs. IRQ_STATUS
-keeps its bits, and an event that is crossing at the assertion is dropped,
-so a reset never raises an event. The through bus keeps running.
+status, a BIST request that is still waiting is held over the reset (4.7).
+IRQ_STATUS keeps its bits, and an event that is crossing at the assertion
+is dropped, so a reset never raises an event. The through bus keeps running.
 
-After the release the core takes the configuration from the registers by
-that transfer. With CTRL.ENABLE at 1, ``s_iq_tready`` is first 1 just after
-one of the sixth to eighth rising edges of ``clk`` after the release. After
-a reset shorter than 7 cycles of ``hclk`` the transfer may reach the core
-later than that, and ``s_iq_tready`` is then first 1 within 7 cycles of
-``hclk`` plus 5 cycles of ``clk`` of the assertion. The input distribution
-then accepts and discards every beat until one with ``s_iq_tuser`` set,
-which starts group 0, slot 0. Discarded beats raise no error and are not
-counted. A frame DMA that keeps sending in mid-line is therefore realigned
-at the next frame start.
+The core holds the reset configuration from the assertion until it takes
+the registers after the release. A configuration transfer that is under way
+at the assertion is abandoned, and no transfer starts while the ``hclk``
+side sees the core in reset, so a write during the reset waits for the
+release. The first transfer starts on the sixth rising edge of ``hclk``
+after the release, or on the seventh when the synchronizer's first stage
+resolves late. It carries the registers as they are before that edge, every
+write made during the reset included, and it is repeated until the status
+copy shows the core running. With CTRL.ENABLE at 1, ``s_iq_tready`` is first
+1 just after the fourth or fifth rising edge of ``clk`` after that ``hclk``
+edge, or just after the sixth or seventh rising edge of ``clk`` after the
+release if that is later. At the nominal clocks this is one of the tenth to
+fourteenth rising edges of ``clk`` after the release. With CTRL.ENABLE at 0
+no beat is taken. The input distribution then accepts and discards every
+beat until one with ``s_iq_tuser`` set, which starts group 0, slot 0.
+Discarded beats raise no error and are not counted. A frame DMA that keeps
+sending in mid-line is therefore realigned at the next frame start.
 
 AHB reset alone
 ---------------
@@ -342,8 +349,8 @@ RANGE, THRESH, INIT_LAG or RECIP starts a transfer of the whole
 configuration to the core, which completes within 16 cycles of ``clk`` plus
 8 cycles of ``hclk`` of the write. A further write during a transfer is sent
 by a second transfer when the first completes. STATUS.CFG_PENDING is 1 from
-the write until the last transfer has completed. While the core is in reset
-the transfer is repeated until the core runs.
+the write until the last transfer has completed. A core reset abandons the
+transfer, and the registers are sent again after the release (4.1.1).
 
 CTRL.ENABLE acts on the stream as soon as it reaches the core. Every other
 field is taken by a partition when it starts a line, which is once the first
@@ -439,8 +446,9 @@ BIST request and ``hresetn``                        dropped if not yet judged; i
 ``rst_n`` during a value offered on ``m_strain``    withdrawn; unsent values are lost
 ``rst_n`` during an AHB transfer                    completes as usual
 ``hresetn`` during an AHB transfer                  a cut read returns its value or 0, a cut write may be lost
-``rst_n`` during a configuration transfer           the core returns to the reset configuration and takes the
-                                                    registers again after the release
+``rst_n`` during a configuration transfer           the transfer is abandoned; the core returns to the reset
+                                                    configuration and takes the registers as they are after
+                                                    the release (4.1.1)
 ``hresetn`` during a configuration transfer         the core keeps its configuration or takes the one in
                                                     flight, then takes the reset values
 Either reset during a BIST run                      ``rst_n`` stops it without result; under ``hresetn`` it

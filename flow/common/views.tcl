@@ -70,10 +70,30 @@ set ports [regexp -all {direction : output;} $text]
 if {$outputs == 0 || $outputs != $ports} {
   utl::error FLW 706 "$lib_file: $outputs of $ports output pins' capacitance set to 0"
 }
+
+# Every input but rst_n is registered at its pin. rst_n drives the clears of
+# the whole partition through its own buffers, whose delay grows with the
+# slew at the pin, but the view's arcs do not follow that slew (one written
+# with set_input_transition 0.3 ns on rst_n gave the same recovery arc,
+# -0.2466 ns at the slow corner). An unlimited slew hid top-r16's recovery miss into u_tracker2: +0.382 ns on
+# the views, -0.077 ns flat with 0.82 ns at the pin. The pin therefore
+# carries a max_transition, so that the level above repairs the net to it,
+# and flat timing covers what is left between that slew and the arcs'.
+set reset_slew 0.3
+set first [string first {pin("rst_n")} $text]
+set last [string first {pin(} $text [expr {$first + 1}]]
+set group [string range $text $first [expr {$last - 1}]]
+if {$first < 0 || $last < 0 || ![regsub {(direction : input;\s*capacitance : [0-9.]+;)} $group \
+      "\\1\n      max_transition : [format %.4f $reset_slew];" group]} {
+  utl::error FLW 708 "$lib_file: no pin group of rst_n to limit"
+}
+set text [string replace $text $first [expr {$last - 1}] $group]
+
 set f [open $lib_file w]
 puts -nonewline $f $text
 close $f
 utl::info FLW 707 "$lib_file: capacitance of $outputs output pins set to 0"
+utl::info FLW 710 "$lib_file: max_transition of rst_n $reset_slew ns"
 
 # The abstract blocks the bounding box of the block's shapes on each layer.
 # The routing obstructions that the partition's flow draws in its die

@@ -88,19 +88,26 @@ module cfg_cdc #(
   // been acknowledged after the release.
   assign cfg_busy = cfg_req_q ^ cfg_ack;
 
-  // A core reset leaves the core on its reset configuration, so the transfer
-  // is repeated until the core reads as running.
+  // A core reset clears the clk side of the handshake, so the request is
+  // cleared here too, on the synchronized core reset, and no transfer starts
+  // until the core runs again. A word sent before the reset is then never
+  // taken after it, and the first transfer after the release carries the
+  // registers as they are then. The core reset's minimum length covers the
+  // synchronizer, so the request is back at 0 before the clk side releases.
+  // The transfer is repeated until the status copy shows the core running.
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       cfg_req_q   <= 1'b0;
       cfg_wait_q  <= 1'b1;
       cfg_start_q <= 1'b0;
     end else begin
-      cfg_start_q <= cfg_wait_q & ~cfg_busy & hclk_run_q[1] & ~cfg_start_q;
-      if (cfg_start_q) begin
+      cfg_start_q <= cfg_wait_q & ~cfg_busy & hclk_run_q[1] & hcore_run & ~cfg_start_q;
+      if (!hcore_run) begin
+        cfg_req_q <= 1'b0;
+      end else if (cfg_start_q) begin
         cfg_req_q <= ~cfg_req_q;
       end
-      if (cfg_write || status_q[0]) begin
+      if (cfg_write || status_q[0] || !hcore_run) begin
         cfg_wait_q <= 1'b1;
       end else if (cfg_start_q) begin
         cfg_wait_q <= 1'b0;
