@@ -94,9 +94,13 @@ export SCAN_DOMAINS      = clk 3 hclk 1
 export SCAN_PORT_BUFFER  = sg13g2_buf_2
 
 # A cell that global placement leaves inside a fence it does not belong to
-# can be a fence width away from the nearest free site. The placement
-# improver moves fence members out of their fences, so it stays off.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 100}
+# can be a fence width away from the nearest free site, and a member that
+# it leaves at one end of its fence can be most of the fence's 282 um
+# height away: with 100 um the legalizer gave up on
+# u_mbist_ctrl/state_q[4] at the south end of the BIST fence (DPL-0017).
+# The placement improver moves fence members out of their fences, so it
+# stays off.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 300}
 export ENABLE_DPO            = 0
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
