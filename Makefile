@@ -301,12 +301,15 @@ signoff: $(patsubst %,$(SIGNOFF_LOGS)/%.rc,$(SIGNOFF_STEPS))
 
 # The tests on the RTL, and on the top RTL of release 1.0 (commit 47d18ce),
 # whose pulse synchronizers, configuration start and status copy they must
-# find at fault: the second target passes only when those six tests fail
-# there. The seventh, bist_in_reset, passes on release 1.0, whose status
-# copy took a core reset at once.
+# find at fault: the second target passes only when those eight tests fail
+# there. The ninth, bist_in_reset, passes on release 1.0, whose status copy
+# took a core reset at once. The third target takes the configuration
+# handshake of commit e7760f4, which kept a request pending through a core
+# reset: exactly cfg_enable_in_reset and cfg_fields_in_reset must fail.
 RDC_RELEASE_1_0 = $(BUILD)/rdc_release_1_0
+RDC_E7760F4     = $(BUILD)/rdc_e7760f4
 
-.PHONY: rdc rdc-release-1.0
+.PHONY: rdc rdc-release-1.0 rdc-e7760f4
 rdc:
 	tb/rdc/run.sh
 
@@ -315,8 +318,16 @@ rdc-release-1.0:
 	git show 47d18ce:rtl/top/pulse_sync.sv > $(RDC_RELEASE_1_0)/pulse_sync.sv
 	git show 47d18ce:rtl/top/cfg_cdc.sv > $(RDC_RELEASE_1_0)/cfg_cdc.sv
 	tb/rdc/run.sh $(RDC_RELEASE_1_0) > $(RDC_RELEASE_1_0).log 2>&1; tail -n 1 $(RDC_RELEASE_1_0).log
-	@tail -n 1 $(RDC_RELEASE_1_0).log | grep -qx '1 passed, 6 failed'
+	@tail -n 1 $(RDC_RELEASE_1_0).log | grep -qx '1 passed, 8 failed'
 	@grep -qx 'PASS  bist_in_reset' $(RDC_RELEASE_1_0).log
+
+rdc-e7760f4:
+	mkdir -p $(RDC_E7760F4)
+	git show e7760f4:rtl/top/cfg_cdc.sv > $(RDC_E7760F4)/cfg_cdc.sv
+	tb/rdc/run.sh $(RDC_E7760F4) > $(RDC_E7760F4).log 2>&1; tail -n 1 $(RDC_E7760F4).log
+	@tail -n 1 $(RDC_E7760F4).log | grep -qx '7 passed, 2 failed'
+	@grep -qx 'FAIL  cfg_enable_in_reset' $(RDC_E7760F4).log
+	@grep -qx 'FAIL  cfg_fields_in_reset' $(RDC_E7760F4).log
 
 # -----------------------------------------------------------------------------
 # Continuous integration

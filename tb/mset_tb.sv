@@ -1752,6 +1752,10 @@ module mset_tb;
     logic [31:0] value;
     longint      accepted_before;
     int          ready_edges;
+    int          edges_before_start;
+    int          ready_early;
+    int          ready_late;
+    realtime     start_edge_time;
     load_case("passes1");
     watchdog_cycles = 400000 + 3 * BIST_LIMIT_HCLK;
     power_on(1'b1);
@@ -1817,22 +1821,48 @@ module mset_tb;
     reset_assert(1'b1, 1'b0);
     enqueue_case_lines(0, case_lines);
     ready_edges = -1;
+    edges_before_start = 0;
+    start_edge_time = -1.0;
     fork
       reads_across_release(REG_CTRL, 12, 1'b1, 1'b0, reset_min_length);
       begin
-        // Polled on clk alone, with no event control on rst_n in the bench
+        // Polled on clk alone, with no event control on rst_n in the bench.
+        // Each falling edge also counts its rising edge if that lies between
+        // the release and the transfer start.
         do
           @(negedge clk);
         while (rst_n !== 1'b1);
-        while (s_iq_tready !== 1'b1 && core_release_edges <= 100)
+        forever begin
+          if ($realtime - clk_high > reset_released_at &&
+              (start_edge_time < 0.0 || $realtime - clk_high <= start_edge_time + 0.001))
+            edges_before_start++;
+          if (s_iq_tready === 1'b1 || core_release_edges > 100)
+            break;
           @(negedge clk);
+        end
         ready_edges = core_release_edges;
+      end
+      begin
+        // Sixth rising edge of hclk after the release, where the first
+        // configuration transfer starts
+        do
+          @(posedge hclk);
+        while (rst_n !== 1'b1);
+        repeat (5)
+          @(posedge hclk);
+        start_edge_time = $realtime;
       end
     join
     check_reads(reg_copy[1], reg_copy[1], 1'b0, "CTRL across the release of rst_n");
-    note($sformatf("rst_n: s_iq_tready rises %0d clk edges after the release", ready_edges));
-    assert (ready_edges >= 3 && ready_edges <= 8)
-      else fail($sformatf("rst_n: s_iq_tready rises %0d clk edges after the release, expected 3 to 8", ready_edges));
+    // The later of clk edge 4 or 5 after the transfer start and clk edge 6
+    // or 7 after the release
+    ready_early = (edges_before_start + 4 > 6) ? edges_before_start + 4 : 6;
+    ready_late = (edges_before_start + 5 > 7) ? edges_before_start + 5 : 7;
+    note($sformatf("rst_n: s_iq_tready rises %0d clk edges after the release, the sixth hclk edge after clk edge %0d",
+                   ready_edges, edges_before_start));
+    assert (ready_edges >= ready_early && ready_edges <= ready_late)
+      else fail($sformatf("rst_n: s_iq_tready rises %0d clk edges after the release, expected %0d to %0d",
+                          ready_edges, ready_early, ready_late));
     wait_values(30000, "frame start across rst_n");
     check_idle(case_min_window(), 32'h0, "frame start across rst_n");
 

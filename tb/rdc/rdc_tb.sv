@@ -11,9 +11,10 @@
 // edge detect at its value from before the reset across the next edge of the
 // destination clock (force_late, clear_late). A capture of a mixed word is
 // loaded into cfg_core_q wherever cfg_hold_q changes within APERTURE of a
-// load. The handshake of the hold register is checked on internal flops. Each
-// emulation is checked to have taken effect, so no test passes because its
-// emulation missed.
+// load. A synchronizer's first stage that resolves late is held at its old
+// value across one edge. The handshake of the hold register and the core's
+// configuration are checked on internal flops. Each emulation is checked to
+// have taken effect, so no test passes because its emulation missed.
 
 module rdc_tb;
 
@@ -57,6 +58,9 @@ module rdc_tb;
   localparam logic [49:0] CFG_RESET  = {16'h0100, 8'h00, 16'h4000, 6'd16, 2'd3, 2'b00};
   localparam logic [49:0] CFG_SET    = {16'h0202, 8'h07, 16'h1357, 6'd33, 2'd2, 2'b10};
   localparam logic [49:0] CFG_PASS1  = {16'h0202, 8'h07, 16'h1357, 6'd33, 2'd1, 2'b10};
+  localparam logic [49:0] CFG_BASE   = {16'h0100, 8'hF9, 16'h3000, 6'd8, 2'd1, 2'b01};
+  localparam logic [49:0] CFG_HALTED = {16'h0100, 8'hF9, 16'h3000, 6'd8, 2'd1, 2'b00};
+  localparam logic [49:0] CFG_FIELDS = {16'h0100, 8'h06, 16'hFFFF, 6'd8, 2'd1, 2'b01};
   localparam logic [49:0] EVEN_BITS  = {25{2'b01}};
 
   // ==========================================================================
@@ -80,7 +84,10 @@ module rdc_tb;
   logic         hresp;
   logic         irq;
 
+  logic         s_iq_tvalid = 1'b0;
   logic         s_iq_tready;
+  logic [63:0]  s_iq_tdata  = 64'd0;
+  logic         s_iq_tuser  = 1'b0;
   logic         m_strain_tvalid;
   logic [31:0]  m_strain_tdata;
   logic         m_strain_tlast;
@@ -89,17 +96,17 @@ module rdc_tb;
   logic [127:0] thru_out_data;
   logic [19:0]  scan_out;
 
-  // Stream and through bus idle, functional mode
+  // Through bus idle, functional mode
   mset_top dut (
     .clk             (clk),
     .hclk            (hclk),
     .rst_n           (rst_n),
     .hresetn         (hresetn),
-    .s_iq_tvalid     (1'b0),
+    .s_iq_tvalid     (s_iq_tvalid),
     .s_iq_tready     (s_iq_tready),
-    .s_iq_tdata      (64'd0),
+    .s_iq_tdata      (s_iq_tdata),
     .s_iq_tlast      (1'b0),
-    .s_iq_tuser      (1'b0),
+    .s_iq_tuser      (s_iq_tuser),
     .m_strain_tvalid (m_strain_tvalid),
     .m_strain_tready (1'b1),
     .m_strain_tdata  (m_strain_tdata),
@@ -1133,6 +1140,660 @@ module rdc_tb;
   endtask
 
   // ==========================================================================
+  // Configuration across a core reset
+  // ==========================================================================
+
+  // Frame on s_iq, a frame start first, until beat_limit beats are taken
+  int      beat_limit      = 64;
+  int      beats_taken     = 0;
+  realtime first_beat_time = -1.0;
+
+  task automatic offer_frame();
+    beats_taken = 0;
+    first_beat_time = -1.0;
+    s_iq_tdata = 64'h0040_0000_0040_0000;
+    s_iq_tuser = 1'b1;
+    s_iq_tvalid = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    if (s_iq_tvalid === 1'b1 && s_iq_tready === 1'b1) begin
+      if (beats_taken == 0)
+        first_beat_time = $realtime;
+      beats_taken++;
+      s_iq_tuser <= 1'b0;
+      s_iq_tdata <= s_iq_tdata + 64'h0003_0005_0003_0005;
+      if (beats_taken >= beat_limit)
+        s_iq_tvalid <= 1'b0;
+    end
+  end
+
+  // Point record from the assertion: core configuration values and loads,
+  // hold register loads (transfer starts), s_iq_tready and, from the
+  // release, the rising edges of both clocks
+  localparam int LOG_SIZE = 4096;
+
+  bit          point_watch     = 1'b0;
+  bit          edge_log        = 1'b0;
+  bit          assert_pending  = 1'b0;
+  bit          assert_toggle   = 1'b0;
+  int          cfg_changes     = 0;
+  logic [49:0] cfg_change_value [16];
+  realtime     cfg_change_time [16];
+  int          cfg_loads       = 0;
+  logic [49:0] cfg_load_value [16];
+  realtime     cfg_load_time [16];
+  realtime     cfg_load_edge;
+  int          hold_starts     = 0;
+  realtime     hold_start_time [16];
+  int          ready_rises     = 0;
+  realtime     ready_rise_time = -1.0;
+  int          clk_edges       = 0;
+  realtime     clk_edge_time [LOG_SIZE];
+  int          hclk_edges      = 0;
+  realtime     hclk_edge_time [LOG_SIZE];
+
+  always @(dut.u_cfg_cdc.cfg_out) begin
+    if (point_watch) begin
+      if (cfg_changes < 16) begin
+        cfg_change_value[cfg_changes] = dut.u_cfg_cdc.cfg_out;
+        cfg_change_time[cfg_changes] = $realtime;
+      end
+      cfg_changes++;
+    end
+  end
+
+  always @(posedge dut.u_cfg_cdc.cfg_core_clk) begin
+    if (point_watch && dut.u_cfg_cdc.rst_n === 1'b1) begin
+      cfg_load_edge = $realtime;
+      #0.01;
+      if (cfg_loads < 16) begin
+        cfg_load_value[cfg_loads] = dut.u_cfg_cdc.cfg_out;
+        cfg_load_time[cfg_loads] = cfg_load_edge;
+      end
+      cfg_loads++;
+    end
+  end
+
+  always @(posedge dut.u_cfg_cdc.cfg_hold_clk) begin
+    if (point_watch) begin
+      if (hold_starts < 16)
+        hold_start_time[hold_starts] = $realtime;
+      hold_starts++;
+    end
+  end
+
+  always @(posedge s_iq_tready) begin
+    if (point_watch) begin
+      if (ready_rises == 0)
+        ready_rise_time = $realtime;
+      ready_rises++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (edge_log) begin
+      if (clk_edges < LOG_SIZE)
+        clk_edge_time[clk_edges] = $realtime;
+      clk_edges++;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (edge_log) begin
+      if (hclk_edges < LOG_SIZE)
+        hclk_edge_time[hclk_edges] = $realtime;
+      hclk_edges++;
+    end
+  end
+
+  // Fields that partition 0 takes at its first line start, read on the
+  // falling edge after the start
+  int          line_starts = 0;
+  logic [48:0] line_fields;
+
+  always @(negedge clk) begin
+    if (point_watch && dut.u_tracker0.u_window_ctrl.line_start === 1'b1) begin
+      @(negedge clk);
+      if (line_starts == 0)
+        line_fields = {dut.u_tracker0.u_window_ctrl.w_recip, dut.u_tracker0.u_window_ctrl.w_init_lag,
+                       dut.u_tracker0.u_window_ctrl.w_thresh, dut.u_tracker0.u_window_ctrl.w_range,
+                       dut.u_tracker0.u_window_ctrl.w_passes, dut.u_tracker0.u_window_ctrl.w_early_exit};
+      line_starts++;
+    end
+  end
+
+  // Late first stage of the configuration request synchronizer on clk. The
+  // stage keeps the old request across the first clk edge after the first
+  // change following the release. A change while the synchronizer is still in
+  // reset cannot resolve late, so it is only counted.
+  bit   late_request_armed = 1'b0;
+  int   late_requests      = 0;
+  int   late_request_idle  = 0;
+  logic request_new;
+
+  always @(dut.u_cfg_cdc.cfg_req_q) begin
+    if (late_request_armed) begin
+      late_request_armed = 1'b0;
+      request_new = dut.u_cfg_cdc.cfg_req_q;
+      if (dut.u_cfg_cdc.rst_n !== 1'b1) begin
+        late_request_idle++;
+      end else begin
+        force dut.u_cfg_cdc.u_cfg_req_sync.sync_stage1 = ~request_new;
+        @(posedge clk);
+        #0.1;
+        release dut.u_cfg_cdc.u_cfg_req_sync.sync_stage1;
+        if (dut.u_cfg_cdc.u_cfg_req_sync.sync_stage1 === ~request_new &&
+            dut.u_cfg_cdc.cfg_req_q === request_new)
+          late_requests++;
+      end
+    end
+  end
+
+  // Clock edges logged after one time and up to another
+  function automatic int clk_edges_in(input realtime after, input realtime upto);
+    int count;
+    count = 0;
+    for (int i = 0; i < clk_edges && i < LOG_SIZE; i++)
+      if (clk_edge_time[i] > after + 0.001 && clk_edge_time[i] <= upto + 0.001)
+        count++;
+    return count;
+  endfunction
+
+  // An hclk edge at least some cycles ahead whose index is slot modulo 5
+  function automatic realtime hclk_edge_ahead(input int cycles, input int slot);
+    longint n;
+    n = hclk_count + cycles;
+    while (n % 5 != slot)
+      n++;
+    return hclk_origin + (n - hclk_first) * hclk_period;
+  endfunction
+
+  // Last hclk edge after edge 0 that falls in a minimum-length reset
+  // asserted phase ns after edge 0
+  function automatic int last_edge_in_reset(input realtime phase);
+    return $rtoi($ceil((phase + reset_length) / hclk_period)) - 1;
+  endfunction
+
+  task automatic check_write_edge(input realtime expected, input string label);
+    if (write_end - expected > 0.001 || write_end - expected < -0.001)
+      fail($sformatf("%s: write ended at %0.3f ns, expected %0.3f ns", label, write_end, expected));
+  endtask
+
+  // Request toggle at the given value, with the base configuration in the
+  // core. With the toggle cleared by every core reset, a toggle at 1 is what
+  // an odd number of transfers since the last core reset leaves.
+  task automatic settle_toggle(input bit parity, input string label);
+    wait_config_applied(label);
+    if (dut.u_cfg_cdc.cfg_req_q !== parity) begin
+      ahb_write(REG_CTRL, 32'h1);
+      wait_config_applied(label);
+    end
+    if (dut.u_cfg_cdc.cfg_out !== CFG_BASE || dut.u_cfg_cdc.cfg_req_q !== parity)
+      fail($sformatf("%s: core configuration %013x, request toggle %b before the reset", label,
+                     dut.u_cfg_cdc.cfg_out, dut.u_cfg_cdc.cfg_req_q));
+  endtask
+
+  // Minimum-length core reset from the next quiet point, with a frame offered
+  // from the release. late_start holds the first stage of the core reset's
+  // synchronizer on hclk at 0 across the first hclk edge after the release,
+  // late_clock that of its synchronizer on clk across the first clk edge and
+  // the request synchronizer's across the first clk edge after the request
+  // changes.
+  int late_starts   = 0;
+  int late_releases = 0;
+
+  task automatic point_reset(input realtime edge_zero, input bit late_start, input bit late_clock,
+                             input string label);
+    wait_quiet_point();
+    if ($realtime <= edge_zero || $realtime >= edge_zero + hclk_period)
+      fail($sformatf("%s: reset asserted %0.3f ns after edge 0", label, $realtime - edge_zero));
+    cfg_changes = 0;
+    cfg_loads = 0;
+    hold_starts = 0;
+    ready_rises = 0;
+    ready_rise_time = -1.0;
+    clk_edges = 0;
+    hclk_edges = 0;
+    line_starts = 0;
+    assert_pending = dut.u_cfg_cdc.cfg_pending;
+    assert_toggle = dut.u_cfg_cdc.cfg_req_q;
+    point_watch = 1'b1;
+    rst_n = 1'b0;
+    reset_asserted_at = $realtime;
+    #0.01;
+    if (dut.u_cfg_cdc.cfg_out !== CFG_RESET || s_iq_tready !== 1'b0)
+      fail($sformatf("%s: core configuration %013x, s_iq_tready %b at the assertion", label,
+                     dut.u_cfg_cdc.cfg_out, s_iq_tready));
+
+    #(reset_asserted_at + reset_length - $realtime);
+    wait_quiet_point();
+    if (late_start)
+      force dut.u_core_reset_hclk_sync.sync_stage1 = 1'b0;
+    if (late_clock)
+      force dut.u_core_reset_sync.sync_stage1 = 1'b0;
+    rst_n = 1'b1;
+    reset_released_at = $realtime;
+    edge_log = 1'b1;
+    late_request_armed = late_clock;
+    offer_frame();
+    fork
+      if (late_start) begin
+        @(posedge hclk);
+        #0.1;
+        release dut.u_core_reset_hclk_sync.sync_stage1;
+        if (dut.u_core_reset_hclk_sync.sync_stage1 === 1'b0 && rst_n === 1'b1)
+          late_starts++;
+      end
+      if (late_clock) begin
+        @(posedge clk);
+        #0.1;
+        release dut.u_core_reset_sync.sync_stage1;
+        if (dut.u_core_reset_sync.sync_stage1 === 1'b0 && rst_n === 1'b1)
+          late_releases++;
+      end
+    join
+  endtask
+
+  // From the assertion the core holds the reset configuration until its
+  // first load after the release, which must bring the expected word whole
+  task automatic check_core_configuration(input logic [49:0] expected, input string label);
+    int first;
+    if (cfg_changes == 0 || cfg_change_time[0] > reset_asserted_at + 0.001 || cfg_change_value[0] !== CFG_RESET)
+      fail($sformatf("%s: the probe on the core configuration saw no change to the reset values at the assertion",
+                     label));
+    first = -1;
+    for (int i = 0; i < cfg_loads && i < 16; i++)
+      if (first < 0 && cfg_load_time[i] > reset_released_at)
+        first = i;
+    if (first < 0)
+      fail($sformatf("%s: the core takes no configuration after the release", label));
+    else if (cfg_load_value[first] !== expected)
+      fail($sformatf("%s: the core first takes %013x at %0.3f ns, %0.3f ns after the release, expected %013x",
+                     label, cfg_load_value[first], cfg_load_time[first],
+                     cfg_load_time[first] - reset_released_at, expected));
+    if (cfg_changes > 16)
+      fail($sformatf("%s: the core configuration changes %0d times", label, cfg_changes));
+    for (int i = 0; i < cfg_changes && i < 16; i++)
+      if (cfg_change_time[i] > reset_asserted_at + 0.001 &&
+          (first < 0 || cfg_change_time[i] < cfg_load_time[first] - 0.001))
+        fail($sformatf("%s: the core configuration becomes %013x at %0.3f ns, %0.3f ns after the assertion",
+                       label, cfg_change_value[i], cfg_change_time[i], cfg_change_time[i] - reset_asserted_at));
+  endtask
+
+  // No transfer starts from edge 4 after the assertion, the later of the
+  // edges from which the hclk side sees the reset, and the first one after
+  // the release starts on hclk edge start_edge after the release
+  task automatic check_transfer_start(input realtime edge_zero, input int start_edge, input string label);
+    realtime start_time;
+    int      first;
+    if (hclk_edges < start_edge) begin
+      fail($sformatf("%s: only %0d hclk edges logged after the release", label, hclk_edges));
+      return;
+    end
+    start_time = hclk_edge_time[start_edge - 1];
+    first = -1;
+    for (int i = 0; i < hold_starts && i < 16; i++) begin
+      if (hold_start_time[i] > edge_zero + 4.0 * hclk_period - 0.001 && hold_start_time[i] < start_time - 0.001)
+        fail($sformatf("%s: a transfer starts at %0.3f ns, %0.3f ns after the release, before hclk edge %0d",
+                       label, hold_start_time[i], hold_start_time[i] - reset_released_at, start_edge));
+      if (first < 0 && hold_start_time[i] > start_time - 0.001)
+        first = i;
+    end
+    if (first < 0)
+      fail($sformatf("%s: no transfer starts after the release", label));
+    else if (hold_start_time[first] > start_time + 0.001)
+      fail($sformatf("%s: the first transfer after the release starts at %0.3f ns, expected hclk edge %0d at %0.3f ns",
+                     label, hold_start_time[first], start_edge, start_time));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // CTRL.ENABLE cleared during a core reset
+  // --------------------------------------------------------------------------
+
+  // A write of 0 to CTRL ends on hclk edge write_edge after edge 0, and the
+  // reset is asserted phase ns after edge 0. For cycle 0 or more, a write of
+  // CTRL.ENABLE 1 is also in flight: the reset falls in cycle cycle of its
+  // transfer, cycle 0 being its data phase.
+  int enable_points   = 0;
+  int pending_points  = 0;
+  int toggle_points   = 0;
+
+  task automatic enable_point(input bit parity, input int cycle, input int write_edge, input int slot,
+                              input realtime phase, input string label);
+    realtime edge_zero;
+    realtime in_flight_end;
+    ahb_write(REG_CTRL, 32'h1);
+    settle_toggle(parity, label);
+
+    edge_zero = hclk_edge_ahead(cycle + 6, slot);
+    in_flight_end = edge_zero + (1 - cycle) * hclk_period;
+    fork
+      begin
+        if (cycle >= 0) begin
+          #(in_flight_end - 1.5 * hclk_period - 1.0 - $realtime);
+          ahb_write(REG_CTRL, 32'h1);
+          check_write_edge(in_flight_end, label);
+        end
+        #(edge_zero + (write_edge - 1.5) * hclk_period - 1.0 - $realtime);
+        ahb_write(REG_CTRL, 32'h0);
+        check_write_edge(edge_zero + write_edge * hclk_period, label);
+      end
+      begin
+        #(edge_zero + phase - $realtime);
+        point_reset(edge_zero, 1'b0, 1'b0, label);
+      end
+    join
+    enable_points++;
+    if (assert_pending)
+      pending_points++;
+    if (assert_toggle)
+      toggle_points++;
+
+    // No beat long after the release
+    while (clk_edges < 300)
+      @(negedge clk);
+    if (ready_rises != 0 || beats_taken != 0)
+      fail($sformatf("%s: s_iq_tready rises %0.3f ns after the release, %0d beats taken", label,
+                     ready_rise_time - reset_released_at, beats_taken));
+    if (beats_taken == 0 && (s_iq_tvalid !== 1'b1 || s_iq_tuser !== 1'b1))
+      fail($sformatf("%s: no frame start offered after the release", label));
+    s_iq_tvalid = 1'b0;
+    s_iq_tuser = 1'b0;
+
+    wait_core_running(label);
+    wait_config_applied(label);
+    check_core_configuration(CFG_HALTED, label);
+    for (int i = 0; i < cfg_changes && i < 16; i++)
+      if (cfg_change_time[i] > reset_asserted_at - 0.001 && cfg_change_value[i][0] === 1'b1)
+        fail($sformatf("%s: the core has CTRL.ENABLE 1 again at %0.3f ns, %0.3f ns after the assertion", label,
+                       cfg_change_time[i], cfg_change_time[i] - reset_asserted_at));
+    check_transfer_start(edge_zero, 6, label);
+    if (dut.u_cfg_cdc.cfg_out !== CFG_HALTED || ready_rises != 0 || beats_taken != 0)
+      fail($sformatf("%s: core configuration %013x, %0d rises of s_iq_tready, %0d beats after the reset", label,
+                     dut.u_cfg_cdc.cfg_out, ready_rises, beats_taken));
+    point_watch = 1'b0;
+    edge_log = 1'b0;
+  endtask
+
+  // CTRL 0 written in a minimum-length core reset, with a frame start offered
+  // from the release. The bench probes the core configuration (cfg_cdc's
+  // cfg_out) and the hold register's loads, because an ENABLE 1 that reaches
+  // the core only briefly need not show as a beat. The write ends on every
+  // hclk edge of the reset, with the request toggle at 0 and at 1. Then a
+  // write of ENABLE 1 is in flight at the assertion, swept over every hclk
+  // cycle from its data phase to the cycle after CFG_PENDING falls, at five
+  // phases of clk to hclk.
+  task automatic test_cfg_enable_in_reset();
+    realtime length;
+    realtime longest;
+    realtime phase;
+    int      cycles;
+    int      slot;
+    string   label;
+
+    watchdog_limit = 4_000_000.0;
+    ahb_write(REG_PASSES, 32'h1);
+    ahb_write(REG_RANGE, 32'h8);
+    ahb_write(REG_THRESH, 32'h3000);
+    ahb_write(REG_INIT_LAG, 32'hF9);
+    ahb_write(REG_CTRL, 32'h1);
+    wait_config_applied("enable");
+    if (dut.u_cfg_cdc.cfg_out !== CFG_BASE)
+      fail($sformatf("enable: core configuration %013x, expected %013x", dut.u_cfg_cdc.cfg_out, CFG_BASE));
+
+    // Write ending on each edge of the reset
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int k = 1; k <= 13; k++) begin
+        slot = (k + 2 * parity) % 5;
+        phase = 1.0 + 1.75 * ((3 * k + parity) % 5);
+        if (k > last_edge_in_reset(phase))
+          continue;
+        label = $sformatf("enable, toggle at %0d, reset %0.2f ns after edge 0 (slot %0d), CTRL written on edge %0d",
+                          parity, phase, slot, k);
+        enable_point(1'(parity), -1, k, slot, phase, label);
+      end
+    end
+    note($sformatf("CTRL 0 written in the reset: %0d points, %0d with the request toggle at 1 at the assertion",
+                   enable_points, toggle_points));
+
+    // Transfer length, at each of the five hclk edges of the 50 ns pattern
+    longest = 0.0;
+    for (slot = 0; slot < 5; slot++) begin
+      while ((hclk_count + 3) % 5 != slot)
+        @(negedge hclk);
+      ahb_write(REG_CTRL, 32'h1);
+      if (dut.u_cfg_cdc.cfg_pending !== 1'b1)
+        fail("enable: no transfer pending after the write");
+      wait (dut.u_cfg_cdc.cfg_pending === 1'b0);
+      length = $realtime - write_end;
+      if (length > longest)
+        longest = length;
+      wait_config_applied("enable");
+    end
+    cycles = $rtoi($ceil(longest / hclk_period)) + 1;
+    note($sformatf("transfer ends at most %0.1f ns after its write's data phase, cycles 0 to %0d swept",
+                   longest, cycles));
+
+    // Transfer in flight
+    enable_points = 0;
+    pending_points = 0;
+    toggle_points = 0;
+    for (slot = 0; slot < 5; slot++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int cycle = 0; cycle <= cycles; cycle++) begin
+          phase = 1.0 + 1.75 * ((slot + cycle) % 5);
+          label = $sformatf("enable, toggle at %0d, reset in cycle %0d of a transfer, %0.2f ns after edge 0 (slot %0d)",
+                            parity, cycle, phase, slot);
+          enable_point(1'(parity), cycle, 7, slot, phase, label);
+        end
+      end
+    end
+    note($sformatf("transfer in flight: %0d points, %0d with CFG_PENDING 1 and %0d with the request toggle at 1 at the assertion",
+                   enable_points, pending_points, toggle_points));
+    if (pending_points == 0 || pending_points == enable_points || toggle_points == 0)
+      fail("enable: the sweep missed transfers in flight or completed ones");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fields written during a core reset
+  // --------------------------------------------------------------------------
+
+  int fields_points   = 0;
+  int rise_counts [2][2];
+  int release_binds   = 0;
+  int earliest_edge;
+  int latest_edge;
+
+  task automatic fields_point(input bit parity, input bit late_start, input bit late_clock, input int slot,
+                              input realtime phase, input string label);
+    realtime edge_zero;
+    int      last_edge;
+    int      start_edge;
+    int      before_start;
+    int      after_release;
+    int      early_end;
+    int      late_end;
+    int      starts_before;
+    int      releases_before;
+    int      requests_before;
+    int      idle_before;
+
+    ahb_write(REG_THRESH, 32'h3000);
+    ahb_write(REG_INIT_LAG, 32'hF9);
+    settle_toggle(parity, label);
+    starts_before = late_starts;
+    releases_before = late_releases;
+    requests_before = late_requests;
+    idle_before = late_request_idle;
+
+    edge_zero = hclk_edge_ahead(6, slot);
+    last_edge = last_edge_in_reset(phase);
+    fork
+      begin
+        #(edge_zero + 1.5 * hclk_period - 1.0 - $realtime);
+        ahb_write(REG_THRESH, 32'hFFFF);
+        check_write_edge(edge_zero + 3.0 * hclk_period, label);
+        #(edge_zero + (last_edge - 1.5) * hclk_period - 1.0 - $realtime);
+        ahb_write(REG_INIT_LAG, 32'h6);
+        check_write_edge(edge_zero + last_edge * hclk_period, label);
+      end
+      begin
+        #(edge_zero + phase - $realtime);
+        point_reset(edge_zero, late_start, late_clock, label);
+      end
+    join
+    start_edge = late_start ? 7 : 6;
+    while ((line_starts == 0 || hclk_edges <= start_edge) && clk_edges < 400)
+      @(negedge clk);
+    fields_points++;
+
+    // Core configuration and transfer start
+    check_core_configuration(CFG_FIELDS, label);
+    check_transfer_start(edge_zero, start_edge, label);
+
+    // First rise of s_iq_tready, counted in clk edges after the release: the
+    // later of edge 4 or 5 after the transfer start and edge 6 or 7 after the
+    // release, and edge 10 to 14 at the nominal clocks
+    if (ready_rises == 0) begin
+      fail($sformatf("%s: s_iq_tready does not rise after the release", label));
+    end else if (hclk_edges >= start_edge) begin
+      before_start = clk_edges_in(reset_released_at, hclk_edge_time[start_edge - 1]);
+      after_release = clk_edges_in(reset_released_at, ready_rise_time);
+      early_end = (before_start + 4 > 6) ? before_start + 4 : 6;
+      late_end = (before_start + 5 > 7) ? before_start + 5 : 7;
+      if (ready_rise_time < reset_released_at || after_release < early_end || after_release > late_end)
+        fail($sformatf("%s: s_iq_tready first rises %0.3f ns after the release, on clk edge %0d, expected %0d to %0d (hclk edge %0d after clk edge %0d)",
+                       label, ready_rise_time - reset_released_at, after_release, early_end, late_end, start_edge,
+                       before_start));
+      if (clk_period == CLK_PERIOD && hclk_period == HCLK_PERIOD && (after_release < 10 || after_release > 14))
+        fail($sformatf("%s: s_iq_tready first rises on clk edge %0d after the release at the nominal clocks",
+                       label, after_release));
+      if (after_release >= early_end && after_release <= late_end)
+        rise_counts[start_edge - 6][after_release - early_end]++;
+      if (before_start + 4 < 6)
+        release_binds++;
+      if (after_release < earliest_edge)
+        earliest_edge = after_release;
+      if (after_release > latest_edge)
+        latest_edge = after_release;
+    end
+    if (first_beat_time >= 0.0 && first_beat_time < ready_rise_time)
+      fail($sformatf("%s: a beat is taken %0.3f ns after the release, before s_iq_tready rises", label,
+                     first_beat_time - reset_released_at));
+
+    // First line of the frame
+    if (line_starts == 0)
+      fail($sformatf("%s: partition 0 starts no line, %0d beats taken", label, beats_taken));
+    else if (line_fields !== CFG_FIELDS[49:1])
+      fail($sformatf("%s: partition 0 starts its first line with fields %013x, expected %013x", label,
+                     line_fields, CFG_FIELDS[49:1]));
+
+    // Emulations
+    if (late_start && late_starts != starts_before + 1)
+      fail($sformatf("%s: no late first stage of the core reset synchronizer emulated", label));
+    if (late_clock && late_releases != releases_before + 1)
+      fail($sformatf("%s: no late first stage of the core reset synchronizer on clk emulated", label));
+    if (late_clock && late_requests == requests_before && late_request_idle == idle_before)
+      fail($sformatf("%s: no late first stage of the request synchronizer emulated", label));
+
+    while (beats_taken < beat_limit && clk_edges < 600)
+      @(negedge clk);
+    s_iq_tvalid = 1'b0;
+    s_iq_tuser = 1'b0;
+    wait_core_running(label);
+    wait_config_applied(label);
+    if (dut.u_cfg_cdc.cfg_out !== CFG_FIELDS)
+      fail($sformatf("%s: core configuration %013x after the reset, expected %013x", label,
+                     dut.u_cfg_cdc.cfg_out, CFG_FIELDS));
+    late_request_armed = 1'b0;
+    point_watch = 1'b0;
+    edge_log = 1'b0;
+  endtask
+
+  // Both toggle values and every combination of the two late stages, with
+  // the reset asserted in slots 0 to slots - 1 of the 50 ns pattern
+  task automatic fields_sweep(input int slots);
+    realtime phase;
+    string   setup;
+    string   stages;
+    string   label;
+
+    setup = $sformatf("hclk %0.3f ns, clk %0.3f ns, rst_n %0.3f ns", hclk_period, clk_period, reset_length);
+    ahb_write(REG_PASSES, 32'h1);
+    ahb_write(REG_RANGE, 32'h8);
+    ahb_write(REG_CTRL, 32'h1);
+    fields_points = 0;
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2; j++)
+        rise_counts[i][j] = 0;
+    release_binds = 0;
+    earliest_edge = 1000;
+    latest_edge = -1;
+    late_starts = 0;
+    late_releases = 0;
+    late_requests = 0;
+    late_request_idle = 0;
+    for (int slot = 0; slot < slots; slot++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int late = 0; late < 4; late++) begin
+          phase = 1.0 + (hclk_period - 3.0) * ((slot + late + parity) % 5) / 4.0;
+          case (late)
+            0:       stages = "none";
+            1:       stages = "hclk";
+            2:       stages = "clk";
+            default: stages = "hclk and clk";
+          endcase
+          label = $sformatf("fields, %s, toggle at %0d, late stages %s, reset %0.2f ns after edge 0 (slot %0d)",
+                            setup, parity, stages, phase, slot);
+          fields_point(1'(parity), late[0], late[1], slot, phase, label);
+        end
+      end
+    end
+    note($sformatf("%s: %0d points; s_iq_tready first 1 at the early/late end of its bound in %0d/%0d points with the transfer on hclk edge 6 and %0d/%0d on edge 7, on clk edge %0d to %0d after the release, the release's term binding in %0d; late stages %0d on hclk, %0d on clk, %0d in the request synchronizer (%0d requests with it still in reset)",
+                   setup, fields_points, rise_counts[0][0], rise_counts[0][1], rise_counts[1][0], rise_counts[1][1],
+                   earliest_edge, latest_edge, release_binds, late_starts, late_releases, late_requests,
+                   late_request_idle));
+    if (rise_counts[0][0] == 0 || rise_counts[1][1] == 0)
+      fail($sformatf("%s: the sweep missed an end of the bound for s_iq_tready", setup));
+  endtask
+
+  // THRESH 0xFFFF on hclk edge 3 and INIT_LAG 6 on the last hclk edge of a
+  // minimum-length core reset, CTRL.ENABLE left at 1 and a frame start
+  // offered from the release. The bench probes the core configuration and
+  // the hold register's loads, and reads the fields that partition 0 takes
+  // at its first line start. It emulates a late first stage in the core
+  // reset's synchronizer on hclk, and in its synchronizer on clk together
+  // with the request synchronizer, which move the first rise of s_iq_tready
+  // to the late ends of its bound. Nominal clocks, then clk at 30 ns, where
+  // the bound's term from the release can be the later one, then hclk at
+  // 25 ns.
+  task automatic test_cfg_fields_in_reset();
+    watchdog_limit = 4_000_000.0;
+    fields_sweep(5);
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    reset_asserted_at = $realtime;
+    set_clocks(30.0, HCLK_PERIOD, 0);
+    #(4 * reset_length);
+    reset_release(1'b1, 1'b1);
+    wait_core_running("slow clk");
+    fields_sweep(3);
+    if (release_binds == 0)
+      fail("fields: with clk at 30 ns the release's term of the bound never binds");
+
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    reset_asserted_at = $realtime;
+    set_clocks(CLK_PERIOD, SLOW_HCLK, 2);
+    #(4 * reset_length);
+    reset_release(1'b1, 1'b1);
+    wait_core_running("slow hclk");
+    fields_sweep(3);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1156,6 +1817,10 @@ module rdc_tb;
       test_status_copy();
     else if (test_name == "bist_in_reset")
       test_bist_in_reset();
+    else if (test_name == "cfg_enable_in_reset")
+      test_cfg_enable_in_reset();
+    else if (test_name == "cfg_fields_in_reset")
+      test_cfg_fields_in_reset();
     else
       fail($sformatf("unknown test %s", test_name));
 

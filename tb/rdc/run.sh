@@ -16,7 +16,8 @@ usage() {
 root=$(cd "$(dirname "$0")/../.." && pwd)
 timeout=${RDC_TIMEOUT:-900}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=(event_seen event_toggle start_seen start_toggle cfg_transfer status_copy bist_in_reset)
+tests=(event_seen event_toggle start_seen start_toggle cfg_transfer status_copy bist_in_reset
+       cfg_enable_in_reset cfg_fields_in_reset)
 
 # -----------------------------------------------------------------------------
 # Sources
