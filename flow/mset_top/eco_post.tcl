@@ -126,6 +126,42 @@ while {[check_antennas] && $rounds < 3} {
   legal_antenna_round $route_args
   incr rounds
 }
+
+# Gate pins still over after those rounds get a repeater beside them, as in
+# the partition's stage. On top-r17 the BIST address net of the seed SRAM
+# and the two west partitions stayed over at a slew repeater's input
+# (Metal3 at 228.7 against 200) with 12 diodes on the net, every one joined
+# above the long Metal3 run.
+set report $::env(REPORTS_DIR)/5_5_eco_post_antennas_left.log
+check_antennas -report_file $report
+set left [antenna_violated_pins $report]
+if {[llength $left] > 0} {
+  set before [net_pins $block]
+  set locations [cell_locations]
+  global_route -start_incremental
+  utl::info FLW 704 "[buffer_antenna_gates $left sg13g2_buf_8] repeaters at gate pins over the antenna ratio"
+  legalise_changed $locations
+  check_placement -verbose
+  global_connect
+  set after [net_pins $block]
+  set changed 0
+  dict for {name entries} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  utl::info FLW 705 "antenna repeaters: $changed nets changed, routed again in this session"
+  global_route -end_incremental -allow_congestion
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    legal_antenna_round $route_args
+    incr rounds
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_post_antennas.log
 if {![design_is_routed]} {
   error "Design has unrouted nets."
