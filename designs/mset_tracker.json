@@ -46,7 +46,7 @@
       "+test=bist +seed=15 +sram_fault=u_seed_buffer:447:31:1+u_tracker0.*u_pre_hi:17:3:1:A",
       "+test=backpressure +seed=16",
       "+test=passes +case=passes1+lateral +seed=17",
-      "+test=passes +case=early+steps +seed=18",
+      "+test=passes +case=early+steps+ladder +seed=18",
       "+test=reset_min +seed=19 +verilator+rand+reset+1"
     ]
   },

@@ -10,7 +10,8 @@ work began. The review worked concrete cases through the plan, recomputed its
 budgets and reported only faults that it could show with a failing case. Rows 1
 to 13 are its findings. A second review of the specification found the cases
 in rows 14 to 19. A review of the reset domains and test modes of release 1.0
-found rows 20 to 23. Every fix below is in the specification as it stands,
+found rows 20 to 23, and row 24 was found in the configuration handshake
+after those fixes. Every fix below is in the specification as it stands,
 and no requirement was eased.
 
 A finding is serious when it gives a wrong result, lost data, a hang or a
@@ -259,3 +260,17 @@ The findings are listed below with their fixes.
      - Sign-off ``slack`` in mode ``capture`` at every corner, both levels
        (pass: tracker-r41 setup +22.19 ns, top-r16 +1.041 ns slow, hold
        +0.043 and +0.032 ns fast).
+   * - 24
+     - A configuration request stayed pending through a core reset, which
+       clears only the ``clk`` side of the handshake. After the release
+       the core first took the word sent before the reset (CTRL.ENABLE 1
+       written 0 during the reset let beats in), and writes made during
+       the reset arrived one handshake later.
+     - serious
+     - The ``hclk`` side clears its request on the synchronized core reset
+       and starts the first transfer once the core runs, with the
+       registers as they are then (*Mayenne-SET interface*, 4.1.1 and
+       4.7).
+     - ``tb/rdc`` tests ``cfg_enable_in_reset`` and ``cfg_fields_in_reset``
+       (pass; both fail on commit e7760f4 and on release 1.0), bench run
+       ``reset_cross`` (pass).

@@ -217,7 +217,10 @@ synchronizers are bypassed and both resets act straight from their pins.
 A core reset alone leaves the AHB-Lite port working and the through bus
 running. It clears every line in progress, and afterwards the design
 discards beats until one with ``s_iq_tuser``, so the DMA must restart with a
-new frame. An AHB reset alone returns every register to its reset value, and
+new frame. The registers keep their values, and the core takes them as they
+are about 60 ns after the release, writes made during the reset included
+(*Mayenne-SET interface*, 4.1.1). With CTRL.ENABLE at 1 the stream restarts
+on the tenth to fourteenth ``clk`` edge after the release. An AHB reset alone returns every register to its reset value, and
 CTRL.ENABLE at 0 stops the stream, also in mid-line, until software has
 programmed the registers again. A start-up that meets these rules is as
 follows:
@@ -409,3 +412,11 @@ SDC                            func, mbist, shift,      func, mbist, shift,
 IR map, virus at 1.25 times    each instance in its     whole die
                                placement
 ============================== ======================== ========================
+
+The partition's timing model is written from its routed database with its
+inputs driven ideally, so its arcs hold at a sharp input slew. Every input
+but ``rst_n`` is captured by a flop beside its pin. ``rst_n`` drives the
+clears of the whole partition through the partition's own buffers, so its
+pin carries a ``max_transition`` of 0.3 ns, which the top's repair and
+sign-off meet. What the remaining slew adds inside the partition is seen
+only by flat timing of the two netlists.

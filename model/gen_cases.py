@@ -583,6 +583,47 @@ def steps_case():
     return case
 
 
+# Every line lies a few samples beyond its seed, so one pass steps 3 up and
+# the lag climbs 3 a group. A window result that never reaches the seed
+# buffer leaves the result of two groups back in its place, so the next
+# group starts 3 low in that window.
+def ladder_case():
+    cfg = model.Config(passes=1, range_=24, thresh=0xFFFF, init_lag=-21)
+    rng = np.random.default_rng(6)
+    groups = 10
+    distances = [6.0, 8.0, 7.0, 9.0]
+    omegas = [0.06 * np.pi, 0.05 * np.pi, 0.07 * np.pi, 0.055 * np.pi]
+    lines = []
+    for group in range(groups):
+        for slot in range(model.SLOTS):
+            drift = 1.0 if (slot + group) % 2 else -1.0
+            delay = cfg.init_lag + 3 * group + distances[slot]
+            lines.append(tone_pair(rng, omegas[slot], delay, drift))
+    case = Case("ladder", cfg, lines, [0])
+    passed, _ = summary(case)
+    assert passed == 0
+
+    # Lag of every window, group by group
+    results = [r for _, _, _, r in case.results]
+    for number, result in enumerate(results):
+        group = number // model.SLOTS
+        assert result.disps == [256 * (cfg.init_lag + 3 * group + 3)] * model.WINDOWS, number
+
+    # The seed of two groups back in any single window must change the output
+    stale = 0
+    for number in range(2 * model.SLOTS, len(lines)):
+        older = results[number - 2 * model.SLOTS].disps
+        for w in range(model.WINDOWS):
+            lateral = list(results[number - model.SLOTS].disps)
+            lateral[w] = older[w]
+            if model.track_line(*lines[number], cfg, lateral=lateral).strains != results[number].strains:
+                stale += 1
+    checked = (len(lines) - 2 * model.SLOTS) * model.WINDOWS
+    print("         stale lateral seeds that change the output: %d of %d" % (stale, checked))
+    assert stale == checked
+    return case
+
+
 def virus_case():
     cfg = model.Config(passes=3, range_=63, thresh=0x0200, init_lag=0)
     rng = np.random.default_rng(99)
@@ -616,7 +657,8 @@ def main():
     folder = os.path.normpath(CASE_DIR)
     os.makedirs(folder, exist_ok=True)
     written = []
-    for build in (phantom_case, frames_case, passes1_case, early_case, virus_case, lateral_case, steps_case):
+    for build in (phantom_case, frames_case, passes1_case, early_case, virus_case, lateral_case, steps_case,
+                  ladder_case):
         case = build()
         written += case.write(folder)
         check_files(case, folder)
