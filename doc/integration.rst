@@ -367,19 +367,21 @@ Open items
 
 Release 1.0 (tracker-r41 and top-r15 on it) is signed off, SIGNOFF PASS in
 full and in its release runs. Since then the top's RTL has changed (the
-reset-domain fixes) and scan capture is timed at both levels. The
-partition, unchanged, and the top, top-r16, pass their full sign-off runs
-in four modes, but flat timing of the two final netlists fails, so the
-change is not released. The items below stand open, each with its figure
-and run.
+reset-domain fixes and the configuration after a core reset), scan capture
+is timed at both levels and the partition's views limit the slew at
+``rst_n``. The partition, unchanged, passes its full sign-off run in four
+modes. The top, top-r17, passes every check of its sign-off run at the
+release bars but the record, and flat timing of both final netlists
+passes. The change is not released. The items below stand open, each with
+its figure and run.
 
 =============================================== ===================================== ================
 Item                                            Figure                                Run
 =============================================== ===================================== ================
-Flat timing, core reset recovery into           -0.077 ns slow in func and mbist,     top-r16 with
-``u_tracker2``                                  TNS -0.845 ns (sign-off on the        tracker-r41
-                                                partition's views: +0.382 ns)
-Top VDD drop margin                             1.256% against the 1.35% share,       top-r16 with
+Top's full sign-off run with ``--record``       not ended                             top-r17
+Flat hold at the fast corner                    +0.003 ns (the top's sign-off on the  top-r17 with
+                                                partition's views: +0.048 ns)         tracker-r41
+Top VDD drop margin                             1.246% against the 1.35% share,       top-r17 with
                                                 short of the aimed 10% margin         tracker-r41
                                                 (1.215%)
 =============================================== ===================================== ================

@@ -154,37 +154,32 @@ Work towards release 1.1
 ========================
 
 The commits after release 1.0 fix the reset-domain faults of the clock
-crossings in the top's RTL (commit ``cf72077``), add the reset-domain
-testbench ``tb/rdc``, time scan capture at both levels as the locked limits
-now require, lengthen each reset's minimum to 8 ``clk`` plus 5 ``hclk``
-cycles and correct the specification. They are not released. The state of
-each level at this commit is listed below.
+crossings in the top's RTL (commit ``cf72077``) and the configuration
+request that a core reset left pending (commit ``7e70c4f``), add the
+reset-domain testbench ``tb/rdc``, time scan capture at both levels as the
+locked limits now require, lengthen each reset's minimum to 8 ``clk`` plus
+5 ``hclk`` cycles, give the partition's ``rst_n`` pin a slew limit in its
+views and correct the specification. They are not released. The state of
+each level at commit ``637d617`` is listed below.
 
 ================ ============================================== ================================
 Level            Run                                            Result
 ================ ============================================== ================================
-``mset_tracker`` tracker-r41 rebuilt by ``make`` from commit    same bytes as release 1.0;
-                 ``13790a0``, full sign-off with ``--record``   **SIGNOFF PASS**, 29 checks,
-                 in four modes                                  record renewed
-``mset_top``     top-r16, laid out by ``make`` from the         **SIGNOFF PASS**, 30 checks,
-                 changed RTL at commit ``13790a0``, full        DRC 3 of 3 (14,543 s), record
-                 sign-off with ``--record`` started at commit   figures unchanged
-                 ``2efd78c``
-both             project's own checks on top-r16 with           scan flush, four-state, outline,
-                 tracker-r41                                    TopMetal2, IR of each instance
-                                                                (worst 23.00 mV) and hand-off
-                                                                (23 of 23) pass; flat timing
-                                                                fails, -0.077 ns
+``mset_tracker`` tracker-r41, its views with ``rst_n``'s limit, **SIGNOFF PASS**, 29 checks,
+                 full sign-off with ``--record`` in a clean     record figures unchanged
+                 clone of commit ``637d617``
+``mset_top``     top-r17, laid out by ``make`` from the         30 checks pass; the record
+                 changed RTL, sign-off with the release bars    check fails on top-r16's row
+                 in the same clone                              (4,018 against 4,020 excepted
+                                                                endpoints); full run with
+                                                                ``--record`` not ended
+both             project's own checks on top-r17 with           flat timing (setup +0.114 ns,
+                 tracker-r41                                    hold +0.003 ns), scan flush,
+                                                                four-state, outline, TopMetal2
+                                                                and IR of each instance (worst
+                                                                22.99 mV) pass
 ================ ============================================== ================================
 
-Flat timing of both final netlists fails at the slow corner in func and
-mbist, on the recovery of ``u_tracker2``'s clears from the top's core
-reset synchronizer (-0.077 ns, TNS -0.845 ns), where the top's sign-off on
-the partition's views reads +0.382 ns; every other mode and corner passes
-(run record "Core reset recovery into the partitions, flat"). Release 1.1
-needs that path fixed at the top, the top's sign-off and flat timing
-again, and ``make signoff`` from a clean checkout. ``make signoff`` from a
-clean checkout of commit ``2efd78c`` repeated tracker-r41 byte for byte
-and passed its release run, but its top parted from top-r16 at detailed
-placement and failed the record check and flat timing (run record "make
-signoff from a clean checkout", section "Run at the reset-domain RTL").
+Release 1.1 needs the top's full run with ``--record`` on top-r17, the
+hand-off views of top-r17 and ``make signoff`` from a clean checkout (run
+record "Top laid out for the configuration handshake after a core reset").

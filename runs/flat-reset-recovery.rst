@@ -93,3 +93,17 @@ views are written, but it reruns the top from synthesis. Either needs the
 top's sign-off, flat timing and ``make signoff`` again. Until then
 ``signoff/pending`` lists the miss under ``flat-timing``. The trial's flat timing
 is in ``runs/logs/top-r16-reset-trial.txt``.
+
+Fix in the build
+================
+
+The scratch ECO above was not made a stage. The partition's views now give
+``rst_n`` a ``max_transition`` of 0.3 ns (``flow/common/views.tcl``), the
+one input that the partition does not register at its pin, so that the
+top's own repair buffers the net to it and the top's sign-off checks it.
+On top-r17 the slew at the four ``rst_n`` pins is 0.07 to 0.11 ns, and flat
+timing passes in every mode and corner, the recovery of ``u_tracker2``'s
+clears at +1.024 ns (run record "Top laid out for the configuration
+handshake after a core reset"). The trial's script is kept in
+``eco/reset_path``, outside the build, and runs on the top that ``make``
+builds at commit ``13790a0``.

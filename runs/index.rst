@@ -97,6 +97,11 @@ top-r16                   top       GDS      +0.100    0        +0.032    n/a   
 top-r16 flat              top       GDS      -0.077    -0.845   +0.033    n/a   pass        flat timing with tracker-r41, fails
 tracker-r41 make signoff2 tracker   GDS      +0.231    0        +0.043    n/a   pass        commit 2efd78c, same bytes, PASS
 top make signoff 2efd78c  top       GDS      +0.038    0        +0.056    n/a   pass        not top-r16, record 18 of 19
+top-r17a                  top       placed   n/a       n/a      n/a       n/a   not run     DPL-0017 in the BIST fence
+top-r17a routed           top       GDS      n/a       n/a      n/a       0     not run     1 antenna net, 228.7 of 200
+top-r17                   top       GDS      +0.114    0        +0.048    0     pass        cfg handshake RTL, 30 of 31
+top-r17 flat              top       GDS      +0.114    0        +0.003    0     pass        flat timing with tracker-r41, pass
+tracker-r41 record3       tracker   GDS      +0.231    0        +0.043    n/a   pass        rst_n limit in views, PASS
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -139,7 +144,13 @@ sign-off run on tracker-r41's views; "top-r16 flat" gives flat timing
 of both final netlists (record "Core reset recovery into the partitions,
 flat"). The last two rows are the release runs of ``make signoff``
 from a clean checkout of commit ``2efd78c`` (record "make signoff from a
-clean checkout", section "Run at the reset-domain RTL").
+clean checkout", section "Run at the reset-domain RTL"). top-r17a stopped
+in detailed placement and top-r17a routed failed sign-off's antenna check;
+top-r17 gives its sign-off run with the release bars (every check but the
+record, which still holds top-r16's figures), "top-r17 flat" its flat
+timing, and "tracker-r41 record3" the partition's full run with
+``--record`` at commit ``637d617`` (record "Top laid out for the
+configuration handshake after a core reset").
 
 Records
 =======
@@ -172,3 +183,4 @@ The records below give the cause, the fix and the figures of each run.
    reset-domains
    capture-mode
    flat-reset-recovery
+   top-r17

@@ -20,52 +20,55 @@ carries the work towards release 1.1, which is not yet released:
   in the RTL (commit `cf72077`, run record "Reset domains of the clock
   crossings"): a reset of one side alone could raise an event or start a
   BIST run that nobody requested, and an AHB reset during a configuration
-  transfer could give the core a mix of two configurations. The
-  reset-domain testbench (`tb/rdc`, 7 tests) passes all seven now
-  (`make rdc`), and six of them fail on release 1.0 (`make
-  rdc-release-1.0`). With the fix the `hclk` side sees a core reset from
-  the third `hclk` edge after its assertion, and each reset's minimum
-  length is 8 `clk` plus 5 `hclk` cycles (116.7 ns), so that a BIST request
-  sent before then still meets the core in reset.
+  transfer could give the core a mix of two configurations. Each reset's
+  minimum length is 8 `clk` plus 5 `hclk` cycles (116.7 ns).
+- A configuration request no longer stays pending through a core reset
+  (commit `7e70c4f`): the `hclk` side clears it on the synchronized core
+  reset and sends the registers once the core runs, so the core never
+  takes a word sent before the reset, and writes made during the reset
+  reach the first line after it. `s_iq_tready` now first rises on the 10th
+  to 14th `clk` edge after the release at the nominal clocks
+  (*Mayenne-SET interface*, 4.1.1).
+- The reset-domain testbench (`tb/rdc`, 9 tests) passes all nine (`make
+  rdc`); eight fail on release 1.0 (`make rdc-release-1.0`) and the two
+  configuration tests fail on commit `e7760f4` (`make rdc-e7760f4`).
 - Scan capture is a fourth timed mode at both levels, as the locked limits
   now require (run record "Scan capture mode"); the locked limits are
   copied as they are (`signoff lock`: LOCK PASS).
-- The specification is corrected where it was false of the design and
-  completed where a reader had to guess.
+- The partition's views give `rst_n` a `max_transition` of 0.3 ns, so that
+  the top repairs the core reset net into the partitions, whose slew had
+  hidden a recovery miss from the top's sign-off (run record "Core reset
+  recovery into the partitions, flat").
+- The specification is corrected where it was false of the design.
 
 The partition's RTL and flow are unchanged, and `make` rebuilds tracker-r41
-from a clean checkout byte for byte (databases, netlist, DEF, abstract and
-timing views). Its full sign-off run in the four modes (`--record`, the
-kit's extra DRC rules included, started at commit `13790a0`) reads
-**SIGNOFF PASS**, 29 checks: setup +0.231 ns slow in func and mbist,
-+22.19 ns in shift and capture, hold +0.196 / +0.121 / +0.043 ns at the
-slow, typical and fast corners in every mode, the other figures as release
-1.0's (`runs/logs/tracker-r41-capture-signoff.txt`).
+byte for byte. Its full sign-off run with `--record` in a clean clone of
+commit `637d617` (the kit's extra DRC rules included) reads **SIGNOFF
+PASS**, 29 checks, every figure as recorded: setup +0.231 ns slow in func
+and mbist, +22.19 ns in shift and capture, hold +0.043 ns fast
+(`runs/logs/tracker-r41-record-637d617.txt`).
 
-The top is laid out again from the changed RTL by `make` as top-r16 (built
-from commit `13790a0`, whose RTL, constraints and flow are this commit's;
-`doc/images/mset_top_r16_routed.png`). Its full sign-off run with
-`--record` on tracker-r41's views, the kit's extra DRC rules included
-(started at commit `2efd78c`, `runs/logs/top-r16-record.txt`), reads
-**SIGNOFF PASS**, 30 checks: setup +0.100 / +1.700 / +2.326 ns slow /
-typical / fast in func and mbist, +0.826 ns slow in shift and +1.041 ns in
-capture, hold +0.301 / +0.128 / +0.032 ns in every mode; IR VDD 1.256%,
-VSS 1.173% against 1.35%; power 353.2 mW; 5,761 logic cells; clock-pin slew
-72.7 ps; DRC 3 of 3 (14,543 s); LVS 11 of 11; mutants 86.7% and 80%.
-
-The project's own checks on top-r16 with tracker-r41
-(`runs/logs/top-r16-checks.txt`): scan flush through 20 chains, four-state
-(10,400 values known), outline (10 of 10) and TopMetal2 spacing (102 wide
-shapes, 0 violations) pass; the IR drop of each instance at 1.25 times the
-virus power passes, worst u_tracker1 VSS 23.00 mV (1.916%) against 24 mV;
-the hand-off views (four modes' SDCs at both levels) read back 23 of 23.
-**Flat timing fails**: -0.077 ns (TNS -0.845 ns) at the slow corner in func
-and mbist, on the recovery of `u_tracker2`'s clears from the top's core
-reset synchronizer, which the top's sign-off on the partition's views reads
-at +0.382 ns (run record "Core reset recovery into the partitions, flat";
-listed in `signoff/pending`). Every other mode and corner passes, hold
-+0.033 ns fast. Release 1.1 therefore is not released; the targets table
-below gives release 1.0's figures.
+The top is laid out again by `make` as top-r17 on tracker-r41
+(`doc/images/mset_top_r17_routed.png`, run record "Top laid out for the
+configuration handshake after a core reset"): its detailed placement may
+now move a cell 300 um within a spine fence, and its routed repair places a
+repeater at any gate pin still over the antenna ratio. Its sign-off run
+with the release bars in a clean clone of commit `637d617`
+(`runs/logs/top-r17-release.txt`) passes 30 checks: setup +0.114 ns slow in
+func, hold +0.048 ns fast, IR VDD 1.246% and VSS 1.167% against 1.35%,
+power 352.9 mW, antennas, DRC (without the extra rules) and LVS clean,
+mutants 86.7% and 80%. It fails only the record check, which still holds
+top-r16's figures (excepted endpoints 4,018 against 4,020). The project's
+own checks on top-r17 with tracker-r41 pass (`runs/logs/top-r17-checks.txt`):
+flat timing in every mode and corner (setup +0.114 ns slow, hold +0.003 ns
+fast, the core reset's recovery into `u_tracker2` +1.024 ns), scan flush
+through 20 chains, four-state (10,400 values known), outline (10 of 10),
+TopMetal2 spacing (0 violations), and the IR drop of each instance at 1.25
+times the virus power, worst u_tracker1 VSS 22.99 mV (1.916%) against
+24 mV. Release 1.1 is not released: the top's full run with `--record`
+was started at commit `637d617` and had not ended at this commit, and
+`make signoff` from a clean checkout has not been run on this design. The
+targets table below gives release 1.0's figures.
 
 ## Release 1.0 targets and results
 
@@ -115,43 +118,34 @@ and extracted parasitics, in every mode, unless a corner is named.
 
 ## What is closed and what is open
 
-Closed at this commit: the reset-domain faults of release 1.0, fixed in the
-RTL and tested by `tb/rdc` (7 of 7, and 6 of 7 failing on release 1.0);
-the sign-off bench, coverage and mutants on the changed RTL (top 12 bench
-runs, lines 99.76%, branches 99.26%, mutants 86.7% and 80% against 85% and
-70%); the locked limits copied as they are; capture timed at both levels;
-both levels' full sign-off runs in four modes (SIGNOFF PASS, records
-renewed); the project's own checks on both final databases except flat
-timing; the hand-off views; the specification made true of the design.
+Closed at this commit: the reset-domain faults of release 1.0 and the
+configuration request kept through a core reset, fixed in the RTL and
+tested by `tb/rdc` (9 of 9); the sign-off bench, coverage and mutants on
+the changed RTL (top 12 bench runs, mutants 86.7% and 80% against 85% and
+70%, with the bench case `ladder` catching a lost seed-buffer write); the
+locked limits copied as they are; capture timed at both levels; the
+partition's full run with `--record` (SIGNOFF PASS); top-r17's sign-off at
+the release bars in every check but the record; flat timing and every
+other own check on top-r17 with tracker-r41; the specification, the
+integration notes and the review table made true of the design.
 
 Open:
 
-- Flat timing of top-r16 with tracker-r41: -0.077 ns on the core reset's
-  recovery into `u_tracker2` (`signoff/pending`, row `flat-timing`). The
-  partition's views give scalar input constraints at an ideal input slew,
-  and the top drives `rst_n` through four `sg13g2_buf_1` fanout buffers
-  (0.82 ns of slew at the pin). On a scratch copy, six of those buffers
-  sized up to `sg13g2_buf_4` and rerouted took flat timing to +0.100 ns
-  in func and mbist, but that ECO is not yet a stage of the build, so
-  release 1.1 is not released.
-- `make -j 4 -k signoff` from a clean checkout of commit `2efd78c`:
-  the partition repeats tracker-r41 byte for byte and passes its release
-  run, but the rebuilt top parts from top-r16 at detailed placement, so
-  its release run fails the record check (excepted endpoints 4,016
-  against 4,020; every other check passes, setup +0.038 ns), and flat
-  timing fails on it too (-0.105 ns, the same reset path). The cause of
-  the placement difference was not traced (run record "make signoff from
-  a clean checkout", section "Run at the reset-domain RTL"). The IR drop
-  of each instance passes there (worst 22.99 mV); the command took
-  5 h 45 min.
-- The top's VDD drop margin: 1.256% on top-r16 (1.258% in release 1.0)
-  against the 1.35% share, short of the aimed 1.215%.
-- Mutant survivors, top (this RTL): 4 of 30 and 4 of 20 control mutants,
-  none in `cfg_cdc` or `pulse_sync` (bars pass); partition: 18, 27 and 31.
-  A port trace of release 1.0's survivors found each equal to the design
-  except top 98, which ends lines earlier with the same data; the
-  specification gives no cycle bound on a line start that a top-level
-  check could hold it to (run record "Mutant survivors").
+- The top's full sign-off run with `--record` on top-r17 (about four hours
+  with the kit's extra DRC rules), which renews the top's record row, has
+  not ended at this commit; then `make signoff` from a clean checkout and
+  the hand-off views of top-r17 (`make handoff`, last run on top-r16).
+- Flat hold at the fast corner is +0.003 ns on top-r17, against +0.048 ns
+  that the top's sign-off reads on the partition's views; the top's flow
+  repairs hold on the views only.
+- The top's VDD drop margin: 1.246% on top-r17 against the 1.35% share,
+  short of the aimed 1.215%.
+- Mutant survivors, top: 3, 14, 27 and 28 of 30 and 4 of 20 control
+  mutants. Reading the RTL, 3 and 14 change no value that reaches an
+  output and 27 very likely none; 28 inverts a BIST clock pin that a
+  simulation without delays cannot see. Sign-off proved 27 equivalent on
+  top-r16 but not within its limit on this RTL. Partition: 18, 27 and 31
+  (run record "Mutant survivors").
 - A reset assertion that falls within a flop's setup and hold window of a
   sampling edge can still leave that flop metastable or a sampled word
   with some bits from before the reset; no simulation covers it (run
@@ -203,7 +197,8 @@ Verilator, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `tb/scan/flush.sh LEVEL NETLIST [PARTITION_NETLIST]` | scan flush through every chain |
 | `tb/xcheck/run.sh [TOP_NETLIST PARTITION_NETLIST]` | four-state simulation after reset |
 | `make rdc` | reset-domain tests of the top RTL (`tb/rdc/run.sh`) |
-| `make rdc-release-1.0` | the same tests on the top RTL of release 1.0, which must fail the six that its faults break |
+| `make rdc-release-1.0` | the same tests on the top RTL of release 1.0, which must fail the eight that its faults break |
+| `make rdc-e7760f4` | the same tests on the configuration handshake of commit `e7760f4`, which must fail the two configuration tests |
 | `flow/check/func_timing.sh ODB SDC [CTS] [OUT]` | functional-mode slack of a flow database by unit, scan controls held |
 | `bash .ci/run` | the landing checks |
 
@@ -211,4 +206,7 @@ The default build uses neither the older repair stages (`TRACKER_ECO=1`,
 `TOP_ECO=1`) nor the route fix (`TOP_ROUTE_FIX=1`), which stay as make
 options, and `flow/mset_top/eco_close.tcl`, which finished top-r12's routed
 repair by hand, is outside the build and CI; it runs at commit `cda2dac`,
-its last change.
+its last change. `eco/reset_path`, the sizing trial of the core reset's
+buffers into the partitions that the views' slew limit replaced, is outside
+the build and CI too; it runs on the top that `make` builds at commit
+`13790a0`.
