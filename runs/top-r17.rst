@@ -103,6 +103,21 @@ exponent is 0 whenever bit 8 can be the leading bit), 27 is very likely the
 same, and 28 inverts a BIST clock pin that a simulation without delays
 cannot see. None of this was proved here.
 
+Rebuilt by make for the hand-off
+================================
+
+The routed repair of the antenna fix was run again by hand from the filled
+database, so make's content stamp of ``flow/mset_top/eco_post.tcl`` in the
+clone still held the script before that fix. ``make handoff`` at commit
+``0f68ccb``, in a copy of the clone's work folder, therefore rebuilt the top
+from detailed routing on. ``5_2_route.odb``, ``5_3_fillcell.odb``,
+``5_5_eco_post.odb``, ``6_final.odb`` and ``6_final.v`` came out equal byte
+for byte to top-r17's; the GDS differs only in its library's and its 394
+structures' dates (BGNLIB and BGNSTR records). The hand-off's read-back
+passed 23 of 23 checks, and the IR drop of each instance read the same
+figures as before, worst ``u_tracker1`` VSS 22.99 mV (``doc/handoff/MANIFEST``,
+run ``handoff-20261229-0418``).
+
 Not done
 ========
 

@@ -113,7 +113,7 @@ and extracted parasitics, in every mode, unless a corner is named.
 | Scan chains | flush through every chain | partition: 4 chains of 1,172 flops; top: 20 chains; both pass | `tb/scan/flush.sh`, final databases |
 | Four-state after reset | every value known | 10,400 values known, RTL and final netlists | `tb/xcheck/run.sh`, final databases |
 | TopMetal2 spacing (TM2.bR) | 0 violations | 102 wide shapes, 0 | `flow/check/tm2_spacing.py`, final top |
-| Hand-off views | read back by their tools | 21 of 21 | `make handoff`, final databases |
+| Hand-off views | read back by their tools | 23 of 23 on tracker-r41 and top-r17 (run `handoff-20261229-0418`, commit `0f68ccb`) | `make handoff`, final databases |
 | `make signoff` from a clean checkout | within six hours | 5 h 23 min as one command (`make -j 4 -k signoff`, commit `7165ec6`): both levels rebuilt byte for byte, SIGNOFF PASS at both levels in their release runs, every own check passing | run record "make signoff from a clean checkout" |
 
 ## What is closed and what is open
@@ -126,15 +126,15 @@ the changed RTL (top 12 bench runs, mutants 86.7% and 80% against 85% and
 locked limits copied as they are; capture timed at both levels; the
 partition's full run with `--record` (SIGNOFF PASS); top-r17's sign-off at
 the release bars in every check but the record; flat timing and every
-other own check on top-r17 with tracker-r41; the specification, the
+other own check on top-r17 with tracker-r41; the hand-off views of both
+levels (23 of 23 read-back checks); the specification, the
 integration notes and the review table made true of the design.
 
 Open:
 
 - The top's full sign-off run with `--record` on top-r17 (about four hours
   with the kit's extra DRC rules), which renews the top's record row, has
-  not ended at this commit; then `make signoff` from a clean checkout and
-  the hand-off views of top-r17 (`make handoff`, last run on top-r16).
+  not ended at this commit; then `make signoff` from a clean checkout.
 - Flat hold at the fast corner is +0.003 ns on top-r17, against +0.048 ns
   that the top's sign-off reads on the partition's views; the top's flow
   repairs hold on the views only.

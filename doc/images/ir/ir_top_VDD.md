@@ -4,9 +4,9 @@ Worst static drop on VDD of mset_top with every partition instance in its placem
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| die | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.01 | 1.751 |
-| top cells | `clkbuf_5_25__f_u_through_bus\/stage2_clk` | 2782.80 | 1463.37 | 18.48 | 1.540 |
-| u_tracker0 | `u_tracker0/place16896` | 650.85 | 2215.67 | 20.25 | 1.688 |
-| u_tracker1 | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.01 | 1.751 |
-| u_tracker2 | `u_tracker2/u_sram_clock_root` | 1059.60 | 1271.25 | 18.78 | 1.565 |
-| u_tracker3 | `u_tracker3/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 734.49 | 19.12 | 1.593 |
+| die | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.00 | 1.750 |
+| top cells | `FILLER_364_3614` | 1765.20 | 1409.94 | 18.48 | 1.540 |
+| u_tracker0 | `u_tracker0/place16896` | 650.85 | 2215.67 | 20.25 | 1.687 |
+| u_tracker1 | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.00 | 1.750 |
+| u_tracker2 | `u_tracker2/u_sram_clock_root` | 1059.60 | 1271.25 | 18.77 | 1.564 |
+| u_tracker3 | `u_tracker3/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 734.49 | 19.11 | 1.593 |

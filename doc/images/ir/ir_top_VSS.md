@@ -4,9 +4,9 @@ Worst static drop on VSS of mset_top with every partition instance in its placem
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| die | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.79 | 1.899 |
-| top cells | `clkbuf_4_6_0_clk_regs` | 2065.68 | 1443.57 | 17.72 | 1.477 |
-| u_tracker0 | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.79 | 1.899 |
-| u_tracker1 | `u_tracker1/clkbuf_5_30_0_clk_regs` | 3382.80 | 1902.15 | 22.38 | 1.865 |
-| u_tracker2 | `u_tracker2/clkbuf_5_30_0_clk_regs` | 1464.72 | 1048.35 | 22.12 | 1.844 |
-| u_tracker3 | `u_tracker3/clkbuf_5_30_0_clk_regs` | 3382.80 | 1048.35 | 21.73 | 1.811 |
+| die | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.78 | 1.898 |
+| top cells | `FILLER_373_4241` | 2066.40 | 1443.96 | 17.64 | 1.470 |
+| u_tracker0 | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.78 | 1.898 |
+| u_tracker1 | `u_tracker1/clkbuf_5_30_0_clk_regs` | 3382.80 | 1902.15 | 22.37 | 1.864 |
+| u_tracker2 | `u_tracker2/clkbuf_5_30_0_clk_regs` | 1464.72 | 1048.35 | 22.11 | 1.843 |
+| u_tracker3 | `u_tracker3/clkbuf_5_30_0_clk_regs` | 3382.80 | 1048.35 | 21.71 | 1.809 |

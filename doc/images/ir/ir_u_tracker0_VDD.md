@@ -4,4 +4,4 @@ Worst static drop on VDD of u_tracker0 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker0 | `u_tracker0/place16896` | 650.85 | 2215.67 | 20.25 | 1.688 |
+| u_tracker0 | `u_tracker0/place16896` | 650.85 | 2215.67 | 20.25 | 1.687 |

@@ -4,4 +4,4 @@ Worst static drop on VSS of u_tracker0 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker0 | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.79 | 1.899 |
+| u_tracker0 | `u_tracker0/clkbuf_5_30_0_clk_regs` | 1464.72 | 1902.15 | 22.78 | 1.898 |

@@ -4,4 +4,4 @@ Worst static drop on VDD of u_tracker1 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker1 | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.01 | 1.751 |
+| u_tracker1 | `u_tracker1/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 2216.01 | 21.00 | 1.750 |

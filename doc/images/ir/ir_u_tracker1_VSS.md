@@ -4,4 +4,4 @@ Worst static drop on VSS of u_tracker1 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker1 | `u_tracker1/clkbuf_5_30_0_clk_regs` | 3382.80 | 1902.15 | 22.38 | 1.865 |
+| u_tracker1 | `u_tracker1/clkbuf_5_30_0_clk_regs` | 3382.80 | 1902.15 | 22.37 | 1.864 |

@@ -4,4 +4,4 @@ Worst static drop on VDD of u_tracker2 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker2 | `u_tracker2/u_sram_clock_root` | 1059.60 | 1271.25 | 18.78 | 1.565 |
+| u_tracker2 | `u_tracker2/u_sram_clock_root` | 1059.60 | 1271.25 | 18.77 | 1.564 |

@@ -4,4 +4,4 @@ Worst static drop on VSS of u_tracker2 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker2 | `u_tracker2/clkbuf_5_30_0_clk_regs` | 1464.72 | 1048.35 | 22.12 | 1.844 |
+| u_tracker2 | `u_tracker2/clkbuf_5_30_0_clk_regs` | 1464.72 | 1048.35 | 22.11 | 1.843 |

@@ -4,4 +4,4 @@ Worst static drop on VDD of u_tracker3 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker3 | `u_tracker3/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 734.49 | 19.12 | 1.593 |
+| u_tracker3 | `u_tracker3/clkbuf_5_6_0_u_window_ctrl.operand_clk` | 2562.00 | 734.49 | 19.11 | 1.593 |

@@ -4,4 +4,4 @@ Worst static drop on VSS of u_tracker3 in its placement, its own drop plus the t
 
 | scope | worst cell | x (um) | y (um) | drop (mV) | of 1.2 V (%) |
 |---|---|---:|---:|---:|---:|
-| u_tracker3 | `u_tracker3/clkbuf_5_30_0_clk_regs` | 3382.80 | 1048.35 | 21.73 | 1.811 |
+| u_tracker3 | `u_tracker3/clkbuf_5_30_0_clk_regs` | 3382.80 | 1048.35 | 21.71 | 1.809 |
