@@ -168,11 +168,12 @@ Level            Run                                            Result
 ``mset_tracker`` tracker-r41, its views with ``rst_n``'s limit, **SIGNOFF PASS**, 29 checks,
                  full sign-off with ``--record`` in a clean     record figures unchanged
                  clone of commit ``637d617``
-``mset_top``     top-r17, laid out by ``make`` from the         30 checks pass; the record
-                 changed RTL, sign-off with the release bars    check fails on top-r16's row
-                 in the same clone                              (4,018 against 4,020 excepted
-                                                                endpoints); full run with
-                                                                ``--record`` not ended
+``mset_top``     top-r17, laid out by ``make`` from the         **SIGNOFF PASS**, 30 checks,
+                 changed RTL, full sign-off with ``--record``   DRC with the kit's extra rules
+                 in the same clone at commit ``0f68ccb``        3 of 3; it wrote the top's
+                                                                record row (setup +0.114 ns,
+                                                                hold +0.048 ns, 4,018 excepted
+                                                                endpoints)
 both             project's own checks on top-r17 with           flat timing (setup +0.114 ns,
                  tracker-r41                                    hold +0.003 ns), scan flush,
                                                                 four-state, outline, TopMetal2
@@ -180,6 +181,8 @@ both             project's own checks on top-r17 with           flat timing (set
                                                                 22.99 mV) pass
 ================ ============================================== ================================
 
-Release 1.1 needs the top's full run with ``--record`` on top-r17, the
-hand-off views of top-r17 and ``make signoff`` from a clean checkout (run
-record "Top laid out for the configuration handshake after a core reset").
+The hand-off views of both levels read back 23 of 23 (run
+``handoff-20261229-0418``, commit ``0f68ccb``). Release 1.1 still needs
+``make signoff`` from a clean checkout of the commit that holds the top's
+new record row (run record "Top laid out for the configuration handshake
+after a core reset").

@@ -102,6 +102,7 @@ top-r17a routed           top       GDS      n/a       n/a      n/a       0     
 top-r17                   top       GDS      +0.114    0        +0.048    0     pass        cfg handshake RTL, 30 of 31
 top-r17 flat              top       GDS      +0.114    0        +0.003    0     pass        flat timing with tracker-r41, pass
 tracker-r41 record3       tracker   GDS      +0.231    0        +0.043    n/a   pass        rst_n limit in views, PASS
+top-r17 record            top       GDS      +0.114    0        +0.048    0     pass        every DRC rule, PASS, 30 checks
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -149,8 +150,10 @@ in detailed placement and top-r17a routed failed sign-off's antenna check;
 top-r17 gives its sign-off run with the release bars (every check but the
 record, which still holds top-r16's figures), "top-r17 flat" its flat
 timing, and "tracker-r41 record3" the partition's full run with
-``--record`` at commit ``637d617`` (record "Top laid out for the
-configuration handshake after a core reset").
+``--record`` at commit ``637d617``; "top-r17 record" is the top's full run
+with ``--record`` at commit ``0f68ccb``, which wrote the top's row of
+``runs/signoff.csv`` (record "Top laid out for the configuration handshake
+after a core reset").
 
 Records
 =======

@@ -118,10 +118,19 @@ passed 23 of 23 checks, and the IR drop of each instance read the same
 figures as before, worst ``u_tracker1`` VSS 22.99 mV (``doc/handoff/MANIFEST``,
 run ``handoff-20261229-0418``).
 
+Full sign-off run
+=================
+
+The top's full sign-off run with ``--record`` on this database, the kit's
+extra DRC rules included, started at 02:42 UTC at commit ``0f68ccb`` in the
+clone and read SIGNOFF PASS, 30 checks, after 15,692 s of DRC (3 of 3
+decks); it wrote the top's row of ``runs/signoff.csv`` with top-r17's
+figures (``runs/logs/top-r17-record.txt``): setup +0.114 ns, hold
++0.048 ns, power 352.92 mW, 6,096 synthesized cells, 23,248 timed
+endpoints and 4,018 excepted.
+
 Not done
 ========
 
-The top's full sign-off run with ``--record``, which runs the kit's extra
-DRC rules and renews the top's record row, was started at commit
-``637d617`` on this database and had not ended at this commit. ``make
-signoff`` from a clean checkout was not run on this design.
+``make signoff`` from a clean checkout of the commit that holds this record
+was not run at that commit.

@@ -57,17 +57,19 @@ with the release bars in a clean clone of commit `637d617`
 (`runs/logs/top-r17-release.txt`) passes 30 checks: setup +0.114 ns slow in
 func, hold +0.048 ns fast, IR VDD 1.246% and VSS 1.167% against 1.35%,
 power 352.9 mW, antennas, DRC (without the extra rules) and LVS clean,
-mutants 86.7% and 80%. It fails only the record check, which still holds
-top-r16's figures (excepted endpoints 4,018 against 4,020). The project's
+mutants 86.7% and 80%. It fails only the record check, which then held
+top-r16's figures (excepted endpoints 4,018 against 4,020). The top's full
+run with `--record` on top-r17, the kit's extra DRC rules included, at
+commit `0f68ccb` reads **SIGNOFF PASS**, 30 checks, and wrote the top's row
+of `runs/signoff.csv` (`runs/logs/top-r17-record.txt`). The project's
 own checks on top-r17 with tracker-r41 pass (`runs/logs/top-r17-checks.txt`):
 flat timing in every mode and corner (setup +0.114 ns slow, hold +0.003 ns
 fast, the core reset's recovery into `u_tracker2` +1.024 ns), scan flush
 through 20 chains, four-state (10,400 values known), outline (10 of 10),
 TopMetal2 spacing (0 violations), and the IR drop of each instance at 1.25
 times the virus power, worst u_tracker1 VSS 22.99 mV (1.916%) against
-24 mV. Release 1.1 is not released: the top's full run with `--record`
-was started at commit `637d617` and had not ended at this commit, and
-`make signoff` from a clean checkout has not been run on this design. The
+24 mV. Release 1.1 is not released: `make signoff` from a clean checkout
+has not been run at the commit that holds the top's new record row. The
 targets table below gives release 1.0's figures.
 
 ## Release 1.0 targets and results
@@ -124,17 +126,16 @@ tested by `tb/rdc` (9 of 9); the sign-off bench, coverage and mutants on
 the changed RTL (top 12 bench runs, mutants 86.7% and 80% against 85% and
 70%, with the bench case `ladder` catching a lost seed-buffer write); the
 locked limits copied as they are; capture timed at both levels; the
-partition's full run with `--record` (SIGNOFF PASS); top-r17's sign-off at
-the release bars in every check but the record; flat timing and every
+partition's full run with `--record` (SIGNOFF PASS); top-r17's full run
+with `--record` (SIGNOFF PASS); flat timing and every
 other own check on top-r17 with tracker-r41; the hand-off views of both
 levels (23 of 23 read-back checks); the specification, the
 integration notes and the review table made true of the design.
 
 Open:
 
-- The top's full sign-off run with `--record` on top-r17 (about four hours
-  with the kit's extra DRC rules), which renews the top's record row, has
-  not ended at this commit; then `make signoff` from a clean checkout.
+- `make signoff` from a clean checkout at the commit that holds top-r17's
+  record row (about six hours), which makes release 1.1.
 - Flat hold at the fast corner is +0.003 ns on top-r17, against +0.048 ns
   that the top's sign-off reads on the partition's views; the top's flow
   repairs hold on the views only.
