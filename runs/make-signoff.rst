@@ -188,3 +188,22 @@ the wall times of every stage and step are in
 ``runs/logs/make-signoff-2efd78c-wall.txt``. The partition's flow took
 3 h 32 min here against 3 h 17 min alone, with the top's DRC and the
 hand-off running beside it.
+
+Rehearsal at the configuration handshake RTL
+=============================================
+
+``make -j 4 -k signoff`` ran in a clean clone of commit ``0f68ccb``, before
+the top's record row held top-r17's figures, beside the top's full run with
+``--record`` and ``make handoff`` in other folders
+(``runs/logs/make-signoff-0f68ccb.txt``). It took 21,618 s, just over six
+hours under that load, and exited 2 on one step: the top's release run
+passed 30 checks and failed only the record check against top-r16's row
+(excepted endpoints 4,018 against 4,020). Its figures equal, every one,
+those that the top's run with ``--record`` then wrote. The partition's
+release run read SIGNOFF PASS, record 18 of 18, and every own check passed:
+flat timing in every mode and corner, scan flush, four-state, outline,
+TopMetal2, the reset-domain tests, and the IR drop of each instance (worst
+u_tracker1 VSS 22.99 mV). Both levels were rebuilt byte for byte:
+``6_final.odb`` of the partition and of the top and the top's netlist equal
+tracker-r41's and top-r17's. This run is not a release run; release 1.1
+needs the same command at a commit that holds top-r17's record row.
