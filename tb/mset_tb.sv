@@ -758,6 +758,13 @@ module mset_tb;
     op_count++;
   endtask
 
+  // Write whose unselected lanes carry the given filler instead of noise
+  task automatic op_add_filled(input logic [11:0] addr, input logic [2:0] size, input logic [31:0] value,
+                               input logic [31:0] filler);
+    op_add(OP_WRITE, addr, size, value);
+    op_wdata[op_count - 1] = place_lanes(addr, size, value, filler);
+  endtask
+
   task automatic drive_idle();
     ahb_random = xorshift(ahb_random);
     hsel = 1'b0;
@@ -1987,18 +1994,20 @@ module mset_tb;
     op_add(OP_WRITE, REG_THRESH + 12'h3, 3'd0, 32'h44);
     op_add(OP_WRITE, REG_RECIP + 12'h0, 3'd1, 32'hC001);
     op_add(OP_WRITE, REG_RECIP + 12'h2, 3'd1, 32'hD00D);
-    op_add(OP_WRITE, REG_INIT_LAG + 12'h1, 3'd0, 32'h99);
+    op_add_filled(REG_INIT_LAG + 12'h1, 3'd0, 32'h99, ~reg_copy[REG_INIT_LAG[5:2]]);
     op_add(OP_WRITE, REG_INIT_LAG + 12'h0, 3'd0, 32'h7F);
-    op_add(OP_WRITE, REG_RANGE + 12'h0, 3'd0, 32'h05);
+    op_add(OP_WRITE, REG_RANGE + 12'h0, 3'd0, 32'h1B);
     op_add(OP_WRITE, REG_RANGE + 12'h3, 3'd0, 32'h00);
     op_add(OP_WRITE, REG_PASSES + 12'h0, 3'd0, 32'h02);
     op_add(OP_WRITE, REG_PASSES + 12'h2, 3'd1, 32'h0000);
+    op_add(OP_WRITE, REG_IRQ_ENABLE + 12'h0, 3'd0, 32'h0A);
     op_add(OP_WRITE, REG_CTRL + 12'h1, 3'd0, 32'hFF);
     op_add(OP_READ, REG_THRESH, 3'd2, 32'h0);
     op_add(OP_READ, REG_RECIP, 3'd2, 32'h0);
     op_add(OP_READ, REG_INIT_LAG, 3'd2, 32'h0);
     op_add(OP_READ, REG_RANGE, 3'd2, 32'h0);
     op_add(OP_READ, REG_PASSES, 3'd2, 32'h0);
+    op_add(OP_READ, REG_IRQ_ENABLE, 3'd2, 32'h0);
     op_add(OP_READ, REG_CTRL, 3'd2, 32'h0);
     ops_run();
     for (int i = 0; i < op_count; i++) begin
@@ -2007,6 +2016,27 @@ module mset_tb;
       if (op_kind[i] == OP_READ)
         assert (op_rdata[i] === reg_copy[op_addr[i][5:2]])
           else fail($sformatf("byte lanes: %03x reads %08x, expected %08x",
+                              op_addr[i], op_rdata[i], reg_copy[op_addr[i][5:2]]));
+    end
+
+    // Lane-0 fields against writes that leave lane 0 out. The filler is the
+    // inverse of the register, so a write that took lane 0 would change it.
+    ops_clear();
+    op_add_filled(REG_RANGE + 12'h1, 3'd0, 32'hFF, ~reg_copy[REG_RANGE[5:2]]);
+    op_add(OP_READ, REG_RANGE, 3'd2, 32'h0);
+    op_add_filled(REG_RANGE + 12'h2, 3'd1, 32'hFFFF, ~reg_copy[REG_RANGE[5:2]]);
+    op_add(OP_READ, REG_RANGE, 3'd2, 32'h0);
+    op_add_filled(REG_IRQ_ENABLE + 12'h1, 3'd0, 32'hFF, ~reg_copy[REG_IRQ_ENABLE[5:2]]);
+    op_add(OP_READ, REG_IRQ_ENABLE, 3'd2, 32'h0);
+    op_add_filled(REG_IRQ_ENABLE + 12'h2, 3'd1, 32'hFFFF, ~reg_copy[REG_IRQ_ENABLE[5:2]]);
+    op_add(OP_READ, REG_IRQ_ENABLE, 3'd2, 32'h0);
+    ops_run();
+    for (int i = 0; i < op_count; i++) begin
+      if (op_kind[i] == OP_WRITE)
+        copy_write(op_addr[i], op_size[i], op_wdata[i]);
+      if (op_kind[i] == OP_READ)
+        assert (op_rdata[i] === reg_copy[op_addr[i][5:2]])
+          else fail($sformatf("lanes 1 to 3: %03x reads %08x, expected %08x",
                               op_addr[i], op_rdata[i], reg_copy[op_addr[i][5:2]]));
     end
 
@@ -2105,16 +2135,20 @@ module mset_tb;
     ops_clear();
     op_add(OP_WRITE, REG_IRQ_STATUS, 3'd2, 32'h0);
     op_add(OP_READ, REG_IRQ_STATUS, 3'd2, 32'h0);
-    op_add(OP_WRITE, REG_IRQ_STATUS + 12'h1, 3'd0, 32'hFF);
+    op_add_filled(REG_IRQ_STATUS + 12'h1, 3'd0, 32'hFF, 32'hFFFF_FFFF);
     op_add(OP_READ, REG_IRQ_STATUS, 3'd2, 32'h0);
-    op_add(OP_WRITE, REG_IRQ_STATUS, 3'd2, 32'h1 << IRQ_FRAME_ERR);
+    op_add(OP_WRITE, REG_IRQ_STATUS + 12'h0, 3'd0, 32'h1 << IRQ_FRAME_ERR);
     op_add(OP_READ, REG_IRQ_STATUS, 3'd2, 32'h0);
+    op_add(OP_READ, REG_IRQ_STATUS, 3'd2, 32'h0);
+    op_add_filled(REG_IRQ_STATUS + 12'h2, 3'd1, 32'hFFFF, 32'hFFFF_FFFF);
     op_add(OP_READ, REG_IRQ_STATUS, 3'd2, 32'h0);
     ops_run();
     assert (op_rdata[1] === 32'hC && op_rdata[3] === 32'hC)
       else fail($sformatf("W1C of nothing: IRQ_STATUS %0h, %0h", op_rdata[1], op_rdata[3]));
     assert (op_rdata[5] === 32'h8 && op_rdata[6] === 32'h8)
       else fail($sformatf("W1C of FRAME_ERR: IRQ_STATUS %0h then %0h", op_rdata[5], op_rdata[6]));
+    assert (op_rdata[8] === 32'h8)
+      else fail($sformatf("W1C of lanes 2 and 3: IRQ_STATUS %0h", op_rdata[8]));
     wait_hclk(3);
     assert (irq === 1'b0)
       else fail("irq stays 1 after FRAME_ERR cleared");
@@ -2131,9 +2165,21 @@ module mset_tb;
     assert (value[ST_FRAME_ERR] === 1'b1 && value[ST_LINE_ERR] === 1'b1)
       else fail($sformatf("STATUS %08x: the stream errors are sticky", value));
 
-    // BIST refused while enabled
+    // BIST writes that leave lane 0 out request nothing, even with a 1 in bit 0
     ahb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_BIST_REFUSED);
-    ahb_write(REG_BIST, 32'h1);
+    ops_clear();
+    op_add_filled(REG_BIST + 12'h1, 3'd0, 32'hFF, 32'hFFFF_FFFF);
+    ops_run();
+    wait_hclk(STATUS_LAG + 8);
+    check_read(REG_IRQ_STATUS, 32'h0, "BIST write of lane 1");
+    ops_clear();
+    op_add_filled(REG_BIST + 12'h2, 3'd1, 32'hFFFF, 32'hFFFF_FFFF);
+    ops_run();
+    wait_hclk(STATUS_LAG + 8);
+    check_read(REG_IRQ_STATUS, 32'h0, "BIST write of lanes 2 and 3");
+
+    // BIST refused while enabled, requested by a lane-0 byte
+    ahb_write(REG_BIST, 32'h1, 3'd0);
     wait_hclk(STATUS_LAG + 8);
     poll_status(32'h1 << ST_BIST_REFUSED, 32'h1 << ST_BIST_REFUSED, 200, "BIST refused while enabled", value);
     assert (value[ST_BIST_BUSY] === 1'b0 && value[ST_BIST_DONE] === 1'b0)
