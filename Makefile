@@ -237,7 +237,8 @@ TRACKER_VIEWS  = $(TRACKER_RUN)/mset_tracker.lef $(TRACKER_RUN)/mset_tracker_slo
                  $(TRACKER_RUN)/mset_tracker_typ.lib $(TRACKER_RUN)/mset_tracker_fast.lib
 
 SIGNOFF_STEPS = tracker top tm2-top tm2-tracker outline-top outline-tracker scan-tracker \
-                scan-top xcheck-rtl xcheck-final rdc flat-timing ir-instances
+                scan-top xcheck-rtl xcheck-final rdc flat-timing ir-instances \
+                antenna-tracker antenna-top
 
 step = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); echo "== $(1) started $$(date -u +%T)"; \
   ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; code=$$?; \
@@ -256,6 +257,14 @@ $(SIGNOFF_LOGS)/tm2-top.rc: $(TOP_FINAL).gds FORCE
 
 $(SIGNOFF_LOGS)/tm2-tracker.rc: $(TRACKER_FINAL).gds FORCE
 	$(call step,tm2-tracker,python3 flow/check/tm2_spacing.py --allow-empty $(TRACKER_FINAL).gds)
+
+# Antenna ratios on each level's GDS, partitions' and SRAMs' own metal and
+# gates included, with a drain or diode counted only where it is joined
+$(SIGNOFF_LOGS)/antenna-tracker.rc: $(TRACKER_FINAL).gds FORCE
+	$(call step,antenna-tracker,flow/check/antenna_strict.sh $(TRACKER_FINAL).gds mset_tracker $(BUILD)/antenna/mset_tracker)
+
+$(SIGNOFF_LOGS)/antenna-top.rc: $(TOP_FINAL).gds FORCE
+	$(call step,antenna-top,flow/check/antenna_strict.sh $(TOP_FINAL).gds mset_top $(BUILD)/antenna/mset_top)
 
 $(SIGNOFF_LOGS)/outline-top.rc: $(TOP_FINAL).odb FORCE
 	$(call step,outline-top,flow/check/outline_check.sh $(TOP_FINAL).odb)
