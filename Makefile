@@ -141,12 +141,19 @@ $(TRACKER_RUN)/6_final.gds: $(TRACKER_RUN)/6_final.odb
 	$(TRACKER_ORFS) do-gds
 
 # Abstract and timing views for the top, one corner a session, from the
-# routed partition. CI names the globally placed database instead.
+# routed partition. CI names the globally placed database instead. The slow
+# corner's session writes the abstract, whose input pins then get the gate
+# area behind them, so that the top's antenna check sees those gates.
 TRACKER_VIEW_ODB ?= $(TRACKER_RUN)/6_final.odb
 
-$(TRACKER_RUN)/mset_tracker_%.lib: $(TRACKER_VIEW_ODB) $(call sums,flow/common/views.tcl $(TRACKER_SDC))
+$(TRACKER_RUN)/mset_tracker_%.lib: $(TRACKER_VIEW_ODB) \
+    $(call sums,flow/common/views.tcl flow/common/abstract_antenna.py $(TRACKER_SDC))
 	$(TRACKER_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  VIEW_CORNER=$* VIEW_ODB=$(abspath $(TRACKER_VIEW_ODB)) VIEW_DIR=$(abspath $(TRACKER_RUN))
+	if [ "$*" = slow ]; then \
+	  ABSTRACT_ODB=$(TRACKER_VIEW_ODB) ABSTRACT_LEF=$(TRACKER_RUN)/mset_tracker.lef \
+	    openroad -python -exit flow/common/abstract_antenna.py; \
+	fi
 
 $(TRACKER_RUN)/mset_tracker.lef: $(TRACKER_RUN)/mset_tracker_slow.lib
 

@@ -137,6 +137,14 @@ foot of the central channel, the AHB-Lite master at the south-west corner,
 the scan converter north, the beamformer west and the Doppler processor
 east. The exact positions are in the top's LEF abstract.
 
+Each input pin of the abstract carries ``ANTENNAGATEAREA``, the summed gate
+area of the cells that it drives inside the design, so that the chip's
+antenna check and repair see those gates. Output pins carry no
+``ANTENNADIFFAREA``, because the driver inside is joined to the pin only by
+the design's own metal. The chip's check therefore treats a wire on an
+output as undriven, and a diode beside each gate that it drives protects
+it. The partition's abstract, which the top reads, is written the same way.
+
 Supply and IR drop
 ==================
 

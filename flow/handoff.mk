@@ -120,9 +120,11 @@ $(H_TRACKER)/mset_tracker_%.spef: $(TRACKER_FINAL).odb flow/handoff/spef.py
 $(H_TOP)/mset_top_%.spef: $(TOP_FINAL).odb flow/handoff/spef.py
 	$(PYTHON_EXE) flow/handoff/spef.py $(SIGNOFF_DIR)/mset_top $< $(H_CELLS_$*) $@
 
-$(H_TOP)/mset_top.lef: $(TOP_FINAL).odb flow/handoff/abstract.tcl
+$(H_TOP)/mset_top.lef: $(TOP_FINAL).odb flow/handoff/abstract.tcl flow/common/abstract_antenna.py
 	@mkdir -p $(@D) $(H_LOG)
 	HANDOFF_ODB=$< HANDOFF_OUT=$@ $(H_OPENROAD) flow/handoff/abstract.tcl $(H_LOGGED)
+	ABSTRACT_ODB=$< ABSTRACT_LEF=$@ openroad -python -exit flow/common/abstract_antenna.py \
+	  > $(H_LOG)/$(@F).antenna.log 2>&1 || { tail -n 5 $(H_LOG)/$(@F).antenna.log; exit 1; }
 
 # -----------------------------------------------------------------------------
 # Timing views of the top and constraints of every mode

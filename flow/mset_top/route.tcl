@@ -13,14 +13,13 @@ set_global_routing_layer_adjustment Metal2-TopMetal1 0.05
 set_routing_layers -signal Metal2-TopMetal1
 
 # -----------------------------------------------------------------------------
-# Antenna diodes at the partitions
+# Antenna diodes at the partitions and SRAMs
 # -----------------------------------------------------------------------------
 
-# The partition's abstract carries no antenna areas, so the top's router
-# cannot see the gates behind the partition's inputs, and the partition's
-# own flow could not see the top's wire on its outputs. A diode stands
-# beside each partition input pin and beside each top gate that a partition
-# output drives.
+# The partition's abstract gives each input pin the gate area behind it,
+# but not the partition's own wire to those gates, and no drain behind its
+# outputs. A diode stands beside each partition input pin and beside each
+# top gate that a partition output drives.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set diode  [[ord::get_db] findMaster sg13g2_antennanp]
@@ -56,5 +55,23 @@ foreach partition [$block getInsts] {
   }
 }
 utl::info FLW 640 "$count antenna diodes at the partitions"
+
+# Each SRAM input gets a diode too, below the pin edge (the SRAMs stand R0).
+# The macro's own wire behind the pin adds to the ratio in the GDS beyond
+# what its abstract gives the router's check.
+set height [$diode getHeight]
+set count  0
+foreach sram [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$sram getMaster] getName]]} continue
+  set box [$sram getBBox]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    place_diode $block $diode "sram_diode_[incr count]" $net $x [expr {[$box yMin] - $height - 2 * $dbu}]
+  }
+}
+utl::info FLW 641 "$count antenna diodes at the SRAM inputs"
 detailed_placement
 global_connect
