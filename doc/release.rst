@@ -182,7 +182,34 @@ both             project's own checks on top-r17 with           flat timing (set
 ================ ============================================== ================================
 
 The hand-off views of both levels read back 23 of 23 (run
-``handoff-20261229-0418``, commit ``0f68ccb``). Release 1.1 still needs
-``make signoff`` from a clean checkout of the commit that holds the top's
-new record row (run record "Top laid out for the configuration handshake
-after a core reset").
+``handoff-20261229-0418``, commit ``0f68ccb``).
+
+Commits ``30604af`` to ``11d31e9`` add byte-lane writes to the AHB test,
+the project's strict antenna check of each level's GDS (``make signoff``
+steps ``antenna-tracker`` and ``antenna-top``, and the damaged case in CI),
+gate areas on the input pins of both levels' abstracts, and a diode at each
+input of the top's SRAMs. The partition rebuilds as tracker-r41 byte for
+byte, and the top becomes top-r18 (run record "Antenna ratios in the GDS,
+with the partitions' and SRAMs' own metal"):
+
+================ ============================================== ================================
+Level            Run at commit ``11d31e9``                      Result
+================ ============================================== ================================
+``mset_tracker`` tracker-r41, release bars                      **SIGNOFF PASS**, 30 checks,
+                                                                record 18 of 18
+``mset_top``     top-r18 on tracker-r41, release bars           30 checks pass; record fails
+                                                                on its top-r17 row (excepted
+                                                                endpoints 4,020 against 4,018);
+                                                                setup +0.045 ns, hold +0.036 ns
+both             strict antenna check of each GDS               0 items at both levels
+both             project's own checks on top-r18 with           flat hold fails at the fast
+                 tracker-r41                                    corner, -0.006 ns at one
+                                                                endpoint; outline, TopMetal2,
+                                                                four-state, scan flush and IR
+                                                                of each instance (worst
+                                                                22.99 mV) pass
+================ ============================================== ================================
+
+Release 1.1 needs top-r18's full run with ``--record``, a flat hold
+repair, and then ``make signoff`` from a clean checkout of the commit that
+holds the top's new record row.

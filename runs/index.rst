@@ -103,6 +103,8 @@ top-r17                   top       GDS      +0.114    0        +0.048    0     
 top-r17 flat              top       GDS      +0.114    0        +0.003    0     pass        flat timing with tracker-r41, pass
 tracker-r41 record3       tracker   GDS      +0.231    0        +0.043    n/a   pass        rst_n limit in views, PASS
 top-r17 record            top       GDS      +0.114    0        +0.048    0     pass        every DRC rule, PASS, 30 checks
+tracker-r41 release4      tracker   GDS      +0.231    0        +0.043    n/a   pass        commit 11d31e9, PASS, antenna 0
+top-r18                   top       GDS      +0.045    0        +0.036    0     pass        strict antenna 0, record 18 of 19
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -154,6 +156,13 @@ timing, and "tracker-r41 record3" the partition's full run with
 with ``--record`` at commit ``0f68ccb``, which wrote the top's row of
 ``runs/signoff.csv`` (record "Top laid out for the configuration handshake
 after a core reset").
+"tracker-r41 release4" is the partition's release run at commit
+``11d31e9``, rebuilt by ``make`` byte for byte with the gate areas in its
+abstract, and top-r18 the top built on it, with its sign-off run at the
+release bars (every check but the record, which holds top-r17's figures);
+"antenna" and "strict antenna" give the project's strict antenna check of
+each level's GDS (record "Antenna ratios in the GDS, with the partitions'
+and SRAMs' own metal").
 
 Records
 =======
@@ -187,3 +196,4 @@ The records below give the cause, the fix and the figures of each run.
    capture-mode
    flat-reset-recovery
    top-r17
+   top-r18

@@ -40,6 +40,16 @@ carries the work towards release 1.1, which is not yet released:
   hidden a recovery miss from the top's sign-off (run record "Core reset
   recovery into the partitions, flat").
 - The specification is corrected where it was false of the design.
+- Antenna ratios hold in each level's GDS, with the partitions' and SRAMs'
+  own metal and gates (run record "Antenna ratios in the GDS, with the
+  partitions' and SRAMs' own metal"): each input pin of the partition's
+  and the top's abstracts carries the gate area behind it, and the top puts
+  a diode beside each partition input, each top gate that a partition
+  drives and each input of its two SRAMs. The project's strict antenna
+  check (`flow/check/antenna_strict.sh`) reads 0 items on tracker-r41's
+  GDS and on top-r18's. The AHB test now writes each lane-0 register field
+  through the other lanes alone, which the write-enable lane of each field
+  must ignore.
 
 The partition's RTL and flow are unchanged, and `make` rebuilds tracker-r41
 byte for byte. Its full sign-off run with `--record` in a clean clone of
@@ -48,29 +58,30 @@ PASS**, 29 checks, every figure as recorded: setup +0.231 ns slow in func
 and mbist, +22.19 ns in shift and capture, hold +0.043 ns fast
 (`runs/logs/tracker-r41-record-637d617.txt`).
 
-The top is laid out again by `make` as top-r17 on tracker-r41
-(`doc/images/mset_top_r17_routed.png`, run record "Top laid out for the
-configuration handshake after a core reset"): its detailed placement may
-now move a cell 300 um within a spine fence, and its routed repair places a
-repeater at any gate pin still over the antenna ratio. Its sign-off run
-with the release bars in a clean clone of commit `637d617`
-(`runs/logs/top-r17-release.txt`) passes 30 checks: setup +0.114 ns slow in
-func, hold +0.048 ns fast, IR VDD 1.246% and VSS 1.167% against 1.35%,
-power 352.9 mW, antennas, DRC (without the extra rules) and LVS clean,
-mutants 86.7% and 80%. It fails only the record check, which then held
-top-r16's figures (excepted endpoints 4,018 against 4,020). The top's full
-run with `--record` on top-r17, the kit's extra DRC rules included, at
-commit `0f68ccb` reads **SIGNOFF PASS**, 30 checks, and wrote the top's row
-of `runs/signoff.csv` (`runs/logs/top-r17-record.txt`). The project's
-own checks on top-r17 with tracker-r41 pass (`runs/logs/top-r17-checks.txt`):
-flat timing in every mode and corner (setup +0.114 ns slow, hold +0.003 ns
-fast, the core reset's recovery into `u_tracker2` +1.024 ns), scan flush
-through 20 chains, four-state (10,400 values known), outline (10 of 10),
-TopMetal2 spacing (0 violations), and the IR drop of each instance at 1.25
-times the virus power, worst u_tracker1 VSS 22.99 mV (1.916%) against
-24 mV. Release 1.1 is not released: `make signoff` from a clean checkout
-has not been run at the commit that holds the top's new record row. The
-targets table below gives release 1.0's figures.
+The top is laid out by `make` as top-r18 on tracker-r41 at commit
+`11d31e9` (`doc/images/mset_top_r18_routed.png`, run record "Antenna
+ratios in the GDS, with the partitions' and SRAMs' own metal"). Its sign-off
+run with the release bars (`runs/logs/top-r18-release.txt`) passes 30
+checks: setup +0.045 ns slow in func, hold +0.036 ns, IR VDD 1.247% and VSS
+1.164% against 1.35%, power 352.95 mW, antennas, DRC (without the extra
+rules) and LVS clean, bench 16 of 16, mutants 86.7% and 80%. It fails only
+the record check, whose row holds top-r17's figures (excepted endpoints
+4,020 against 4,018). The strict antenna check of top-r18's merged GDS
+reads 0 items after 1,889 s (`runs/logs/top-r18-antenna.txt`), and the
+partition's release run at the same commit reads **SIGNOFF PASS**, 30
+checks, record 18 of 18 (`runs/logs/tracker-r41-release-11d31e9.txt`).
+The project's own checks on top-r18 with tracker-r41
+(`runs/logs/top-r18-checks.txt`) pass but flat timing: outline, TopMetal2
+spacing, four-state, scan flush through 20 chains and the IR drop of each
+instance (worst u_tracker1 VSS 22.99 mV, 1.916%, against 24 mV). Flat
+timing passes setup in every mode and corner (+0.045 ns slow) and fails
+hold at the fast corner by 0.006 ns at one endpoint (below, Open).
+The top's row of `runs/signoff.csv` comes from top-r17's full run with
+`--record` at commit `0f68ccb` (**SIGNOFF PASS**, 30 checks, the kit's
+extra DRC rules included; `runs/logs/top-r17-record.txt`). Release 1.1 is
+not released: top-r18 has no full run with `--record`, and `make signoff`
+from a clean checkout has not been run on it. The targets table below gives
+release 1.0's figures.
 
 ## Release 1.0 targets and results
 
@@ -125,21 +136,34 @@ configuration request kept through a core reset, fixed in the RTL and
 tested by `tb/rdc` (9 of 9); the sign-off bench, coverage and mutants on
 the changed RTL (top 12 bench runs, mutants 86.7% and 80% against 85% and
 70%, with the bench case `ladder` catching a lost seed-buffer write); the
-locked limits copied as they are; capture timed at both levels; the
-partition's full run with `--record` (SIGNOFF PASS); top-r17's full run
-with `--record` (SIGNOFF PASS); flat timing and every
-other own check on top-r17 with tracker-r41; the hand-off views of both
-levels (23 of 23 read-back checks); the specification, the
-integration notes and the review table made true of the design.
+AHB test's byte-lane writes, which a register enabled by the wrong lane
+fails (the RANGE field of `rtl/top/ahb_regs.sv` written on lane 1: "byte
+lanes: 00c reads 00000005, expected 0000001b"); the locked limits copied
+as they are; capture timed at both levels; the antenna ratios of both
+levels' GDS by the strict antenna check (0 items on tracker-r41 and on
+top-r18); the partition's release run at commit `11d31e9` (SIGNOFF PASS);
+top-r17's full run with `--record` (SIGNOFF PASS); the own checks on
+top-r18 but flat hold; the specification, the integration notes and the
+review table made true of the design.
 
 Open:
 
-- `make signoff` from a clean checkout at the commit that holds top-r17's
-  record row (about six hours), which makes release 1.1.
-- Flat hold at the fast corner is +0.003 ns on top-r17, against +0.048 ns
-  that the top's sign-off reads on the partition's views; the top's flow
-  repairs hold on the views only.
-- The top's VDD drop margin: 1.246% on top-r17 against the 1.35% share,
+- top-r18's full sign-off run with `--record`, the kit's extra DRC rules
+  included (about four and a half hours), then `make signoff` from a clean
+  checkout (about six hours), which make release 1.1. top-r18's release
+  run fails only its record check, which holds top-r17's figures.
+- Flat hold at the fast corner is -0.006 ns on top-r18 at one endpoint,
+  `u_strain_buffer/gen_port[1].entry_q[38]`, fed from `u_tracker1`'s
+  result port (+0.003 ns on top-r17), against +0.036 ns that the top's
+  sign-off reads on the partition's views; the top's flow repairs hold on
+  the views only. `make signoff` fails its `flat-timing` step on it.
+- tool: sign-off's antenna check reads the routed database, where a
+  partition and an SRAM are abstracts, so it cannot see their own metal
+  and gates behind a pin. The project's strict antenna check of each
+  level's GDS stands beside it in `make signoff`.
+- The hand-off views were built from top-r17 (run `handoff-20261229-0418`,
+  23 of 23 read-back checks), not yet from top-r18.
+- The top's VDD drop margin: 1.247% on top-r18 against the 1.35% share,
   short of the aimed 1.215%.
 - Mutant survivors, top: 3, 14, 27 and 28 of 30 and 4 of 20 control
   mutants. Reading the RTL, 3 and 14 change no value that reaches an
@@ -200,6 +224,8 @@ Verilator, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make rdc` | reset-domain tests of the top RTL (`tb/rdc/run.sh`) |
 | `make rdc-release-1.0` | the same tests on the top RTL of release 1.0, which must fail the eight that its faults break |
 | `make rdc-e7760f4` | the same tests on the configuration handshake of commit `e7760f4`, which must fail the two configuration tests |
+| `flow/check/antenna_strict.sh GDS TOPCELL OUT` | antenna ratios of a GDS by a strict copy of the kit's antenna deck, made at run time: a drain or diode counts at a layer only where the metal up to that layer joins it; a metal ratio up to 220 is listed, anything else fails (`make signoff` runs it on both levels) |
+| `tests/cases/antenna_damage.sh GDS TOPCELL OUT` | the strict antenna check on a copy of a GDS with a gate that its driver joins only through a higher metal, which it must name, and on a copy joined through Metal2, which it must not |
 | `flow/check/func_timing.sh ODB SDC [CTS] [OUT]` | functional-mode slack of a flow database by unit, scan controls held |
 | `bash .ci/run` | the landing checks |
 
