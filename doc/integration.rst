@@ -137,9 +137,10 @@ foot of the central channel, the AHB-Lite master at the south-west corner,
 the scan converter north, the beamformer west and the Doppler processor
 east. The exact positions are in the top's LEF abstract.
 
-Each input pin of the abstract carries ``ANTENNAGATEAREA``, the summed gate
-area of the cells that it drives inside the design, so that the chip's
-antenna check and repair see those gates. Output pins carry no
+Each input pin of the abstract that drives a gate inside the design carries
+``ANTENNAGATEAREA``, the summed gate area of the cells that it drives, so
+that the chip's antenna check and repair see those gates; the 17 inputs
+that drive nothing (``htrans[0]``, ``hwdata[31:16]``) carry none. Output pins carry no
 ``ANTENNADIFFAREA``, because the driver inside is joined to the pin only by
 the design's own metal. The chip's check therefore treats a wire on an
 output as undriven, and a diode beside each gate that it drives protects

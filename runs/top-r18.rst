@@ -5,8 +5,8 @@ Antenna ratios in the GDS, with the partitions' and SRAMs' own metal
 .. sectnum::
 
 top-r18 is the top built by ``make`` on tracker-r41 at commit ``11d31e9``,
-in which the partition's abstract gives each input pin the gate area behind
-it and a diode stands below each input pin of the two top SRAMs. The
+in which the partition's abstract gives each input pin that drives a gate
+the gate area behind it and a diode stands below each input pin of the two top SRAMs. The
 partition's database is tracker-r41's, byte for byte (SHA-256 of
 ``6_final.odb`` as in the hand-off manifest); its Liberty views are too, and
 only its LEF abstract changed.
@@ -39,13 +39,14 @@ The change
 ==========
 
 ``flow/common/abstract_antenna.py`` adds ``ANTENNAGATEAREA`` to each input
-pin of an abstract: the summed gate area of the cell inputs on the pin's
-net inside the design, from the database that the abstract was written
-from. The partition's abstract now carries it on 165 input pins, from
-0.1092 to 3.0108 um2. Outputs get no ``ANTENNADIFFAREA``, since the driver
-inside is joined to the pin only by the partition's own metal. With the
-gate areas, the top's own antenna check and repair see the gates behind
-each partition input.
+pin of an abstract that drives a gate: the summed gate area of the cell
+inputs on the pin's net inside the design, from the database that the
+abstract was written from. The partition's abstract now carries it on 165
+of its 190 input pins, from 0.1092 to 3.0108 um2; the other 25
+(``cfg_recip``, ``seed_data[7:0]``, ``test_mode``) drive no gate inside.
+Outputs get no ``ANTENNADIFFAREA``, since the driver inside is joined to
+the pin only by the partition's own metal. With the gate areas, the top's
+own antenna check and repair see the gates behind each partition input.
 
 The top's route stage puts an ``sg13g2_antennanp`` beside each partition
 input pin and beside each top gate that a partition output drives, as

@@ -43,7 +43,8 @@ carries the work towards release 1.1, which is not yet released:
 - Antenna ratios hold in each level's GDS, with the partitions' and SRAMs'
   own metal and gates (run record "Antenna ratios in the GDS, with the
   partitions' and SRAMs' own metal"): each input pin of the partition's
-  and the top's abstracts carries the gate area behind it, and the top puts
+  and the top's abstracts that drives a gate carries the gate area behind
+  it, and the top puts
   a diode beside each partition input, each top gate that a partition
   drives and each input of its two SRAMs. The project's strict antenna
   check (`flow/check/antenna_strict.sh`) reads 0 items on tracker-r41's
