@@ -22,6 +22,12 @@ TOP_VIEWS     = $(TOP_TRACKER)/mset_tracker.lef \
                 $(TOP_TRACKER)/mset_tracker_slow.lib \
                 $(TOP_TRACKER)/mset_tracker_fast.lib
 
+# The typical view is read only by the routed repair, which loads the typical
+# corner as well (eco_post.tcl, eco.tcl), so it is a prerequisite of that
+# stage. flow/check/top_view_deps.sh checks that gds-top builds every view
+# that the top's flow reads.
+TOP_ROUTE_VIEWS = $(TOP_TRACKER)/mset_tracker_typ.lib
+
 .PHONY: synth-top floorplan-top gp-top place-top early-top
 
 synth-top:     $(TOP_RUN)/1_synth.odb
@@ -101,7 +107,7 @@ TOP_ECO ?= post
 TOP_DRC_REPORT = $(TOP)/reports/ihp-sg13g2/mset_top/base/5_route_drc.rpt
 
 $(TOP_RUN)/5_route.odb: $(TOP_RUN)/5_1_grt.odb \
-    $(call sums,flow/mset_top/route_fix.tcl flow/mset_top/partition_abstract.tcl flow/mset_top/supplies.tcl \
+    $(call sums,$(TOP_ROUTE_VIEWS) flow/mset_top/route_fix.tcl flow/mset_top/partition_abstract.tcl flow/mset_top/supplies.tcl \
       flow/mset_top/partition_vias.tcl flow/mset_top/eco.tcl flow/mset_top/eco_post.tcl \
       flow/common/eco_procs.tcl flow/common/extract_copy.tcl)
 	$(TOP_ORFS) do-5_2_route
