@@ -39,14 +39,31 @@ if {$routed} {
 } else {
   estimate_parasitics -placement
 }
+# write_timing_model counts a port's driving cell into every arc: the
+# clock port's into every clock-to-output arc and every input's check
+# margin, the data inputs' into their margins. The level above times its
+# own drivers, so the ports are driven ideally here. set_drive 0 does not
+# take a driving cell off: with it, the partition's fast view put the
+# SDC's sg13g2_buf_4 on the clock port (0.039 ns into 0.105 pF) into every
+# clock-to-output arc, and top-r18's sign-off read hold on those views
+# 0.042 ns better than flat timing of the same netlists did (-0.006 ns at
+# u_strain_buffer/gen_port[1].entry_q[38], fed from u_tracker1). The SDC's
+# set_driving_cell is therefore skipped in this session, and counted.
+rename set_driving_cell views_set_driving_cell
+set ::views_driving_cells 0
+proc set_driving_cell {args} {
+  incr ::views_driving_cells
+}
 read_sdc $::env(SDC_FILE)
+rename set_driving_cell {}
+rename views_set_driving_cell set_driving_cell
+if {$::views_driving_cells == 0} {
+  utl::error FLW 711 "the SDC sets no driving cell; the views' port drive is not known"
+}
+utl::info FLW 712 "$::views_driving_cells set_driving_cell commands of the SDC skipped: ports driven ideally"
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-
-# write_timing_model would count the port driver into every arc. The level
-# above times its own drivers, so the ports are driven ideally here.
-set_drive 0 [all_inputs]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(VIEW_DIR)/${design}_$corner.lib
