@@ -22,10 +22,22 @@ read_spef $::env(HANDOFF_SPEF)
 # the built tree
 set ::clock_tree_built 1
 unset -nocomplain ::env(SCAN_CONTROLS_FREE)
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-
 # The level above times its own drivers, so the ports are driven ideally.
-set_drive 0 [all_inputs]
+# write_timing_model counts a port's driving cell into every arc, and
+# set_drive 0 does not take one off, so the SDC's set_driving_cell is
+# skipped in this session, as in the partition's views (flow/common/views.tcl).
+rename set_driving_cell handoff_set_driving_cell
+set ::handoff_driving_cells 0
+proc set_driving_cell {args} {
+  incr ::handoff_driving_cells
+}
+read_sdc $::env(HANDOFF_SDC)
+rename set_driving_cell {}
+rename handoff_set_driving_cell set_driving_cell
+if {$::handoff_driving_cells == 0} {
+  error "$::env(HANDOFF_SDC) sets no driving cell; the view's port drive is not known"
+}
+puts "views: $::handoff_driving_cells set_driving_cell commands of the SDC skipped: ports driven ideally"
+set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HANDOFF_OUT)
