@@ -245,7 +245,7 @@ TRACKER_VIEWS  = $(TRACKER_RUN)/mset_tracker.lef $(TRACKER_RUN)/mset_tracker_slo
 
 SIGNOFF_STEPS = tracker top tm2-top tm2-tracker outline-top outline-tracker scan-tracker \
                 scan-top xcheck-rtl xcheck-final rdc flat-timing ir-instances \
-                antenna-tracker antenna-top
+                antenna-tracker antenna-top view-hold
 
 step = @mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); echo "== $(1) started $$(date -u +%T)"; \
   ( $(2) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; code=$$?; \
@@ -297,6 +297,11 @@ $(SIGNOFF_LOGS)/rdc.rc: FORCE
 # Flat timing reads the netlists and parasitics that both sign-off runs wrote.
 $(SIGNOFF_LOGS)/flat-timing.rc: $(SIGNOFF_LOGS)/tracker.rc $(SIGNOFF_LOGS)/top.rc FORCE
 	$(call step,flat-timing,flow/check/flat_timing.sh)
+
+# Hold on the partition's views against flat hold, at every top endpoint
+# that a partition feeds
+$(SIGNOFF_LOGS)/view-hold.rc: $(SIGNOFF_LOGS)/tracker.rc $(SIGNOFF_LOGS)/top.rc FORCE
+	$(call step,view-hold,flow/check/view_hold.sh)
 
 $(SIGNOFF_LOGS)/ir-instances.rc: $(TOP_FINAL).odb $(TRACKER_FINAL).odb FORCE
 	$(call step,ir-instances,flow/check/ir_instances.sh --tracker-odb $(TRACKER_FINAL).odb \

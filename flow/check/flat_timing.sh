@@ -14,6 +14,8 @@ modes="func mbist shift capture"
 corners="slow fast"
 clocks=propagated
 dry_run=0
+view_lib=""
+dump=""
 out=build/check/flat_timing
 
 usage() {
@@ -27,6 +29,11 @@ usage: flow/check/flat_timing.sh [options]    (from the repository root)
   --corners "LIST"      ($corners)
   --ideal-clocks        clocks stay ideal, for netlists without a clock tree
   --dry-run             no parasitics; reports are marked DRY RUN, exit 3 at best
+  --view-lib FILE       partitions timed by this Liberty view (CORNER is replaced by
+                        slow or fast), as the top's sign-off
+                        times them; a comparison, never a pass (exit 3 at best)
+  --dump FILE           hold endpoints within 0.3 ns with their startpoints, into
+                        FILE.MODE.CORNER (flow/check/view_vs_flat.py compares two)
   --out DIR             reports                      ($out)
 EOF
   exit 2
@@ -42,6 +49,8 @@ while [ $# -gt 0 ]; do
     --corners)         corners=$2; shift 2 ;;
     --ideal-clocks)    clocks=ideal; shift ;;
     --dry-run)         dry_run=1; shift ;;
+    --view-lib)        view_lib=$2; shift 2 ;;
+    --dump)            dump=$2; shift 2 ;;
     --out)             out=$2; shift 2 ;;
     *)                 usage ;;
   esac
@@ -61,7 +70,9 @@ for corner in $corners; do
     top_corner_spef=""
     tracker_corner_spef=""
   fi
-  for file in "$top_netlist" "$tracker_netlist" $top_corner_spef $tracker_corner_spef; do
+  corner_view_lib=${view_lib//CORNER/$corner}
+  [ -n "$view_lib" ] && tracker_corner_spef=""
+  for file in "$top_netlist" "$tracker_netlist" $top_corner_spef $tracker_corner_spef $corner_view_lib; do
     if [ ! -f "$file" ]; then
       echo "FLAT FAIL: $file is missing"
       exit 1
@@ -75,9 +86,14 @@ for corner in $corners; do
       FT_CELL_LIBS="$FLOW_HOME/platforms/ihp-sg13g2/lib" \
       FT_TOP_NETLIST="$top_netlist" FT_TRACKER_NETLIST="$tracker_netlist" \
       FT_TOP_SPEF="$top_corner_spef" FT_TRACKER_SPEF="$tracker_corner_spef" \
+      FT_VIEW_LIB="$corner_view_lib" FT_DUMP="${dump:+$dump.$mode.$corner}" \
       sta -no_init -no_splash -exit flow/check/flat_timing.tcl > "$report" 2>&1
     status=$?
     grep -h '^FLAT' "$report" | awk '!seen[$0]++'
+    if [ -n "$view_lib" ]; then
+      [ $status -eq 3 ] || { tail -n 5 "$report"; failed=1; }
+      continue
+    fi
     if [ $status -ne 0 ] || ! grep -q '^FLAT PASS\|^FLAT DRY RUN:' "$report"; then
       grep -q '^FLAT' "$report" || tail -n 5 "$report"
       failed=1
@@ -88,6 +104,11 @@ done
 if [ $failed = 1 ]; then
   echo "FLAT FAIL: see $out"
   exit 1
+fi
+
+if [ -n "$view_lib" ]; then
+  echo "FLAT NOT FLAT: partitions timed by $view_lib; a comparison, not a sign-off result"
+  exit 3
 fi
 
 # A dry run never passes: without parasitics it judges nothing that sign-off

@@ -43,7 +43,15 @@ foreach macro {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} 
 
 # The partition's netlist comes first so that mset_tracker is a module, never
 # a black box.
-read_verilog $::env(FT_TRACKER_NETLIST)
+# With FT_VIEW_LIB the partitions are timed by their Liberty view instead,
+# as the top's sign-off and flow time them: a comparison, never a flat
+# result (flat_timing.sh --view-lib).
+set by_view [expr {[info exists ::env(FT_VIEW_LIB)] && $::env(FT_VIEW_LIB) ne ""}]
+if {$by_view} {
+  read_liberty $::env(FT_VIEW_LIB)
+} else {
+  read_verilog $::env(FT_TRACKER_NETLIST)
+}
 read_verilog $::env(FT_TOP_NETLIST)
 if {![link_design -no_black_boxes mset_top]} {
   fail "mset_top does not link"
@@ -51,7 +59,7 @@ if {![link_design -no_black_boxes mset_top]} {
 foreach name $instances {
   set inst [get_cells -quiet $name]
   if {![llength $inst] || [get_property $inst ref_name] ne "mset_tracker"
-      || ![get_property $inst is_hierarchical]} {
+      || [get_property $inst is_hierarchical] == $by_view} {
     fail "$name is not a linked mset_tracker"
   }
 }
@@ -69,8 +77,10 @@ if {$dry_run} {
   # A SPEF object that the netlist lacks means the two come from different
   # layouts, or a netlist without its diodes.
   set reads [list [list "" $::env(FT_TOP_SPEF)]]
-  foreach name $instances {
-    lappend reads [list $name $::env(FT_TRACKER_SPEF)]
+  if {!$by_view} {
+    foreach name $instances {
+      lappend reads [list $name $::env(FT_TRACKER_SPEF)]
+    }
   }
   foreach read $reads {
     lassign $read path spef
@@ -237,6 +247,9 @@ if {$::clock_tree_built} {
 # -----------------------------------------------------------------------------
 
 set title "Flat timing, mode $mode, corner $corner"
+if {$by_view} {
+  set title "Timing with the partitions by their view $::env(FT_VIEW_LIB), mode $mode, corner $corner; not flat"
+}
 if {$dry_run} {
   append title ", DRY RUN without parasitics"
 }
@@ -262,6 +275,22 @@ foreach side {max min} {
   report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -digits 3 -format end
 }
 puts [join $lines \n]
+
+# Hold endpoints within 0.3 ns, with their startpoints, for
+# flow/check/view_vs_flat.py
+if {[info exists ::env(FT_DUMP)] && $::env(FT_DUMP) ne ""} {
+  set dump [open $::env(FT_DUMP) w]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0.3 -sort_by_slack] {
+    puts $dump [format "%s %.4f %s" [get_full_name [get_property $path_end endpoint]] \
+      [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]]]
+  }
+  close $dump
+}
+if {$by_view} {
+  puts "FLAT NOT FLAT: mode $mode, corner $corner, partitions timed by their view"
+  exit 3
+}
 
 if {$failed} {
   puts "FLAT FAIL: negative slack in mode $mode at the $corner corner"
