@@ -425,7 +425,15 @@ IR map, virus at 1.25 times    each instance in its     whole die
 ============================== ======================== ========================
 
 The partition's timing model is written from its routed database with its
-inputs driven ideally, so its arcs hold at a sharp input slew. Every input
+inputs driven ideally, so its arcs hold at a sharp input slew: the SDC's
+driving cell is left out of the session that writes it, since the timer
+counts a port's driving cell into every arc, the clock port's into every
+clock-to-output delay. With a sharp clock edge at the pin, the fast
+model's clock-to-output delays are at most 0.017 ns later than the
+partition netlist's on the same extraction; with 0.03 ns of clock slew at
+the pin, at most 0.005 ns later; with 0.08 ns, at least 0.014 ns earlier at
+every output (``flow/check/view_arcs.sh``). Flat timing of the two
+netlists (``flow/check/flat_timing.sh``) judges what is left. Every input
 but ``rst_n`` is captured by a flop beside its pin. ``rst_n`` drives the
 clears of the whole partition through the partition's own buffers, so its
 pin carries a ``max_transition`` of 0.3 ns, which the top's repair and

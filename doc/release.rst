@@ -210,6 +210,35 @@ both             project's own checks on top-r18 with           flat hold fails 
                                                                 22.99 mV) pass
 ================ ============================================== ================================
 
-Release 1.1 needs top-r18's full run with ``--record``, a flat hold
-repair, and then ``make signoff`` from a clean checkout of the commit that
-holds the top's new record row.
+Commits ``b97a73f`` to ``86b6b2c`` make the partition's typical view a
+prerequisite of the top's routed repair, so that ``make gds-top`` builds
+from an empty build folder, write the partition's and the hand-off's timing
+views without the SDC's driving cell, which had made the top read hold
+into the top 0.042 ns better than flat timing, and add the ``make signoff``
+step ``view-hold``, which fails where a partition view reads a top
+endpoint's hold better than flat. The partition rebuilds as tracker-r41
+byte for byte, and the top becomes top-r19 (run record "Partition views
+with ideally driven ports, and hold against flat timing"):
+
+================ ============================================== ================================
+Level            Run                                            Result
+================ ============================================== ================================
+``mset_tracker`` tracker-r41, release bars, commit ``b97a73f``  **SIGNOFF PASS**, 30 checks,
+                                                                record 18 of 18
+``mset_top``     top-r19 on tracker-r41, release bars, commit   30 checks pass; record fails
+                 ``e8732db``                                    on its top-r17 row (excepted
+                                                                endpoints 4,022 against 4,018);
+                                                                setup +0.155 ns, hold +0.042 ns
+both             flat timing of top-r19 with tracker-r41        pass in every mode at both
+                                                                corners: setup +0.155 ns,
+                                                                hold +0.039 ns fast
+both             ``view-hold`` on top-r19                       pass at both corners (fast: 204
+                                                                endpoints, view minus flat
+                                                                -0.169 to -0.007 ns)
+both             strict antenna check of top-r19's GDS,         0 items; pass
+                 outline, TopMetal2, four-state, scan flush
+================ ============================================== ================================
+
+Release 1.1 needs top-r19's full run with ``--record``, and then ``make
+signoff`` from a clean checkout of the commit that holds the top's new
+record row.

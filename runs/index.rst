@@ -105,6 +105,9 @@ tracker-r41 record3       tracker   GDS      +0.231    0        +0.043    n/a   
 top-r17 record            top       GDS      +0.114    0        +0.048    0     pass        every DRC rule, PASS, 30 checks
 tracker-r41 release4      tracker   GDS      +0.231    0        +0.043    n/a   pass        commit 11d31e9, PASS, antenna 0
 top-r18                   top       GDS      +0.045    0        +0.036    0     pass        strict antenna 0, record 18 of 19
+tracker-r41 release5      tracker   GDS      +0.231    0        +0.043    n/a   pass        commit b97a73f, rebuilt, PASS
+top-r19                   top       GDS      +0.155    0        +0.042    0     pass        views without driving cell
+top-r19 flat              top       GDS      +0.155    0        +0.039    0     pass        flat timing, every mode, pass
 ========================= ========= ======== ========= ======== ========= ===== =========== ================================
 
 Up to top-r2, global routing, detailed routing and DRC had not been run,
@@ -163,6 +166,12 @@ release bars (every check but the record, which holds top-r17's figures);
 "antenna" and "strict antenna" give the project's strict antenna check of
 each level's GDS (record "Antenna ratios in the GDS, with the partitions'
 and SRAMs' own metal").
+"tracker-r41 release5" is the partition rebuilt from an empty build folder
+at commit ``b97a73f``, byte for byte, and its release run; top-r19 the top
+that ``make gds-top`` builds on it at commit ``e8732db``, whose partition
+views leave out the SDC's driving cell, with its sign-off run at the
+release bars, and "top-r19 flat" its flat timing (record "Partition views
+with ideally driven ports, and hold against flat timing").
 
 Records
 =======
@@ -197,3 +206,4 @@ The records below give the cause, the fix and the figures of each run.
    flat-reset-recovery
    top-r17
    top-r18
+   top-r19

@@ -48,9 +48,13 @@ carries the work towards release 1.1, which is not yet released:
   a diode beside each partition input, each top gate that a partition
   drives and each input of its two SRAMs. The project's strict antenna
   check (`flow/check/antenna_strict.sh`) reads 0 items on tracker-r41's
-  GDS and on top-r18's. The AHB test now writes each lane-0 register field
+  GDS and on top-r19's. The AHB test now writes each lane-0 register field
   through the other lanes alone, which the write-enable lane of each field
   must ignore.
+- The partition's timing views leave out the SDC's driving cell, and
+  `make signoff` checks hold on those views against flat timing at every
+  top endpoint that a partition feeds (step `view-hold`). `make gds-top`
+  builds every partition view that the top's flow reads, which CI checks.
 
 The partition's RTL and flow are unchanged, and `make` rebuilds tracker-r41
 byte for byte. Its full sign-off run with `--record` in a clean clone of
@@ -59,28 +63,36 @@ PASS**, 29 checks, every figure as recorded: setup +0.231 ns slow in func
 and mbist, +22.19 ns in shift and capture, hold +0.043 ns fast
 (`runs/logs/tracker-r41-record-637d617.txt`).
 
-The top is laid out by `make` as top-r18 on tracker-r41 at commit
-`11d31e9` (`doc/images/mset_top_r18_routed.png`, run record "Antenna
-ratios in the GDS, with the partitions' and SRAMs' own metal"). Its sign-off
-run with the release bars (`runs/logs/top-r18-release.txt`) passes 30
-checks: setup +0.045 ns slow in func, hold +0.036 ns, IR VDD 1.247% and VSS
-1.164% against 1.35%, power 352.95 mW, antennas, DRC (without the extra
-rules) and LVS clean, bench 16 of 16, mutants 86.7% and 80%. It fails only
-the record check, whose row holds top-r17's figures (excepted endpoints
-4,020 against 4,018). The strict antenna check of top-r18's merged GDS
-reads 0 items after 1,889 s (`runs/logs/top-r18-antenna.txt`), and the
-partition's release run at the same commit reads **SIGNOFF PASS**, 30
-checks, record 18 of 18 (`runs/logs/tracker-r41-release-11d31e9.txt`).
-The project's own checks on top-r18 with tracker-r41
-(`runs/logs/top-r18-checks.txt`) pass but flat timing: outline, TopMetal2
-spacing, four-state, scan flush through 20 chains and the IR drop of each
-instance (worst u_tracker1 VSS 22.99 mV, 1.916%, against 24 mV). Flat
-timing passes setup in every mode and corner (+0.045 ns slow) and fails
-hold at the fast corner by 0.006 ns at one endpoint (below, Open).
+The top is laid out by `make gds-top` as top-r19 on tracker-r41 at commit
+`e8732db`, from an empty build folder (`doc/images/mset_top_r19_routed.png`,
+run record "Partition views with ideally driven ports, and hold against
+flat timing"). The partition's timing views now leave out the SDC's
+driving cell, which had put 0.039 ns of a virtual clock driver, and its
+slew, into every clock-to-output arc, so that the top's repair and
+sign-off read hold into the top 0.042 ns better than flat timing did
+(top-r18: -0.006 ns flat). top-r19's sign-off run with the release bars
+(`runs/logs/top-r19-release.txt`) passes 30 checks: setup +0.155 ns slow
+in func, hold +0.042 ns, IR VDD 1.245% and VSS 1.166% against 1.35%, power
+352.74 mW, antennas, DRC (without the extra rules) and LVS clean, bench 16
+of 16, mutants 86.7% and 80%. It fails only the record check, whose row
+holds top-r17's figures (excepted endpoints 4,022 against 4,018). Flat
+timing of both netlists passes every mode at both corners: setup +0.155 ns
+slow, hold +0.196 ns slow and +0.039 ns fast. Hold on the partition's
+views reads no top endpoint fed from a partition better than flat (step
+`view-hold`: at the fast corner 204 such endpoints within 0.3 ns, view
+minus flat -0.169 to -0.007 ns; `runs/logs/top-r19-view-hold.txt`). The
+partition, rebuilt byte for byte, reads **SIGNOFF PASS** with the release
+bars, 30 checks, record 18 of 18 (`runs/logs/tracker-r41-release-b97a73f.txt`).
+The project's own checks on top-r19 (`runs/logs/top-r19-checks.txt`) pass:
+outline, TopMetal2 spacing, four-state, scan flush through 20 chains, and
+the strict antenna check of its merged GDS, 0 items
+(`runs/logs/top-r19-antenna.txt`). The IR drop of each instance had not
+finished on top-r19 at this commit (top-r18: worst u_tracker1 VSS
+22.99 mV against 24 mV).
 The top's row of `runs/signoff.csv` comes from top-r17's full run with
 `--record` at commit `0f68ccb` (**SIGNOFF PASS**, 30 checks, the kit's
 extra DRC rules included; `runs/logs/top-r17-record.txt`). Release 1.1 is
-not released: top-r18 has no full run with `--record`, and `make signoff`
+not released: top-r19 has no full run with `--record`, and `make signoff`
 from a clean checkout has not been run on it. The targets table below gives
 release 1.0's figures.
 
@@ -141,30 +153,33 @@ AHB test's byte-lane writes, which a register enabled by the wrong lane
 fails (the RANGE field of `rtl/top/ahb_regs.sv` written on lane 1: "byte
 lanes: 00c reads 00000005, expected 0000001b"); the locked limits copied
 as they are; capture timed at both levels; the antenna ratios of both
-levels' GDS by the strict antenna check (0 items on tracker-r41 and on
-top-r18); the partition's release run at commit `11d31e9` (SIGNOFF PASS);
-top-r17's full run with `--record` (SIGNOFF PASS); the own checks on
-top-r18 but flat hold; the specification, the integration notes and the
+levels' GDS by the strict antenna check (0 items on tracker-r41 at commit `11d31e9`, and on top-r19);
+the partition's release run at commit `b97a73f` (SIGNOFF PASS);
+top-r17's full run with `--record` (SIGNOFF PASS); flat timing of top-r19
+with tracker-r41 in every mode at both corners, with the partition's views
+made not optimistic against it (`view-hold`); `make gds-top` from an empty
+build folder; outline, TopMetal2, four-state and scan flush on top-r19; the specification, the integration notes and the
 review table made true of the design.
 
 Open:
 
-- top-r18's full sign-off run with `--record`, the kit's extra DRC rules
+- top-r19's full sign-off run with `--record`, the kit's extra DRC rules
   included (about four and a half hours), then `make signoff` from a clean
-  checkout (about six hours), which make release 1.1. top-r18's release
+  checkout (about six hours), which make release 1.1. top-r19's release
   run fails only its record check, which holds top-r17's figures.
-- Flat hold at the fast corner is -0.006 ns on top-r18 at one endpoint,
-  `u_strain_buffer/gen_port[1].entry_q[38]`, fed from `u_tracker1`'s
-  result port (+0.003 ns on top-r17), against +0.036 ns that the top's
-  sign-off reads on the partition's views; the top's flow repairs hold on
-  the views only. `make signoff` fails its `flat-timing` step on it.
+- The partition's fast view, timed with a sharp clock edge at its pin, is
+  up to 0.017 ns later than the partition netlist at some outputs
+  (`flow/check/view_arcs.sh`); with the top's clock at the pins, the
+  views read every partition-fed top endpoint worse than flat on top-r19,
+  which `view-hold` checks on each layout.
 - tool: sign-off's antenna check reads the routed database, where a
   partition and an SRAM are abstracts, so it cannot see their own metal
   and gates behind a pin. The project's strict antenna check of each
   level's GDS stands beside it in `make signoff`.
 - The hand-off views were built from top-r17 (run `handoff-20261229-0418`,
-  23 of 23 read-back checks), not yet from top-r18.
-- The top's VDD drop margin: 1.247% on top-r18 against the 1.35% share,
+  23 of 23 read-back checks), not yet from top-r19, and with the driving
+  cell in their arcs, which the hand-off's view script now leaves out.
+- The top's VDD drop margin: 1.245% on top-r19 against the 1.35% share,
   short of the aimed 1.215%.
 - Mutant survivors, top: 3, 14, 27 and 28 of 30 and 4 of 20 control
   mutants. Reading the RTL, 3 and 14 change no value that reaches an
@@ -227,6 +242,9 @@ Verilator, KLayout, Python 3, and the IHP SG13G2 kit in `$PDK_ROOT`.
 | `make rdc-e7760f4` | the same tests on the configuration handshake of commit `e7760f4`, which must fail the two configuration tests |
 | `flow/check/antenna_strict.sh GDS TOPCELL OUT` | antenna ratios of a GDS by a strict copy of the kit's antenna deck, made at run time: a drain or diode counts at a layer only where the metal up to that layer joins it; a metal ratio up to 220 is listed, anything else fails (`make signoff` runs it on both levels) |
 | `tests/cases/antenna_damage.sh GDS TOPCELL OUT` | the strict antenna check on a copy of a GDS with a gate that its driver joins only through a higher metal, which it must name, and on a copy joined through Metal2, which it must not |
+| `flow/check/top_view_deps.sh` | fails if `make gds-top` from an empty build folder does not build every partition view that the top's flow reads (CI; `tests/cases/top_view_deps_damage.sh` must see it fail) |
+| `flow/check/view_hold.sh [VIEW_LIB] [OUT]` | hold on the partition's views against flat hold at every top endpoint that a partition feeds, both corners, on sign-off's netlists and parasitics; fails where a view reads better (`make signoff` step `view-hold`) |
+| `flow/check/view_arcs.sh [CORNER] [LOADS] [SLEWS]` | the partition view's clock-to-output arcs against the partition netlist, per output, at given loads and clock slews at the pin; a measurement |
 | `flow/check/func_timing.sh ODB SDC [CTS] [OUT]` | functional-mode slack of a flow database by unit, scan controls held |
 | `bash .ci/run` | the landing checks |
 
