@@ -236,7 +236,8 @@ both             ``view-hold`` on top-r19                       pass at both cor
                                                                 endpoints, view minus flat
                                                                 -0.169 to -0.007 ns)
 both             strict antenna check of top-r19's GDS,         0 items; pass
-                 outline, TopMetal2, four-state, scan flush
+                 outline, TopMetal2, four-state, scan flush,
+                 IR of each instance (worst 22.98 mV)
 ================ ============================================== ================================
 
 Release 1.1 needs top-r19's full run with ``--record``, and then ``make

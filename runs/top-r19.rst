@@ -149,8 +149,8 @@ The project's own checks on top-r19 with tracker-r41
 and in the final netlists) and scan flush through 20 chains pass. The
 strict antenna check of top-r19's merged GDS reads 0 items, none within
 220, after 2,352 s (``runs/logs/top-r19-antenna.txt``). The IR drop of each
-instance (``make build/signoff_steps/ir-instances.rc``, about an hour) had
-not finished when this record was written; its result is not given here.
+instance at 1.25 times the virus power passes, worst ``u_tracker1`` VSS
+22.98 mV (1.915%) against 24 mV, after 3,803 s.
 
 The layout picture is ``doc/images/mset_top_r19_routed.png``.
 

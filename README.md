@@ -86,9 +86,8 @@ bars, 30 checks, record 18 of 18 (`runs/logs/tracker-r41-release-b97a73f.txt`).
 The project's own checks on top-r19 (`runs/logs/top-r19-checks.txt`) pass:
 outline, TopMetal2 spacing, four-state, scan flush through 20 chains, and
 the strict antenna check of its merged GDS, 0 items
-(`runs/logs/top-r19-antenna.txt`). The IR drop of each instance had not
-finished on top-r19 at this commit (top-r18: worst u_tracker1 VSS
-22.99 mV against 24 mV).
+(`runs/logs/top-r19-antenna.txt`). The IR drop of each instance passes,
+worst u_tracker1 VSS 22.98 mV (1.915%) against 24 mV.
 The top's row of `runs/signoff.csv` comes from top-r17's full run with
 `--record` at commit `0f68ccb` (**SIGNOFF PASS**, 30 checks, the kit's
 extra DRC rules included; `runs/logs/top-r17-record.txt`). Release 1.1 is
@@ -158,7 +157,7 @@ the partition's release run at commit `b97a73f` (SIGNOFF PASS);
 top-r17's full run with `--record` (SIGNOFF PASS); flat timing of top-r19
 with tracker-r41 in every mode at both corners, with the partition's views
 made not optimistic against it (`view-hold`); `make gds-top` from an empty
-build folder; outline, TopMetal2, four-state and scan flush on top-r19; the specification, the integration notes and the
+build folder; outline, TopMetal2, four-state, scan flush and the IR drop of each instance on top-r19; the specification, the integration notes and the
 review table made true of the design.
 
 Open:
